@@ -1,0 +1,148 @@
+============================================
+Claystone-DMD Demodulator: Design Review
+============================================
+
+The specification was reviewed before design work by working concrete cases
+through it. Each finding is listed below with its failing case, the fix now in
+the specification, and the test or run that covers it. Section numbers refer
+to Claystone-DMD Demodulator: Specification unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Noise-free CPM through the receiver: after symbol 1 the received phase
+       lies at −27π/16, off the π/8 grid of the states, because nothing
+       removes the tilt of 3πk/16 per symbol.
+     - Serious
+     - De-tilt rotator in ``mf_bank`` ahead of the matched filters, advancing
+       3πk/32 per sample (section 3).
+     - Model test: noise-free input decodes without bit errors. Bench:
+       ordinary traffic matches the model.
+   * - R2
+     - The buffer word holds no index. A channel that starts on idx = 1, or
+       loses a sample, decodes every later symbol on the wrong trellis.
+     - Serious
+     - Slot parity equals the index, and an index break or a lost sample
+       leaves an empty slot to realign (sections 2.3 and 4.3).
+     - Bench: start on idx = 1, a repeated idx and a lost second sample in
+       mid-stream, with later windows correct.
+   * - R3
+     - ``rst_core_n`` low for 5 ns between clk_dec edges clears the write
+       pointer unseen by the read side, which then reads 23 words of a
+       16-word FIFO. A longer pulse passes a mixed Gray value, and
+       ``llr_valid`` stays high during the reset.
+     - Serious
+     - FIFO, skid and ``llr_valid`` reset by either pin, asserted on both
+       sides at once and released by each side's synchronizer (section 6.1).
+     - Bench: each reset alone, short and long pulses, in mid-transfer, then
+       an access in the first cycle after.
+   * - R4
+     - ``rst_dec_n`` falls after the decoder took beats 0 to 30 of a window.
+       After the release it receives beats 41 to 63 without ``llr_first``,
+       and the window counts as delivered.
+     - Serious
+     - The merge drops the rest of the window, counts it as skipped and
+       restarts at a first beat (section 6.3).
+     - Bench: each reset at beat 30 of a window, and the next window arrives
+       whole with ``llr_first``.
+   * - R5
+     - Overflow from offset 10 of window w+1, longer than 64 symbols: w never
+       becomes ready, holds the buffer, and the channel discards everything
+       until reset. A run ending at slot 64w+5 lets w decode six stale
+       warm-up words.
+     - Serious
+     - Readiness follows the symbol count, and any break in the 112-slot
+       span skips the window (sections 4.2 to 4.4).
+     - Bench: overflow runs from offsets 10 and 40 and one ending inside a
+       forward warm-up. Decoding resumes and the counters match.
+   * - R6
+     - Framing errors and a disable leave windows decoded across a gap or
+       orphaned, and a receive-path clock gate on the enable would hide the
+       packet that enables the channel again.
+     - Serious
+     - One break rule for overflow, framing errors and disable. Input
+       register, packet decoder and ``cfg_regs`` outside the gate (sections
+       2.1, 4.3 and 4.5).
+     - Bench: disable in mid-window and enable again, a double ``sym``
+       marker, a repeated idx.
+   * - R7
+     - A die-wide staggered spare grid of 100 × 90 µm reaches 64 to 94 µm
+       from the edge of an 80 µm pin channel and misses a 40 µm channel half
+       the time, leaving points 119 µm from any spare.
+     - Serious
+     - Spares laid by row band, with centre lines in channels, points moved
+       off macros, and denser fields at the two change sites (section 9.5).
+     - Floorplan check in CI: coverage of each spare type over the real rows,
+       seen to fail with one cluster removed.
+   * - R8
+     - The instance budget counted synthesis cells only. With ties, clock
+       tree, repair and spares added and ``llr_calc`` recounted, the nearest
+       count to 33,000 placed is FB_UNITS = 1, which moves a forward-metric
+       SRAM onto the south middle where the LLR pins were. A third unit would
+       idle.
+     - Serious
+     - Budget counted as placed instances, FB_UNITS chosen between 1 and 2 by
+       trial count, clk_dec island in the south gap nearest the middle for
+       either count (sections 1.2, 8.5 and 9.2).
+     - Trial synthesis counts for 1 and 2 units (section 8.6), and a placed
+       run of the chosen count.
+   * - R9
+     - With balanced clocks, the flops beside the SRAM pins miss A_DIN hold
+       by about 0.66 ns at slow and 0.25 ns at fast, which needs 900 to
+       1,800 delay cells in the pin rows.
+     - Minor
+     - SRAM clock pins about 0.7 ns ahead of their flops at slow (sections
+       7.2 and 8.3).
+     - Routed run: hold at the SRAM pins at both corners, with the delay
+       cells counted.
+   * - R10
+     - The longest read bus is about 2.9 mm, so two pipeline stages cannot
+       keep each leg under 1 mm.
+     - Minor
+     - Three stages for up to 3 mm, with each unit's read input and
+       ``bm_gen`` at the middle of its column (sections 2.4 and 9.2).
+     - Placed run: read-bus stage lengths and slack.
+   * - R11
+     - A unit that waits for its ACS array to finish before taking the next
+       window pays the read latency every time, about 190 cycles a window.
+     - Minor
+     - The next window is taken in the cycle after the last read, with the
+       owner carried down the read pipeline (sections 2.4 and 4.1).
+     - Bench: saturated workload at 40 Msym/s or more, with at most 180
+       cycles per window.
+   * - R12
+     - Four reads sent while the output is held back have nowhere to wait,
+       and the input cannot stall.
+     - Minor
+     - One read outstanding per channel, later ones dropped and counted,
+       channel 0 first on a tie (Ports and Registers, sections 4 and 5).
+     - Bench: reads under back-pressure on both channels.
+   * - R13
+     - A clip write in mid-window clips one window at two levels, and an
+       inversion write between a symbol's samples conjugates half a symbol.
+     - Minor
+     - L latched at each window's first beat, range 1 to 31. Inversion from
+       the next symbol's first sample (section 5, and Ports and Registers,
+       section 4).
+     - Bench: clip write in mid-window.
+   * - R14
+     - A matched-filter output of −128 negated in 8 bits stays −128, so the
+       strongest branch gets the weakest metric.
+     - Minor
+     - Matched-filter outputs saturated to ±127 (sections 2.4 and 3).
+     - Model and bench: saturating input.
+   * - R15
+     - A beat in the first cycle after ``rst_core_n`` rises is lost
+       silently, and a lost ``sym`` beat counts a framing error after every
+       reset.
+     - Minor
+     - Dead time stated in cycles, and pairing restarts at the first ``sym``
+       beat without an error (section 6.4).
+     - Bench: an access in the first cycle after each reset ends.

@@ -1,0 +1,206 @@
+=============================================
+Claystone-DMD Demodulator: Integration Notes
+=============================================
+
+1 Placement
+===========
+
+The block sits in the strip between the digital down-converter to the north
+and the LDPC decoder to the south, in orientation R0, so that its sample pins
+face the down-converter and its LLR pins face the decoder. It is a 4:1
+rectangle of about 4.0 mm × 1.0 mm with two forward-backward units, or
+3.5 mm × 0.88 mm with one. The exact outline follows trial synthesis and is
+given by the delivered LEF.
+
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its power
+straps, and its abstract obstructs all of them over the whole outline. The
+chip may route over the block on TopMetal2 only. The east edge carries no pin
+and may abut any neighbour.
+
+2 Pins by side
+==============
+
+The signal pins are grouped by side as follows. Their exact positions are in
+the delivered LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - Side
+     - Pins
+     - Layer
+     - Connects to
+   * - North
+     - ``ddc0_*`` over the west column, ``ddc1_*`` over the east column,
+       24 each
+     - Metal4
+     - Down-converter, channel 0 and channel 1 outputs
+   * - South
+     - ``llr_valid``, ``llr_ready``, ``llr_data[11:0]``, ``llr_chan``,
+       ``llr_type``, ``llr_first``, near the middle
+     - Metal4
+     - LDPC decoder input
+   * - West
+     - ``clk_core``, ``clk_dec``, ``rst_core_n``, ``rst_dec_n``
+     - Metal3
+     - Clock generator and reset controller
+   * - West
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal3
+     - Chip test controller
+   * - East
+     - None
+     -
+     -
+
+The VDD and VSS pins are the full-height TopMetal1 straps described in
+section 4.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+``clk_core`` is the down-converter's 280 MHz ADC clock divided by two. The
+chip must bring to this pin the divided clock itself, from the same divider
+that clocks the down-converter's output registers, so that the ``ddc*``
+interface runs on one clock. The 2.9 ns input delay of ``ddc*`` covers the
+down-converter's clock to output, the wire, and the skew between the two
+blocks' clock pins. With a minimum input delay of 0 ns, the down-converter's
+outputs must not change before the clock edge reaches this block's pin.
+
+``clk_dec`` is the decoder's 125 MHz clock, asynchronous to ``clk_core``. The
+decoder captures ``llr_*`` and launches ``llr_ready`` on it, within the 3.6 ns
+output delay and the 4.0 ns input delay, which include the skew between the two
+blocks' clock pins. The block makes its own crossings between the two clocks,
+so the chip needs no relation between them. In shift mode both pins run at
+20 MHz.
+
+3.2 Resets
+----------
+
+``rst_core_n`` and ``rst_dec_n`` are active low. Each may be asserted at any
+time and for any length and released without regard to its clock, because the
+block synchronizes each release. No sequencing between them is needed. The
+behaviour of each reset alone is given in Claystone-DMD Demodulator:
+Specification, section 6, and in Claystone-DMD Demodulator: Ports and
+Registers, section 6.
+
+After a core reset both channels are disabled, and the configuration path
+through the down-converter's packets must write ``ENABLE``, and ``CLIP`` where
+31 is not wanted, before any sample is decoded. The decoder must start a new
+window at every ``llr_first`` and discard a window with fewer than 64 beats,
+which only a reset can leave behind. In shift mode, ``test_mode`` = 1 connects
+the reset pins straight to the flops, so the tester holds both resets high
+while shifting.
+
+4 Power
+=======
+
+4.1 Straps and feed points
+--------------------------
+
+The block's VDD and VSS pins are TopMetal1 straps running north to south over
+the full height, 4.0 µm wide, with one VDD and one VSS strap in every 150 µm.
+The chip feeds them from horizontal TopMetal2 straps, with a TopVia2 array at
+every crossing of two straps of the same net. These crossings are the feed
+points, and the chip's VDD and VSS TopMetal2 straps must cross the block at a
+pitch of at most 250 µm, which means at least four pairs over its height. The
+SRAM array supply (VDDARRAY!) is joined to VDD inside the block, so the block
+has one supply and one ground.
+
+4.2 IR share
+------------
+
+Static drop adds up from the pads to the cells, so the limit is shared between
+the chip and the block. The block takes 3% per rail (32.4 mV at 1.08 V) from
+its feed points, taken as ideal sources, to its cells and macros. The chip
+must deliver the supply to the feed points within whatever is left of its own
+total budget after that 3%.
+
+The grid is sized from a planning figure of 200 mW, or 185 mA per rail at
+1.08 V, until the workload run gives the real activity. SRAM accesses at the
+full decoding rate account for about 15 mW of it, from the kit's access
+energies. For the hottest area, the add-compare-select clusters, the current
+density is taken as three times the mean over the standard-cell area,
+1.85 × 10⁻⁷ A/µm². The drops at that density are estimated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part of the path
+     - Drop (mV)
+     - Basis
+   * - Metal1 followpin between straps 150 µm apart
+     - 0.6
+     - 0.44 µm rail, 0.135 Ω/sq
+   * - Via stack from Metal1 to TopMetal1
+     - 1.1
+     - About 10 Ω, 105 µA per stack
+   * - TopMetal1 strap between feed points 250 µm apart
+     - 1.1
+     - 4.0 µm strap, 0.021 Ω/sq
+   * - Total for standard cells
+     - 2.8
+     - 9% of the block's share
+   * - Metal5 strap and Via4 to an SRAM's supply pins
+     - 0.3
+     - About 2 mA per macro
+
+The same strap fed only at the block's north and south edges would drop
+18 mV, which is why the feed pitch is bounded. Each feed point carries about
+1.8 mA on average and up to 5.3 mA over the hottest area, and its TopVia2
+array belongs to the chip's share. Sign-off measures the drop with the
+workload's activity against the block's 3%.
+
+5 Scan
+======
+
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
+on a single clock, so the chip needs no lockup latch between them. Chains 0 to
+6 hold the clk_core flops, balanced and estimated at about 1,100 flops each,
+and chain 7 holds the clk_dec flops, estimated at about 100. The scan run
+reports the final lengths. Shift mode sets ``scan_en`` = 1 and ``test_mode`` =
+1, with both clocks at 20 MHz, so the longest chain loads in about 55 µs. In
+functional mode both pins are held at 0. The SRAMs' BIST inputs are tied off
+inside the block.
+
+6 Respin provisions
+===================
+
+Rev A1 changes only Metal1 and the layers above it inside the block, and keeps
+the outline, every pin, the power straps and the abstract of rev A0. The chip's
+masks below Metal1 are therefore reused, and the chip's TopMetal2 is not
+touched. Rev A1 makes the lower LLR limit −L instead of −(L+1), which the
+decoder must accept, and adds a spectral-inversion bit per channel at register
+address 0x2, written through the same packets as the other registers. The
+spare cells that carry these changes are placed in rev A0 and are described in
+the specification, section 10.
+
+7 Hand-off views
+================
+
+The following views are delivered for each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - Full layout of the block, Metal1 to TopMetal1
+   * - LEF
+     - Abstract with outline, signal pins, TopMetal1 power pins and
+       obstructions
+   * - Liberty
+     - Port timing at the slow and fast corners, functional mode
+   * - Netlist
+     - Final Verilog netlist with spare cells and scan chains
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes

@@ -1,0 +1,401 @@
+===============================================
+Claystone-DMD Demodulator: Ports and Registers
+===============================================
+
+1 Ports
+=======
+
+The block has one input interface per channel on clk_core, one LLR output
+stream on clk_dec, and clock, reset and scan pins. All ports are listed below
+in the order of the module header, with c = 0 or 1 for the channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 140 MHz core clock
+   * - ``clk_dec``
+     - in
+     - 1
+     -
+     - 125 MHz decoder clock, asynchronous to clk_core
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``rst_dec_n``
+     - in
+     - 1
+     -
+     - Decoder-side reset, active low, asynchronous assertion
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+   * - ``ddc{c}_valid``
+     - in
+     - 1
+     - clk_core
+     - Beat valid, with no ready
+   * - ``ddc{c}_type``
+     - in
+     - 1
+     - clk_core
+     - 0 for a sample, 1 for a configuration packet
+   * - ``ddc{c}_sym``
+     - in
+     - 1
+     - clk_core
+     - First sample of a symbol
+   * - ``ddc{c}_idx``
+     - in
+     - 1
+     - clk_core
+     - Index of the symbol, 0 for h = 4/16 and 1 for h = 5/16
+   * - ``ddc{c}_i``, ``ddc{c}_q``
+     - in
+     - 10, 10
+     - clk_core
+     - Sample I and Q, or packet fields
+   * - ``llr_valid``
+     - out
+     - 1
+     - clk_dec
+     - Beat valid
+   * - ``llr_ready``
+     - in
+     - 1
+     - clk_dec
+     - Decoder ready
+   * - ``llr_data``
+     - out
+     - 12
+     - clk_dec
+     - Two LLRs, or read data
+   * - ``llr_chan``
+     - out
+     - 1
+     - clk_dec
+     - Channel of the beat
+   * - ``llr_type``
+     - out
+     - 1
+     - clk_dec
+     - 0 for LLRs, 1 for a read response
+   * - ``llr_first``
+     - out
+     - 1
+     - clk_dec
+     - First beat of a window
+
+Pin timing is given in Claystone-DMD Demodulator: Specification, section 8.1.
+
+2 Input beats
+=============
+
+A beat of channel c is a rising clk_core edge with ``ddc{c}_valid`` = 1. The
+input has no ready, and every beat is taken except in the dead times of the
+specification, section 6.4. The two channels are independent.
+
+2.1 Samples
+-----------
+
+A beat with ``ddc{c}_type`` = 0 carries one sample, with I and Q as signed
+10-bit values. The first sample of a symbol has ``sym`` = 1 and carries the
+symbol's index in ``idx``. The second has ``sym`` = 0, and its ``idx`` is
+ignored. Pairing, slot numbering and the handling of framing errors follow the
+specification, sections 2.2 and 2.3, and windows follow its section 4. Samples
+of a disabled channel are ignored and counted nowhere.
+
+2.2 Configuration packets
+-------------------------
+
+A beat with ``ddc{c}_type`` = 1 is a packet for channel c's own registers, with
+the fields below. ``sym`` and ``idx`` are ignored on a packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bits
+     - Field
+   * - ``ddc{c}_i[9]``
+     - 1 for a write, 0 for a read
+   * - ``ddc{c}_i[8:4]``
+     - Ignored
+   * - ``ddc{c}_i[3:0]``
+     - Register address
+   * - ``ddc{c}_q[9:0]``
+     - Write data, ignored on a read
+
+Packets of one channel take effect in beat order, and a packet changes the
+handling of the channel's samples from the next beat on. Packets are decoded
+whether or not the channel is enabled.
+
+3 Output beats
+==============
+
+3.1 Handshake
+-------------
+
+A beat transfers at a rising clk_dec edge with ``llr_valid`` and ``llr_ready``
+both 1. ``llr_valid`` never depends on ``llr_ready`` within a cycle. Once
+``llr_valid`` is 1, it and every ``llr_*`` output hold until the beat
+transfers. The one exception is a reset: either reset pin low drops
+``llr_valid`` at once, and the beat on offer is withdrawn and never repeated.
+``llr_ready`` may change in any cycle and is ignored while ``llr_valid`` is 0.
+
+3.2 Beat formats
+----------------
+
+The two kinds of beat are encoded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Output
+     - LLR beat
+     - Read response
+   * - ``llr_type``
+     - 0
+     - 1
+   * - ``llr_chan``
+     - Channel of the window
+     - Channel of the read
+   * - ``llr_first``
+     - 1 on the first beat of a window
+     - 0
+   * - ``llr_data[11:6]``
+     - LLR of bit 1 of the symbol
+     - Register value, bits 11 to 6
+   * - ``llr_data[5:0]``
+     - LLR of bit 0 of the symbol
+     - Register value, bits 5 to 0
+
+The symbol is u = 2·b1 + b0 in natural binary. Each LLR is a 6-bit two's
+complement value, positive when the bit is more likely 1, and clipped to the
+range −(L+1) to L in rev A0 and −L to L in rev A1, where L is the window's
+clip level. A window is 64 consecutive LLR beats of one channel in symbol
+order, with no other beat between them, although ``llr_valid`` may be low
+between them. A read response is a single beat, with the register value
+zero-extended to 12 bits.
+
+4 Registers
+===========
+
+Each channel has its own register set, reached only by that channel's
+packets. The addresses are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 22 14 9 46
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``ENABLE``
+   * - 0x1
+     - ``CLIP``
+     - RW
+     - 31
+     - Bits 4:0, clip level L from 1 to 31. A write of 0 is ignored.
+   * - 0x2
+     - ``INVERT``
+     - RW in rev A1
+     - 0
+     - Rev A1: bit 0 inverts the channel's Q samples from the next symbol's
+       first sample. Rev A0: reads 0, writes ignored.
+   * - 0x3
+     - Reserved
+     - RO
+     - 0
+     - Reads 0
+   * - 0x4
+     - ``SYMBOLS``
+     - RO
+     - 0
+     - Symbols written into the sample buffer
+   * - 0x5
+     - ``WINDOWS_DONE``
+     - RO
+     - 0
+     - Windows whose 64th beat entered the LLR FIFO
+   * - 0x6
+     - ``WINDOWS_SKIPPED``
+     - RO
+     - 0
+     - Windows skipped for a break, dropped by a disable, or cut by a reset of
+       the LLR FIFO
+   * - 0x7
+     - ``SYMBOLS_DISCARDED``
+     - RO
+     - 0
+     - Symbols discarded because the buffer was full
+   * - 0x8
+     - ``FRAMING_ERRORS``
+     - RO
+     - 0
+     - Orphan samples, lost second samples and index breaks
+   * - 0x9
+     - ``READS_DROPPED``
+     - RO
+     - 0
+     - Reads dropped because one was waiting, and held responses dropped by a
+       reset of the LLR FIFO
+   * - 0xA to 0xF
+     - Reserved
+     - RO
+     - 0
+     - Read 0
+
+Bits of the write data above a register's width are ignored, and so are writes
+to read-only and reserved addresses. A write produces no response. The counters
+are 12 bits wide, wrap from 4095 to 0, and are cleared only by the core reset.
+Every read that is not dropped returns one response, for any address and even
+while the channel is disabled. Each channel has one read outstanding, and a
+read that arrives while the channel's previous response still waits in the
+merge is dropped.
+
+5 Order and collisions
+======================
+
+The table below gives the outcome wherever two requests meet on one register,
+resource or cycle. Where the outcome depends on internal timing that the ports
+do not show, the table says which outcomes are allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Beats of both channels in one cycle, samples or packets
+     - Independent. Each channel has its own input, pairing, registers and
+       buffer.
+   * - Packet between the two samples of a symbol
+     - Pairing is not affected, and the two samples form the symbol.
+   * - Write and then read of one register in later beats of one channel
+     - The read returns the written value.
+   * - Read while the channel's previous response waits
+     - The read is dropped without a response, and ``READS_DROPPED`` counts
+       it. A read whose beat comes after the previous response's transfer at
+       the port is always answered. An earlier one is either answered or
+       dropped and counted.
+   * - Responses of both channels waiting
+     - Channel 0 goes first.
+   * - Response and a window at the merge
+     - A response never splits a window. It leaves after the window that is
+       leaving and before the next one, so at most one ``llr_first`` appears
+       between a read's packet beat and its response.
+   * - Counter read while its events occur
+     - The read returns the counter as it stands when the packet is decoded.
+       It includes every event caused by beats that arrived 32 or more cycles
+       before the packet's beat, and no event caused by a later beat. Window
+       counts are exact once no window of the channel is in flight.
+   * - ``CLIP`` write in mid-window
+     - Each window is clipped at one level, latched at its first beat. A
+       window whose first beat reaches the port before the write's beat uses
+       the old level. A window that reaches the port after the response to a
+       later read of the same channel uses the new level. A window in between
+       uses either.
+   * - ``CLIP`` write of 0
+     - Ignored. L keeps its value.
+   * - ``ENABLE`` written 0 between the two samples of a symbol
+     - The half symbol is dropped without a framing error. Windows whose span
+       has started and that are not dispatched are skipped and counted,
+       dispatched windows are delivered, and later samples are ignored.
+   * - ``ENABLE`` written 0 while a window is ready and waiting for a unit
+     - The window is either delivered or skipped. Every window whose span
+       started is counted exactly once, in ``WINDOWS_DONE`` or
+       ``WINDOWS_SKIPPED``.
+   * - ``ENABLE`` written 1 while a unit still reads the old epoch
+     - Samples are ignored until the old epoch's reads end, at most 200
+       cycles after the write while ``llr_ready`` stays high. The new epoch
+       starts at the next ``sym`` beat.
+   * - ``ENABLE`` written with the value it holds
+     - No effect.
+   * - ``INVERT`` write between the two samples of a symbol (rev A1)
+     - Applies from the next symbol's first sample.
+   * - Windows of both channels ready in one cycle
+     - Channel 0's window is dispatched and delivered first.
+   * - Two units finishing out of dispatch order
+     - Windows leave in dispatch order.
+   * - Sample while the buffer is full
+     - The symbol is discarded and counted, and every window whose span holds
+       its slot is skipped.
+   * - Symbol arriving in the cycle in which the oldest window finishes
+       reading
+     - The buffer-full test uses the state before that cycle. The ports do not
+       show the cycle, so either outcome is allowed, with the counts adding up.
+   * - Beat in the first cycles after ``rst_core_n`` rises
+     - Ignored at the first 3 rising clk_core edges and taken from the 4th.
+   * - ``llr_ready`` high while ``llr_valid`` is low or a reset is active
+     - No transfer.
+   * - Reset while a beat is on offer
+     - ``llr_valid`` falls at once, and the beat is withdrawn.
+   * - Sample on a disabled channel
+     - Ignored and counted nowhere. Packets are still decoded.
+   * - Counter event at 4095
+     - The counter wraps to 0.
+
+6 Resets at the ports
+=====================
+
+Each reset pin may be asserted alone, at any time and for any length. The
+outcome at the ports is given below, and the mechanism in the specification,
+section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Outcome at the ports
+   * - ``rst_core_n`` low
+     - ``ddc*`` beats are ignored and ``llr_valid`` falls at once. Every
+       register and counter returns to its reset value, so both channels are
+       disabled. A window being delivered is cut short and never completed,
+       and held or queued responses are lost.
+   * - ``rst_dec_n`` low
+     - ``llr_valid`` falls at once. Samples and packets are still accepted,
+       and windows are decoded and back up. The rest of the window that was
+       leaving is dropped and counted in ``WINDOWS_SKIPPED``, and each held
+       response is dropped and counted in ``READS_DROPPED``. Beats already in
+       the LLR FIFO are lost without a count.
+   * - Release of either
+     - The dead times of the specification, section 6.4, apply. The first LLR
+       beat after a reset always carries ``llr_first``, and a window cut by
+       the reset never resumes.

@@ -1,0 +1,911 @@
+=========================================
+Claystone-DMD Demodulator: Specification
+=========================================
+
+1 Design
+========
+
+Claystone-DMD demodulates both receive channels of the flight-test telemetry
+ground receiver. Each channel carries quaternary multi-h CPM with modulation
+indices alternating between 4/16 and 5/16, a 3RC pulse and two samples per
+symbol, at up to 20 Msym/s. The down-converter delivers the samples already
+corrected in timing and carrier phase, and the block hands two soft bits per
+symbol to the LDPC decoder.
+
+Each channel's samples are paired into symbols, de-tilted and matched-filtered
+on arrival, and stored as one 64-bit word per symbol in that channel's sample
+buffer. The window dispatcher hands 64-symbol windows to the forward-backward
+units. A unit runs its add-compare-select array forward through the window,
+keeping the forward state metrics in two 64x64 SRAMs, and then backward,
+computing two max-log LLRs per symbol, which it reverses into symbol order. The
+merge stage clips the LLRs and writes them, together with register read
+responses, into an asynchronous FIFO that the decoder reads on its own clock.
+
+The top module is ``demod``, implemented flat as one level. The ports, packets,
+registers and the outcome of every collision seen at the ports are specified in
+Claystone-DMD Demodulator: Ports and Registers.
+
+1.1 Units
+---------
+
+The block is built from the following modules, listed in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Module
+     - Copies
+     - Clock
+     - Function
+   * - ``ddc_rx``
+     - 2
+     - clk_core
+     - Input register, packet split, symbol pairing, index check, symbol count,
+       channel enable
+   * - ``cfg_regs``
+     - 2
+     - clk_core
+     - The channel's registers and status counters
+   * - ``mf_bank``
+     - 2
+     - clk_core
+     - De-tilt rotator and four complex matched-filter outputs per symbol,
+       saturated to ±127, one sample per cycle
+   * - ``sample_buffer``
+     - 2
+     - clk_core
+     - Four ``sram_256x64`` banks, write queue, read port with capture and
+       bank select, window framing and break marks
+   * - ``window_dispatch``
+     - 1
+     - clk_core
+     - Ready windows to free units, read-port ownership, dispatch tickets
+   * - ``fb_unit``
+     - FB_UNITS
+     - clk_core
+     - ``fb_ctrl``, ``bm_gen``, ``acs_array``, two ``sram_64x64``,
+       ``llr_calc``, ``llr_reverse``
+   * - ``llr_merge``
+     - 1
+     - clk_core
+     - Output order by ticket, read responses, clip to the channel's level
+   * - ``llr_fifo``
+     - 1
+     - both
+     - 16-entry asynchronous FIFO with Gray pointers and a two-entry output
+       skid in clk_dec
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_256x64``, ``sram_64x64``, ``clock_gate``, ``sync_2ff`` and
+``rst_sync``.
+
+1.2 Number of units
+-------------------
+
+The parameter ``FB_UNITS`` of ``demod`` sets the number of forward-backward
+units to 1 or 2 (default 2), and the block holds 8 + 2 × FB_UNITS SRAM macros.
+Trial synthesis counts both values (section 8.6), and the one whose placed
+instance count lies nearer the planned 33,000 is kept. A third unit would stand
+idle, because each channel has one read port, which one unit owns at a time.
+Every script and the floorplan serve both values.
+
+2 Input and sample buffers
+==========================
+
+2.1 Input register and packets
+------------------------------
+
+Each channel's inputs are registered beside their pins on every rising
+clk_core edge. A beat with ``ddc{c}_valid`` = 1 and ``ddc{c}_type`` = 0 is a
+sample and goes to pairing. A beat with type 1 is a configuration packet and
+goes to the channel's packet decoder and ``cfg_regs``. Packets never affect
+pairing, so a packet may fall between the two samples of a symbol. The input
+register, the packet decoder and ``cfg_regs`` sit ahead of the clock gate of
+the receive path, so a disabled channel still decodes its packets.
+
+2.2 Symbol pairing
+------------------
+
+Pairing forms a symbol from a sample with ``sym`` = 1 and the next sample of
+the channel, which must have ``sym`` = 0. The index ``idx`` is read from the
+first sample only. The table below gives the action for each sample beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - State
+     - ``sym``
+     - Action
+   * - Expect first
+     - 1
+     - Hold the sample and its idx, expect second.
+   * - Expect first
+     - 0
+     - Orphan. The sample is dropped and a framing error is counted, except
+       before the first ``sym`` beat of an epoch, where it is dropped silently.
+   * - Expect second
+     - 0
+     - The symbol is formed, expect first.
+   * - Expect second
+     - 1
+     - Lost second sample. The pending symbol is dropped, a framing error is
+       counted and its slot is left empty. The beat starts a new symbol.
+
+2.3 Symbol count and index parity
+---------------------------------
+
+The symbol count of a channel numbers the slots of its current epoch, which
+opens when the channel is enabled (section 4.5), and the slot number sets the
+buffer address. Slots are assigned by the following rules
+when a symbol's first sample arrives.
+
+* The first symbol of an epoch gets slot ``idx``, so slot 0 stays empty when
+  the epoch starts on idx = 1.
+* A symbol whose idx differs from the parity of the next free slot is an index
+  break. That slot is left empty, a framing error is counted, and the symbol
+  gets the slot after it.
+* Otherwise the symbol gets the next free slot.
+
+A formed symbol is written to its slot, unless the buffer-full rule of section
+4.4 discards it, and a lost symbol leaves its slot empty. A lost symbol that
+was the first of its epoch takes no slot, and the next symbol starts the count
+again. The parity of a slot therefore always equals the index of the symbol in
+it, and a unit takes k = 4 for even slots and k = 5 for odd ones from the
+address alone.
+
+2.4 Sample buffer
+-----------------
+
+Each channel's buffer holds 1,024 symbols in four ``sram_256x64`` banks. Slot n
+is stored at address a = n mod 1024, in bank a mod 4, word a div 4, so a
+sequential reader visits each bank every fourth cycle. The word holds the four
+matched-filter outputs z\ :sub:`u` (u = 0 to 3) as signed 8-bit values in the
+range −127 to 127, with Re z\ :sub:`u` in bits 16u+15 to 16u+8 and Im
+z\ :sub:`u` in bits 16u+7 to 16u.
+
+At most one symbol arrives every two cycles. A write that meets the read in
+the same bank waits in a two-entry write queue, and reads never wait. The
+channel has one read port, owned by one unit at a time. Bank read data is
+registered in capture flops beside the bank's pins, before the 4:1 bank
+multiplexer, and reaches the units through three pipeline stages of the read
+bus. Each read carries the owner's index and a tag of the unit through this
+pipeline, and returns after a fixed latency.
+
+.. include:: arithmetic.rst
+
+4 Windows
+=========
+
+4.1 Window schedule
+-------------------
+
+Window w of an epoch delivers the LLRs of slots 64w+16 to 64w+79. Its forward
+recursion starts from equal metrics at slot 64w and its backward recursion from
+equal metrics after slot 64w+111, so its span covers slots 64w to 64w+111 and
+starts at buffer address 64w mod 1024. The first 16 slots of an epoch serve
+only as warm-up for window 0. A unit works through the window in the four
+phases below, issuing one buffer read per cycle and stepping its ACS array once
+per read, a fixed number of cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 42
+
+   * - Phase
+     - Slots read
+     - Steps
+     - Forward-metric SRAMs and output
+   * - Forward warm-up
+     - 64w to 64w+15
+     - 16
+     - None
+   * - Forward
+     - 64w+16 to 64w+79
+     - 64
+     - The metrics entering slot 64w+16+j written at address j
+   * - Backward warm-up
+     - 64w+111 down to 64w+80
+     - 32
+     - None
+   * - Backward
+     - 64w+79 down to 64w+16
+     - 64
+     - Address j read, one LLR pair per slot into ``llr_reverse``
+
+A window thus takes 80 forward and 96 backward reads, 176 in all. The unit
+holds back the 113th read (slot 64w+79), which starts the LLR output, until
+its reversal buffer is empty. It releases the channel's read port and is
+free for the next window in the cycle after its last read, while its last
+steps are still in the pipeline. With windows waiting, the dispatcher starts a
+free unit within 4 cycles, so a unit spends at most 180 cycles on a window.
+
+4.2 Dispatch and output order
+-----------------------------
+
+Window w becomes ready once the channel's count passes slot 64w+111, whether
+or not every slot of its span was written. A ready window whose span holds a
+break is skipped at that point (section 4.3). Every other ready window waits
+for dispatch.
+
+The dispatcher gives the oldest waiting window, by the cycle in which it became
+ready and with channel 0 first on a tie, to a free unit, provided that no unit
+owns that channel's read port. A window whose port is owned does not hold back
+a waiting window of the other channel. Windows of one channel are dispatched
+in window order. A unit owns the port from dispatch until it issues its last
+read of the window. Each dispatch carries the next 3-bit ticket, and
+``llr_merge`` takes windows in ticket order.
+
+A unit offers a window to the merge only once all 64 rows of its reversal
+buffer are written. Windows leave the block in dispatch order, each as 64
+beats in slot order starting with slot 64w+16, with ``llr_first`` on the first
+beat and no other beat between them.
+
+4.3 Breaks and skipped windows
+------------------------------
+
+Samples are never stalled. Instead, any of the following events is a break at
+a slot.
+
+* An empty slot, left by an index break or a lost second sample.
+* A symbol discarded because the buffer is full (section 4.4).
+* A disable of the channel (section 4.5), which is a break for every window
+  whose span has started.
+
+A window whose span holds a break is skipped whole and counted in
+``WINDOWS_SKIPPED``, and none of its beats is delivered. An orphan sample
+takes no slot and is no break. A channel whose epoch starts on idx = 1 leaves
+slot 0 empty and therefore skips window 0.
+
+4.4 Buffer full
+---------------
+
+Let w\ :sub:`old` be the oldest window of the channel's epoch that is neither
+skipped nor completely read, including a window whose span is still filling. A
+symbol bound for slot n is discarded when n − 64·w\ :sub:`old` ≥ 1024, with
+w\ :sub:`old` taken as it stands before that cycle. The discarded symbol is
+counted in ``SYMBOLS_DISCARDED``, its slot is a break, and the count moves on
+by one. Section 8.4 gives how much decoder back-pressure the buffers absorb
+before this happens.
+
+4.5 Disable and enable
+----------------------
+
+Writing ``ENABLE`` from 1 to 0 ends the epoch. A half-formed symbol is dropped
+without a framing error. Windows whose span has started (count above 64w) and
+that are not yet dispatched are skipped and counted, while dispatched windows
+finish and are delivered. Later sample beats are ignored and counted nowhere.
+
+Writing ``ENABLE`` from 0 to 1 opens a new epoch with its own window numbering
+from 0. Sample beats are ignored until no unit is reading the channel's buffer
+and no window of the old epoch waits, which takes at most 200 cycles after the
+write while the decoder keeps ``llr_ready`` high. Pairing then starts at the
+next ``sym`` beat. A write of the value that ``ENABLE`` already holds changes
+nothing. Both enable changes take effect from the channel's next beat after the
+packet.
+
+5 Output stage
+==============
+
+``llr_merge`` takes the window of the next ticket from its unit and passes its
+64 beats into ``llr_fifo``, one per cycle while the FIFO has room. Each LLR is
+clipped to the channel's level L, latched from ``CLIP`` of the window's channel
+as its first beat passes, so the whole window uses one level. In rev A0 the
+result is min(max(x, −(L+1)), L), and rev A1 makes the lower limit −L.
+
+A register read response is one beat, and the merge emits it only between
+windows. A response held when a window ends goes out before the next window,
+and when both channels hold one, channel 0 goes first. ``WINDOWS_DONE`` counts
+a window when its 64th beat enters the FIFO.
+
+``llr_fifo`` holds 16 entries of 15 bits (12 data bits, channel, type and first
+flag). Its write side runs on clk_core and its read side on clk_dec, with Gray
+pointers crossing through ``sync_2ff``, and a word is read only under the
+synchronized write pointer. A two-entry skid on clk_dec drives the ``llr_*``
+outputs from flops, and ``llr_ready`` loads only the skid's enables.
+
+6 Resets
+========
+
+6.1 Reset structure
+-------------------
+
+Each domain's reset pin asserts asynchronously and is released through that
+domain's own ``rst_sync``. The FIFO, the skid and ``llr_valid`` are reset when
+either pin is low. This combined reset asserts on both sides at once and is
+released on each side by that side's synchronizer, so a pulse of any length
+clears both pointers together. Data-path registers have no reset. Control
+registers reset to stated values, the registers reached by packets to those of
+Ports and Registers, section 4.
+``test_mode`` = 1 bypasses every ``rst_sync``, the FIFO's included.
+
+6.2 Core reset alone
+--------------------
+
+A low ``rst_core_n`` clears the whole clk_core domain. Both channels are
+disabled with their counters at 0 and ``CLIP`` at 31, the buffers hold no
+epoch, and the units, the dispatcher and the merge are idle, with any held
+response lost. The FIFO and the skid are reset as well, so ``llr_valid`` falls
+at once and a window being delivered is cut short. The decoder side keeps
+running and sees no beat until new windows arrive.
+
+6.3 Decoder reset alone
+-----------------------
+
+A low ``rst_dec_n`` resets the FIFO, the skid and ``llr_valid``, and the core
+keeps running. Samples are accepted and windows are decoded as usual. While
+the FIFO's write side is in reset, the merge discards the rest of a window that
+was leaving and counts it in ``WINDOWS_SKIPPED`` of its channel, discards each
+held response and counts it in ``READS_DROPPED``, and then waits. The units
+back up behind the merge, and the buffers fill under the rule of section 4.4.
+After the release, the merge starts again at the first beat of the next window
+in ticket order, so ``llr_first`` always opens a window at the port.
+
+6.4 Dead times
+--------------
+
+The following dead times hold after a reset or an enable. A beat inside a dead
+time is ignored, and no port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Dead time
+   * - ``rst_core_n`` rises
+     - Beats at the first 3 rising clk_core edges are ignored, and beats from
+       the 4th edge on are accepted. Pairing starts at the first ``sym`` beat
+       without a framing error.
+   * - The later of the two resets rises
+     - ``llr_valid`` stays low at least until the 2nd rising clk_dec edge.
+   * - ``ENABLE`` written from 0 to 1
+     - Sample beats are ignored for up to 200 cycles (section 4.5).
+
+7 Clocks, modes and scan
+========================
+
+7.1 Clocks and crossings
+------------------------
+
+clk_core (7.142 ns, 140 MHz, the down-converter's 280 MHz ADC clock halved)
+clocks everything except the FIFO's read side and the output skid, which run on
+clk_dec (8.0 ns, 125 MHz, the decoder's clock). The two clocks are
+asynchronous. Only the FIFO's Gray pointers, the FIFO words and the combined
+reset cross between them. Each Gray pointer is bounded to 6.0 ns into the first
+stage of its ``sync_2ff``, below one period of either clock, so that at most
+one bit is in flight. A FIFO word is bounded to one clk_dec period, because it
+is read at least two clk_dec edges after it was written. No other path crosses.
+
+7.2 SRAM clock
+--------------
+
+The clock tree delivers every SRAM clock pin about 0.7 ns ahead of the flops
+that drive and capture that SRAM, at the slow corner. Without this skew the
+hold of A_DIN and A_ADDR (up to 1.04 ns at slow) would need 900 to 1,800 delay
+cells in the pin rows. The early edge lengthens the read path by as much and
+shortens the write side, which keeps 4.8 ns for logic and wire (section 8.3).
+
+7.3 Modes
+---------
+
+The block has two modes. In ``func``, ``scan_en`` = 0 and ``test_mode`` = 0.
+In ``shift``, ``scan_en`` = 1 and ``test_mode`` = 1, and both clock pins run at
+20 MHz.
+
+7.4 Scan and clock gates
+------------------------
+
+Full scan uses ``sg13g2_sdfrbpq_1`` for every flop, spare flops included. The
+eight chains are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - clk_core
+     - Every clk_core flop, balanced in length and ordered by placement
+   * - 7
+     - clk_dec
+     - Every clk_dec flop
+
+No chain ends on the first stage of a synchronizer. Clock gates are
+``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``.
+There is one for each unit's datapath, one for each of the 64 rows of each
+reversal buffer, and one for each channel's sample path after the packet
+decoder, 67 gates for FB_UNITS = 1 and 132 for FB_UNITS = 2.
+
+8 Budgets
+=========
+
+8.1 Targets
+-----------
+
+The block is signed off against the following targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Setup corner
+     - Slow, 1.08 V, 125 °C
+   * - Hold corners
+     - Slow and fast
+   * - clk_core
+     - 7.142 ns, uncertainty 0.215 ns setup and 0.05 ns hold
+   * - clk_dec
+     - 8.0 ns, uncertainty 0.25 ns setup and 0.05 ns hold
+   * - Shift mode
+     - 50 ns on both clocks
+   * - On-chip variation
+     - 5% derate on cells and nets, early and late
+   * - Input delay, ``ddc*``
+     - 0 to 2.9 ns after clk_core
+   * - Input delay, ``llr_ready``
+     - 0 to 4.0 ns after clk_dec
+   * - Output delay, ``llr_*``
+     - 0 to 3.6 ns before clk_dec
+   * - Port driver and load
+     - ``sg13g2_buf_4``, 15 fF
+   * - Static IR drop
+     - 3% per rail
+   * - Starting utilization
+     - 46%
+   * - Decoding rate, both channels
+     - At least 40 Msym/s
+   * - Size
+     - About 33,000 placed instances and the SRAM macros
+   * - Spare cells
+     - At least 2% of instances, every point within 60 µm of each type
+
+8.2 Library figures
+-------------------
+
+The budgets rest on the following figures, read from the kit's Liberty at
+0.1 ns input slew and 10 fF load. SRAM constraints are the largest over data
+slews of 0.05 to 0.3 ns, and both macros share them. The SRAMs' fast corner is
+1.32 V at −55 °C, the standard cells' 1.32 V at −40 °C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Slow (ns)
+     - Fast (ns)
+   * - ``sg13g2_sdfrbpq_1`` clock to Q
+     - 0.37
+     - 0.17
+   * - ``sg13g2_sdfrbpq_1`` setup, D
+     - 0.34
+     - 0.14
+   * - ``sg13g2_sdfrbpq_1`` hold, D
+     - −0.23
+     - −0.10
+   * - ``sg13g2_inv_1``
+     - 0.10
+     - 0.05
+   * - ``sg13g2_nand2_1``
+     - 0.15
+     - 0.07
+   * - ``sg13g2_xor2_1``
+     - 0.24
+     - 0.11
+   * - ``sg13g2_mux2_1``, data and select
+     - 0.23 and 0.30
+     - 0.11 and 0.14
+   * - ``sg13g2_buf_4`` into 200 fF
+     - 0.39
+     - 0.19
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.67
+     - 0.31
+   * - SRAM clock to A_DOUT, 10 fF
+     - 5.22
+     - 1.92
+   * - SRAM setup, A_MEN and A_WEN
+     - 0.62
+     - 0.36
+   * - SRAM setup, A_ADDR and A_DIN
+     - below 0
+     - below 0
+   * - SRAM hold, A_DIN
+     - 1.04
+     - 0.39
+   * - SRAM hold, A_ADDR
+     - 0.89
+     - 0.38
+   * - SRAM hold, A_MEN, A_WEN and A_REN
+     - 0.46
+     - 0.23
+
+8.3 Timing budgets
+------------------
+
+A clk_core path at the slow corner has 7.142 − 0.215 = 6.93 ns. The 5% derate
+takes about 0.1 ns on the clock tree and 5% of the data path, which leaves
+about 6.5 ns for clock to Q, logic, wire and setup. Clock insertion delay is
+taken as 1.0 ns at slow and 0.45 ns at fast until the clock tree is built.
+
+The state-metric update is the one loop that cannot be pipelined. Its estimate
+is built up step by step in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 32 18
+
+   * - Step
+     - Cells
+     - Slow (ns)
+   * - Metric register to Q, fanned out to its successors
+     - ``sg13g2_sdfrbpq_1``
+     - 0.45
+   * - Index select, k = 4 or 5
+     - ``mux2``
+     - 0.25
+   * - 8-bit add of the branch metric
+     - Prefix adder, four levels and XOR
+     - 1.00
+   * - Six modulo comparisons in parallel
+     - Sign and zero of an 8-bit difference
+     - 1.15
+   * - One-hot select, fanned out to 8 bits
+     - ``and3``, buffer
+     - 0.35
+   * - 4:1 AND-OR
+     - ``a22oi``, ``nand2``
+     - 0.35
+   * - Wire of the cross-connections
+     -
+     - 1.00
+   * - Setup
+     - ``sg13g2_sdfrbpq_1``
+     - 0.34
+   * - Total
+     -
+     - 4.89
+
+The budgets of the other critical paths are given below. Port paths count the
+port delay, the uncertainty and the insertion delay of the register's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 34 14
+
+   * - Path
+     - Available (ns)
+     - Estimate (ns)
+     - Margin (ns)
+   * - ACS loop
+     - 6.5
+     - 4.9
+     - 1.6
+   * - SRAM read to capture flop
+     - 6.5 + 0.7 early clock
+     - 5.22 + 0.1 wire + 0.34 setup
+     - 1.5
+   * - Flop to SRAM input
+     - 6.5 − 0.7 early clock
+     - 0.37 + 0.62 setup, 4.8 left for logic and wire
+     - 4.8
+   * - SRAM input hold, slow
+     - 1.04 − 0.7 + 0.05 = 0.39 required
+     - 0.35 derated clock to Q, plus wire
+     - about 0
+   * - SRAM input hold, fast
+     - 0.39 − 0.35 + 0.05 = 0.09 required
+     - 0.16 derated clock to Q, plus wire
+     - 0.07
+   * - ``ddc*`` to input register
+     - 7.142 − 2.9 − 0.215 + 1.0 = 5.0
+     - 0.17 buffer + 0.2 wire + 0.34 setup
+     - 4.3
+   * - Input hold at fast, ``ddc*`` and ``llr_ready``
+     - 0.45 − 0.10 + 0.05 = 0.40 required
+     - 0.1 before repair
+     - −0.3 before repair
+   * - Skid to ``llr_*`` pins
+     - 8.0 − 3.6 − 0.25 = 4.15
+     - 1.0 insertion + 0.37 + 0.2 buffer + 0.1 wire
+     - 2.5
+   * - ``llr_ready`` to skid
+     - 8.0 − 4.0 − 0.25 + 1.0 = 4.75
+     - 0.4 buffers + 0.3 ``mux2`` + 0.3 wire + 0.34 setup
+     - 3.4
+   * - Read-bus stage, up to 1 mm
+     - 6.5
+     - 0.37 + 0.39 ``buf_4`` + 0.05 wire + 0.34 setup
+     - 5.3
+
+The early SRAM clock is made of buffer delay, so it shrinks to about 0.35 ns at
+the fast corner, as the hold rows assume. The SRAM input hold is then near zero
+by design, and the repair adds a few delay cells where the wire is shortest.
+Input hold at fast needs one or two ``dlygate4sd3_1`` on each of the 49 input
+nets of the two clocked interfaces, which costs at most 1.3 ns of their setup
+margin.
+
+8.4 Throughput and buffering
+----------------------------
+
+A unit decodes 64 symbols in at most 180 cycles, which is 64/180 × 140 MHz =
+49.8 Msym/s. Against the 40 Msym/s of both channels at full rate, this leaves a
+margin of 24% with FB_UNITS = 1 and a factor of 2.5 with FB_UNITS = 2. A
+channel at 20 Msym/s yields 64 symbols every 448 cycles, of which its read port
+is busy for 176, or 39%. The output carries one beat per clk_dec cycle, 125
+Mbeat/s, against 40 Mbeat/s of LLRs.
+
+Decoder back-pressure fills the LLR FIFO first, then the reversal buffers, then
+the units, and finally the sample buffers. A window becomes the oldest unread
+window no later than when the next window becomes ready, at count
+64·w\ :sub:`old` + 176, so at least 1,024 − 176 = 848 slots remain free when
+the output stops. Each channel thus absorbs 848 symbols, 42.4 µs at 20 Msym/s,
+before it discards any.
+
+8.5 Area estimate
+-----------------
+
+The size below is estimated from operation counts, and the trial synthesis
+count replaces it. Placed instances add tie cells on the flops without reset,
+the clock tree, repair buffers and spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Instances at synthesis
+   * - ``ddc_rx`` and ``cfg_regs``, both channels
+     - 1,000
+   * - ``mf_bank`` with de-tilt, both channels
+     - 7,600
+   * - ``sample_buffer``, both channels
+     - 3,000
+   * - ``window_dispatch``, ``llr_merge``, ``llr_fifo``
+     - 1,500
+   * - ``fb_unit``, each (``bm_gen`` 4,000, ``acs_array`` 4,400, ``llr_calc``
+       6,500, ``llr_reverse`` 1,500, ``fb_ctrl`` 500)
+     - 16,900
+   * - Total for FB_UNITS = 1 and 2
+     - 30,000 and 46,900
+   * - Placed, with about 25% for ties, tree and repair, and the spare cells
+     - 39,600 and 61,500
+
+At an average of 19 µm² per synthesized cell (flops at 63.5 µm² making up about
+a sixth), the standard-cell area at synthesis is 0.57 mm² for FB_UNITS = 1 and
+0.89 mm² for FB_UNITS = 2. The macros add 0.85 mm² and 0.95 mm²
+(section 9.2).
+
+8.6 Trial synthesis
+-------------------
+
+The counts of the first synthesis run replace the estimate of section 8.5 and
+set the outline of section 9.1 and the choice of FB_UNITS.
+
+.. list-table:: Trial synthesis
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - FB_UNITS
+     - Instances at synthesis
+     - Standard-cell area (µm²)
+   * - 1
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+   * - 2
+     - to be filled from the first synthesis run
+     - to be filled from the first synthesis run
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a 4:1 rectangle sized for 46% starting utilization, counted as
+the standard-cell area at synthesis plus the macro area, over the core area.
+From the estimates of section 8.5 this gives the sizes below, which the trial
+synthesis count replaces. Both sides are rounded to whole rows (3.78 µm) and
+sites (0.48 µm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - FB_UNITS
+     - Cells (mm²)
+     - Macros (mm²)
+     - Core (mm²)
+     - Outline (mm)
+   * - 1
+     - 0.57
+     - 0.85
+     - 3.08
+     - 3.51 × 0.88
+   * - 2
+     - 0.89
+     - 0.95
+     - 4.00
+     - 4.00 × 1.00
+
+9.2 Columns and macros
+----------------------
+
+The die is divided, west to east, into the CH0 column, the FB columns and the
+CH1 column, so that both channels' reads travel along the long axis towards
+the units in the middle. The plan below is drawn for FB_UNITS = 2.
+
+::
+
+              ddc0_* pins                                               ddc1_* pins
+       +-----------------+-----------------------+-----------------------+-----------------+
+       | ddc_rx cfg_regs | alpha SRAM, pins S    |    alpha SRAM, pins S | ddc_rx cfg_regs |
+       | mf_bank         |                       |                       |         mf_bank |
+   clk | bank, pins S    |  acs_array  bm_gen    |    bm_gen  acs_array  |    bank, pins S |
+   rst | pin channel ========= read bus band ===================== pin channel            |
+  scan | bank, pins N    |  llr_calc  reverse    |    reverse  llr_calc  |    bank, pins N |
+       | bank, pins S    |                       |                       |    bank, pins S |
+       | pin channel ====>                       |                     <==== pin channel  |
+       | bank, pins N    | alpha SRAM  |  merge fifo skid  | alpha SRAM  |    bank, pins N |
+       +-----------------+-----------------------+-----------------------+-----------------+
+                                            llr_* pins
+
+The macros and their placement are given below. Sizes are from the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - Macro
+     - Count
+     - Size (µm)
+     - Placement
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8
+     - 784.48 × 118.78
+     - Sample banks, two facing pairs in each CH column, upper bank R0, lower
+       bank MX
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 2 × FB_UNITS
+     - 784.48 × 64.36
+     - Forward metrics (alpha SRAMs), one at the north of each FB column in
+       R0 (states 0 to 7) and one at the south in MX (states 8 to 15)
+
+Every pin of a macro lies on Metal2 along one 784 µm edge, with the address
+and control pins near its middle. The macros block Metal1 to Metal4, and
+Metal5, which runs east-west, is the only signal layer over them, so
+north-south wiring passes only beside macros. Each macro's pin edge faces a
+logic region that it reaches without crossing another macro, with at least
+40 µm of rows along it for the capture and drive flops. Each macro has a
+placement halo of 10 µm, reduced to 5 µm on its pin edge, so the pin channel
+between a facing pair is 90 µm high.
+
+The pin channels open towards the FB columns, and the read buses leave along
+them to a band that crosses the FB columns at their middle, where each unit's
+read input and ``bm_gen`` sit. The longest read path, from CH0's westmost pins
+to the far unit, is about 2.9 mm and is split into three stages of at most
+1 mm. Each ``acs_array`` is placed by region as one compact cluster, because of
+its dense cross-wiring.
+
+``llr_merge``, ``llr_fifo`` and the whole clk_dec domain sit in the south gap
+nearest the middle of the die, under the LLR pins. The south forward-metric
+SRAMs are pushed to the outer sides of their FB columns to keep that gap open,
+and with FB_UNITS = 1 the single south SRAM sits at the west side of the
+column. The floorplan script finds macros, pins and regions by query from
+instance names.
+
+9.3 Pins
+--------
+
+The pins are placed by side as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 14 30
+
+   * - Side
+     - Pins
+     - Layer
+     - Position
+   * - North
+     - ``ddc0_*`` (24)
+     - Metal4
+     - Over CH0's input region
+   * - North
+     - ``ddc1_*`` (24)
+     - Metal4
+     - Over CH1's input region
+   * - South
+     - ``llr_*`` (17)
+     - Metal4
+     - Over the clk_dec island
+   * - West
+     - ``clk_core``, ``clk_dec``, ``rst_core_n``, ``rst_dec_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (22)
+     - Metal3
+     - Along CH0's input region and upper pin channel
+   * - East
+     - None
+     -
+     -
+
+9.4 Power grid
+--------------
+
+The grid has Metal1 followpins on every row and TopMetal1 straps running north
+to south across the full height, which are the block's VDD and VSS pins. The
+straps are 4.0 µm wide, with one VDD and one VSS strap in every 150 µm, and
+each crossing with a followpin of its net carries a via stack from Metal1 to
+TopMetal1. A row segment shorter than the pitch, between macros, gets its own
+strap pair.
+
+Over every SRAM, horizontal Metal5 straps 5 µm wide cross its Metal4 supply
+pins and join the TopMetal1 straps above. One VDD and one VSS strap lie over
+the periphery band along the pin edge, where the pins are VDD! and VSS!, and
+one VDD and one VSS strap over the array band, where they are VDDARRAY! and
+VSS!. VDDARRAY! joins VDD. There is no ring and no TopMetal2, which belongs to
+the chip. The feed points, the IR share and the derivation of the drop are
+given in Claystone-DMD Demodulator: Integration Notes, section 4.
+
+9.5 Spare cells
+---------------
+
+A spare cluster holds one ``sg13g2_sdfrbpq_1`` on a clk_core leaf, in a scan
+chain and reset by the core reset, one each of ``inv``, ``nand2``, ``nor2``,
+``xor2`` and ``mux2``, and a tie cell holding their inputs. Every point of the
+standard-cell area must lie within 60 µm of a spare flop and of each spare
+gate type. Clusters are laid by row band as follows.
+
+* Open areas get a staggered grid with a pitch of 100.8 µm (210 sites) along
+  the rows and 75.6 µm (20 rows) across them, alternate rows offset by half a
+  pitch. No point is then farther than 54.6 µm from a cluster.
+* A channel between macros up to 100 µm wide gets a row of clusters along its
+  centre line at a pitch of at most 2·√(60² − (h/2)²) for rows h wide, 84 µm
+  for the 80 µm of rows in a pin channel.
+* A grid point that falls on a macro or halo moves to the nearest free row.
+* Denser fields sit beside each channel's input register (12 ``xor2``, 4
+  ``nand2``, 4 ``nor2``, 2 ``mux2`` and 2 flops) and beside the clip in
+  ``llr_merge`` (8 each of ``nand2``, ``nor2`` and ``inv``, 4 ``xor2`` and 4
+  ``mux2``).
+
+The grid gives about 410 clusters for FB_UNITS = 2, about 2,900 instances or
+4.7% of the placed estimate, and about 290 clusters for FB_UNITS = 1. Spares are placed and fixed at the floorplan,
+before placement, scan insertion and the clock tree, and a script checks their
+coverage over the real rows before placement.
+
+10 Respin provisions
+====================
+
+Rev A1 adds two changes to the rev A0 database using spare cells only. Every
+layer below Metal1, all placements and the clock tree are frozen, so only the
+data pins of the spare flops are rewired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Change
+     - Function
+     - Spares
+   * - 1
+     - Symmetric clip, lower limit −L instead of −(L+1), at the end of
+       ``llr_merge`` in clk_core
+     - About 20 gates, from the field beside the clip
+   * - 2
+     - Spectral inversion bit per channel at ``INVERT`` (address 0x2), which
+       inverts the channel's Q bits ahead of the matched filters from the next
+       symbol's first sample
+     - About 10 ``xor2`` and a flop per channel, from the field beside each
+       input register
+
+Each change is a patch to a copy of the RTL, the rev A1 netlist is proved
+equivalent to the patched RTL, and rev A1 is signed off against the same
+limits. Its GDS
+must XOR clean against rev A0 below Metal1.

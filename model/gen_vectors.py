@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_vectors.py : testbench vectors from the reference model
+# -----------------------------------------------------------------------------
+# Generates tests/cases/<run>.hex, one file for each testbench run, from the
+# reference model. Run from the repository root:
+#   python3 model/gen_vectors.py            (all runs)
+#   python3 model/gen_vectors.py traffic    (one run)
+#
+# A file holds one 32-bit word per line, in hexadecimal, laid out as follows.
+#   header        4 words   magic 0x444d4431, epoch count, word count, 0
+#   epoch table   8 words   channel, flags, beat address, beat count,
+#                           window address, window count, part address, part count
+#   part table    4 words   end beat, symbols written, framing errors, slot count
+#   beats         1 word    bit 21 idx, bit 20 sym, bits 19:10 I, bits 9:0 Q
+#   windows      65 words   bit 31 delivered (not skipped) and bits 15:0 window
+#                           number, then 64 words of LLR1 (11:6) and LLR0 (5:0)
+# The part figures are cumulative from the epoch start, as the channel counters
+# see them once the beats up to the part's end have been applied. Flag bit 0
+# marks a clean epoch, in which symbol n is beats 2n and 2n+1 and takes slot n.
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import demod_model as model  # noqa: E402
+
+MAGIC      = 0x444D4431
+CASES      = Path(__file__).resolve().parent.parent / "tests" / "cases"
+FLAG_CLEAN = 1
+
+
+# -----------------------------------------------------------------------------
+# Epoch streams
+# -----------------------------------------------------------------------------
+class Epoch:
+    def __init__(self, channel, beats, part_ends=(), clean=False):
+        self.channel = channel
+        self.beats = list(beats)
+        self.part_ends = sorted(set(list(part_ends) + [len(self.beats)]))
+        self.clean = clean
+
+
+def cpm_beats(count, seed, first_slot=0, amplitude=model.AMPLITUDE, ebn0_db=9.0, edits=None, lead_orphan=False):
+    """Input beats of count random symbols, with framing faults at chosen symbols.
+
+    edits maps a symbol number to one of: 'lost_symbol' (both beats left out,
+    so the next index repeats), 'lost_second' (second sample left out),
+    'double_sym' (sym also set on the second sample), 'orphan' (an extra
+    second sample follows the symbol).
+    """
+    rng = np.random.default_rng(seed)
+    symbols = rng.integers(0, 4, count)
+    samples = model.modulate(symbols, first_slot, amplitude=amplitude, ebn0_db=ebn0_db, seed=seed + 1)
+    edits = edits or {}
+    beats = []
+    if lead_orphan:
+        beats.append(model.Beat(0, int(samples[0, 1, 0]), int(samples[0, 1, 1]), 0, 0))
+    for j, pair in enumerate(samples):
+        idx = (first_slot + j) % 2
+        first = model.Beat(0, int(pair[0, 0]), int(pair[0, 1]), 1, idx)
+        second = model.Beat(0, int(pair[1, 0]), int(pair[1, 1]), 0, idx)
+        kind = edits.get(j)
+        if kind == "lost_symbol":
+            continue
+        beats.append(first)
+        if kind == "lost_second":
+            continue
+        if kind == "double_sym":
+            second = second._replace(sym=1)
+        beats.append(second)
+        if kind == "orphan":
+            beats.append(second)
+    return beats
+
+
+def full_scale_beats(count, seed):
+    """Symbols driven past full scale, so that inputs sit at -512 and +511."""
+    beats = cpm_beats(count, seed, amplitude=900, ebn0_db=None)
+    rng = np.random.default_rng(seed + 7)
+    corner = rng.random(len(beats)) < 0.1
+    result = []
+    for beat, hard in zip(beats, corner):
+        if hard:
+            beat = beat._replace(i=-512 if beat.i < 0 else 511, q=-512 if beat.q < 0 else 511)
+        result.append(beat)
+    return result
+
+
+def clean_epoch(channel, count, seed, part_symbols=(), **options):
+    beats = cpm_beats(count, seed, **options)
+    return Epoch(channel, beats, [2 * n for n in part_symbols], clean=True)
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+# Every epoch is consumed in list order by its channel. Lengths are in symbols
+# and follow the run's sequence in tb/demod_tb.sv.
+def run_epochs(name):
+    if name == "traffic":
+        return [clean_epoch(0, 700, 101, part_symbols=[330]),
+                clean_epoch(1, 700, 102, part_symbols=[300], ebn0_db=12.0)]
+    if name == "backpressure":
+        return [clean_epoch(0, 760, 201), clean_epoch(1, 760, 202, ebn0_db=6.0)]
+    if name == "overflow":
+        return [clean_epoch(0, 1800, 301), clean_epoch(0, 1800, 302),
+                clean_epoch(0, 1800, 303), clean_epoch(1, 1800, 304)]
+    if name == "disable":
+        # Both disables fall between the two samples of a symbol
+        first = cpm_beats(420, 401)
+        second = cpm_beats(360, 403, lead_orphan=True)
+        third = cpm_beats(620, 402)
+        fourth = cpm_beats(300, 404)
+        return [Epoch(0, first[:-1]), Epoch(0, second), Epoch(1, third[:-1]), Epoch(1, fourth)]
+    if name == "framing":
+        ch0 = cpm_beats(720, 501, lead_orphan=True,
+                        edits={150: "lost_symbol", 330: "double_sym", 520: "lost_second", 600: "orphan"})
+        ch1 = cpm_beats(640, 502, first_slot=1, edits={300: "lost_second", 450: "lost_symbol"})
+        return [Epoch(0, ch0, [len(ch0) // 2]), Epoch(1, ch1)]
+    if name == "saturate":
+        return [Epoch(0, full_scale_beats(560, 601)), Epoch(1, full_scale_beats(560, 602))]
+    if name in ("reset_core", "reset_dec"):
+        seed = 700 if name == "reset_core" else 800
+        count = 260 if name == "reset_core" else 1200
+        rounds = 5 if name == "reset_core" else 1
+        epochs = []
+        for r in range(rounds):
+            epochs.append(Epoch(0, cpm_beats(count, seed + 10 * r, lead_orphan=True)))
+            epochs.append(Epoch(1, cpm_beats(count, seed + 10 * r + 1, lead_orphan=True)))
+        return epochs
+    if name == "workload":
+        return [clean_epoch(0, 2500, 901, part_symbols=[900]),
+                clean_epoch(1, 2500, 902, part_symbols=[900])]
+    raise KeyError(name)
+
+
+RUNS = ["traffic", "backpressure", "overflow", "disable", "framing", "saturate",
+        "reset_core", "reset_dec", "workload"]
+
+
+# -----------------------------------------------------------------------------
+# File
+# -----------------------------------------------------------------------------
+def beat_word(beat):
+    return ((beat.idx & 1) << 21) | ((beat.sym & 1) << 20) | ((beat.i & 0x3FF) << 10) | (beat.q & 0x3FF)
+
+
+def pair_word(pair):
+    return ((int(pair[0]) & 0x3F) << 6) | (int(pair[1]) & 0x3F)
+
+
+def encode(epochs):
+    tables = []
+    beats = []
+    windows = []
+    parts = []
+    for epoch in epochs:
+        result = model.run_channel(epoch.beats)
+        part_rows = []
+        for end in epoch.part_ends:
+            figures = result if end == len(epoch.beats) else model.run_channel(epoch.beats[:end])
+            part_rows.append([end, figures.symbols_written, figures.framing_errors, figures.count])
+        window_rows = []
+        for w in range(len(result.windows)):
+            llr = result.windows[w]
+            if isinstance(llr, str):
+                window_rows.append([w] + [0] * 64)
+            else:
+                window_rows.append([(1 << 31) | w] + [pair_word(pair) for pair in llr])
+        tables.append([epoch, len(beats), len(windows), len(parts), len(epoch.beats), len(window_rows), len(part_rows)])
+        beats += [beat_word(beat) for beat in epoch.beats]
+        windows += window_rows
+        parts += part_rows
+
+    epoch_base = 4
+    part_base = epoch_base + 8 * len(epochs)
+    beat_base = part_base + 4 * len(parts)
+    window_base = beat_base + len(beats)
+    total = window_base + 65 * len(windows)
+    words = [MAGIC, len(epochs), total, 0]
+    for epoch, beat_at, window_at, part_at, beat_count, window_count, part_count in tables:
+        words += [epoch.channel, FLAG_CLEAN if epoch.clean else 0,
+                  beat_base + beat_at, beat_count,
+                  window_base + 65 * window_at, window_count,
+                  part_base + 4 * part_at, part_count]
+    for row in parts:
+        words += row
+    words += beats
+    for row in windows:
+        words += row
+    assert len(words) == total
+    return words
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors.")
+    parser.add_argument("runs", nargs="*", default=RUNS)
+    parser.add_argument("--out", type=Path, default=CASES)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name in args.runs:
+        words = encode(run_epochs(name))
+        text = "".join(f"{word & 0xFFFFFFFF:08x}\n" for word in words)
+        (args.out / f"{name}.hex").write_text(text)
+        print(f"{name}: {len(words)} words")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,206 @@
+# -----------------------------------------------------------------------------
+# test_model.py : checks of the data-path reference model
+# -----------------------------------------------------------------------------
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+import demod_model as m
+import gen_tables as t
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+
+
+def random_symbols(count, seed):
+    return np.random.default_rng(seed).integers(0, 4, count)
+
+
+def spans_holding(slot, count):
+    return {w for w in range(count // 64) if 64 * w <= slot < 64 * w + m.SPAN}
+
+
+# -----------------------------------------------------------------------------
+# Constants package
+# -----------------------------------------------------------------------------
+
+
+def test_package_matches_generator():
+    text = (REPOSITORY / "rtl" / "demod_tables_pkg.sv").read_text()
+    assert text == t.package_text()
+
+
+def test_tables_in_range():
+    for table in (t.DETILT_COS, t.DETILT_SIN):
+        assert min(table) >= -127 and max(table) <= 127
+    flat = np.array([t.MF_COS, t.MF_SIN])
+    assert flat.min() >= -127 and flat.max() <= 127
+    largest = t.MF_LIMIT * max(c + s for c, s in zip(t.BM_COS, t.BM_SIN))
+    assert (largest + t.BM_OFFSET) >> t.BM_SHIFT == t.BM_MAX
+
+
+# -----------------------------------------------------------------------------
+# Decoding
+# -----------------------------------------------------------------------------
+
+
+def test_noise_free_zero_errors():
+    symbols = random_symbols(20480, seed=11)
+    windows = m.decode_stream(m.modulate(symbols, seed=11))
+    errors, bits = m.bit_errors(symbols, windows)
+    assert bits >= 2 * 20000 - 2 * 192
+    assert errors == 0
+
+
+def test_error_count_sees_a_bad_window():
+    symbols = random_symbols(640, seed=12)
+    windows = m.decode_stream(m.modulate(symbols, seed=12))
+    windows[3] = windows[3].copy()
+    windows[3][5, 1] = 0
+    assert m.bit_errors(symbols, windows)[0] == 1
+
+
+def test_start_on_index_one():
+    symbols = random_symbols(1279, seed=13)
+    beats = m.sample_beats(m.modulate(symbols, first_slot=1, seed=13), first_slot=1)
+    result = m.run_channel(beats)
+    assert result.slot_state[0] == m.EMPTY
+    assert result.count == 1280
+    assert result.windows[0] == m.SKIPPED
+    assert result.windows_skipped == 1
+    assert result.framing_errors == 0
+    decoded = {w: llr for w, llr in result.windows.items() if w > 0}
+    assert len(decoded) == 18
+    assert m.bit_errors(symbols, decoded, first_slot=1) == (0, 18 * 128)
+
+
+def test_breaks_mid_stream():
+    symbols = random_symbols(1600, seed=14)
+    beats = m.sample_beats(m.modulate(symbols, seed=14))
+
+    # Symbol 500 lost whole, so symbol 501 repeats idx 1; symbol 900 loses its second sample
+    beats = beats[:1000] + beats[1002:1801] + beats[1802:]
+    result = m.run_channel(beats)
+    assert result.framing_errors == 2
+    assert result.slot_state[500] == m.EMPTY
+    assert result.slot_state[900] == m.EMPTY
+    assert result.count == 1600
+
+    broken = spans_holding(500, 1600) | spans_holding(900, 1600)
+    skipped = {w for w, llr in result.windows.items() if isinstance(llr, str)}
+    assert skipped == broken
+    decoded = {w: llr for w, llr in result.windows.items() if w not in broken}
+    assert max(decoded) > max(broken)
+    assert m.bit_errors(symbols, decoded) == (0, 128 * len(decoded))
+
+
+def test_first_symbol_loses_second_sample():
+    symbols = random_symbols(640, seed=21)
+    beats = m.sample_beats(m.modulate(symbols, seed=21))
+    result = m.run_channel(beats[:1] + beats[2:])
+    assert result.framing_errors == 1
+    assert result.slot_state[:2] == [m.EMPTY, m.WRITTEN]
+    assert result.windows[0] == m.SKIPPED
+    decoded = {w: llr for w, llr in result.windows.items() if w > 0}
+    assert len(decoded) == 8
+    assert m.bit_errors(symbols, decoded) == (0, 128 * 8)
+
+
+def test_discarded_slot_and_orphans():
+    symbols = random_symbols(640, seed=15)
+    beats = m.sample_beats(m.modulate(symbols, seed=15))
+    orphan = m.Beat(0, 0, 0, 0, 0)
+    packet = m.Beat(1, 0x200, 0, 1, 1)
+    beats = [orphan] + beats[:300] + [packet, orphan] + beats[300:]
+    result = m.run_channel(beats, discarded=[400])
+    assert result.framing_errors == 1
+    assert result.symbols_discarded == 1
+    assert result.symbols_written == 639
+    assert result.slot_state[400] == m.DISCARDED
+    skipped = {w for w, llr in result.windows.items() if isinstance(llr, str)}
+    assert skipped == spans_holding(400, 640)
+    decoded = {w: llr for w, llr in result.windows.items() if w not in skipped}
+    assert m.bit_errors(symbols, decoded) == (0, 128 * len(decoded))
+
+
+def test_saturating_input():
+    symbols = random_symbols(4096, seed=16)
+    samples = m.modulate(symbols, amplitude=640, seed=16)
+    assert samples.min() == m.INPUT_MIN and samples.max() == m.INPUT_MAX
+    z = m.front_end(samples, np.arange(len(symbols)))
+    assert z.min() == -t.MF_LIMIT and z.max() == t.MF_LIMIT
+    assert np.mean(np.abs(z) == t.MF_LIMIT) > 0.05
+    errors, bits = m.bit_errors(symbols, m.decode_stream(samples))
+    assert bits > 0 and errors == 0
+
+
+def test_ber_falls_with_snr():
+    rows = m.ber_table((6.0, 9.0, 12.0), count=8192, seed=17)
+    rates = [errors / bits for _, errors, bits in rows]
+    assert 0.02 < rates[0] < 0.2
+    assert rates[0] > rates[1] > rates[2]
+    assert rates[2] < 2e-3
+
+
+def test_clip():
+    values = np.arange(m.LLR_MIN, m.LLR_MAX + 1)
+    a0 = m.clip_llr(values, 7, "A0")
+    a1 = m.clip_llr(values, 7, "A1")
+    assert a0.min() == -8 and a0.max() == 7
+    assert a1.min() == -7 and a1.max() == 7
+    assert np.array_equal(m.clip_llr(values, 31, "A0"), values)
+    assert np.array_equal(a0[values == 3], [3])
+    with pytest.raises(ValueError):
+        m.clip_llr(values, 0)
+
+
+def test_word_packing():
+    z = np.array([[-127, 127], [0, -1], [5, -5], [100, -100]])
+    word = m.pack_word(z)
+    assert (word >> 8) & 0xFF == 0x81
+    assert word & 0xFF == 0x7F
+    assert np.array_equal(m.unpack_word(word), z)
+
+
+# -----------------------------------------------------------------------------
+# Modulo metrics
+# -----------------------------------------------------------------------------
+
+
+def test_modulo_compare_equals_true_max():
+    rng = np.random.default_rng(18)
+    base = rng.integers(0, 100000, size=(20000, 1))
+    exact = base + rng.integers(0, 94, size=(20000, 4))
+    assert np.array_equal(m.modulo_max(exact % 256), exact.max(axis=1) % 256)
+
+
+def test_modulo_compare_fails_beyond_bound():
+    exact = np.array([[0, 130, 60, 10]])
+    with pytest.raises(ArithmeticError):
+        m.modulo_max(exact % 256)
+
+
+@pytest.mark.parametrize("case", ["extreme", "noisy", "saturated"])
+def test_metric_spread_bound(case):
+    stats = m.MetricStats()
+    if case == "extreme":
+        rng = np.random.default_rng(19)
+        gamma = 31 * rng.integers(0, 2, size=(64, m.SPAN, 16, 4))
+        m.decode_windows(gamma, stats)
+    else:
+        symbols = random_symbols(20480, seed=20)
+        if case == "noisy":
+            samples = m.modulate(symbols, ebn0_db=2.0, seed=20)
+        else:
+            samples = m.modulate(symbols, amplitude=2000, ebn0_db=6.0, seed=20)
+        m.decode_stream(samples, stats=stats)
+    assert stats.steps == m.SPAN + m.WINDOW
+    assert stats.spread <= 62
+    assert stats.candidate_difference <= 93
+
+
+def test_metric_check_fails_on_wide_metrics():
+    gamma = np.zeros((1, m.SPAN, 16, 4), dtype=np.int64)
+    gamma[0, :, 0, 0] = 200
+    with pytest.raises(ArithmeticError):
+        m.decode_windows(gamma, m.MetricStats())
