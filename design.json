@@ -35,7 +35,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=traffic"]
+    "plusargs": ["+test=traffic", "+test=backpressure", "+test=overflow", "+test=disable",
+                 "+test=framing", "+test=saturate", "+test=reset_core", "+test=reset_dec",
+                 "+test=workload"]
   },
   "spec": "doc/plan.rst",
   "model": "model/demod_model.py",

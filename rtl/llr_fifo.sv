@@ -1,0 +1,138 @@
+// -----------------------------------------------------------------------------
+// llr_fifo.sv : asynchronous LLR FIFO with output skid
+// -----------------------------------------------------------------------------
+module llr_fifo (
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        write,
+  input  logic [14:0] write_word,
+  output logic        full,
+
+  input  logic        clk_dec,
+  input  logic        dec_rst_n,
+  output logic        llr_valid,
+  input  logic        llr_ready,
+  output logic [11:0] llr_data,
+  output logic        llr_chan,
+  output logic        llr_type,
+  output logic        llr_first
+);
+
+  function automatic logic [4:0] to_gray(input logic [4:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Write side, clk_core
+  // ---------------------------------------------------------------------------
+
+  logic [14:0] memory [16];
+  logic [4:0]  write_pointer;
+  logic [4:0]  write_gray;
+  logic [4:0]  read_gray_synced;
+  logic        push;
+
+  assign full = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
+  assign push = write & ~full;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_pointer <= 5'd0;
+      write_gray    <= 5'd0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 5'd1;
+      write_gray    <= to_gray(write_pointer + 5'd1);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (push)
+      memory[write_pointer[3:0]] <= write_word;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointer synchronizers
+  // ---------------------------------------------------------------------------
+
+  logic [4:0] read_gray;
+  logic [4:0] write_gray_synced;
+
+  sync_2ff #(
+    .WIDTH (5)
+  ) u_read_gray_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_synced)
+  );
+
+  sync_2ff #(
+    .WIDTH (5)
+  ) u_write_gray_sync (
+    .clk   (clk_dec),
+    .rst_n (dec_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_synced)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read side, clk_dec
+  // ---------------------------------------------------------------------------
+  // Words are read only below the synchronized write pointer. The FIFO pops
+  // only into an empty spare entry, so llr_ready reaches nothing but the
+  // enables of the output and spare registers.
+
+  logic [4:0]  read_pointer;
+  logic        empty;
+  logic        pull;
+  logic [14:0] head_word;
+  logic        spare_valid;
+  logic [14:0] spare_word;
+  logic [14:0] output_word;
+
+  assign empty     = read_gray == write_gray_synced;
+  assign pull      = ~empty & ~spare_valid;
+  assign head_word = memory[read_pointer[3:0]];
+
+  always_ff @(posedge clk_dec or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      read_pointer <= 5'd0;
+      read_gray    <= 5'd0;
+    end else if (pull) begin
+      read_pointer <= read_pointer + 5'd1;
+      read_gray    <= to_gray(read_pointer + 5'd1);
+    end
+  end
+
+  // Output skid
+  logic output_load;
+  logic spare_load;
+
+  assign output_load = (llr_ready | ~llr_valid) & (spare_valid | pull);
+  assign spare_load  = pull & llr_valid & ~llr_ready;
+
+  always_ff @(posedge clk_dec or negedge dec_rst_n) begin
+    if (!dec_rst_n) begin
+      llr_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+      output_word <= 15'd0;
+    end else begin
+      if (llr_ready | ~llr_valid)
+        llr_valid <= spare_valid | pull;
+      if (spare_valid)
+        spare_valid <= ~llr_ready;
+      else
+        spare_valid <= spare_load;
+      if (output_load)
+        output_word <= spare_valid ? spare_word : head_word;
+    end
+  end
+
+  always_ff @(posedge clk_dec) begin
+    if (spare_load)
+      spare_word <= head_word;
+  end
+
+  assign {llr_type, llr_chan, llr_first, llr_data} = output_word;
+
+endmodule

@@ -1,0 +1,201 @@
+// -----------------------------------------------------------------------------
+// llr_merge.sv : ticket-ordered LLR output, clip and read responses
+// -----------------------------------------------------------------------------
+module llr_merge #(
+  parameter int UNITS       = 2,
+  parameter int OWNER_WIDTH = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  fifo_rst_n,
+
+  input  logic [UNITS-1:0]      unit_valid,
+  output logic [UNITS-1:0]      unit_ready,
+  input  logic [UNITS-1:0][11:0] unit_data,
+  input  logic [UNITS-1:0]      unit_first,
+  input  logic [UNITS-1:0]      unit_last,
+  input  logic [UNITS-1:0]      unit_chan,
+  input  logic [UNITS-1:0][2:0] unit_ticket,
+
+  input  logic [1:0]            response_valid,
+  input  logic [1:0][11:0]      response_data,
+  output logic [1:0]            response_taken,
+  output logic [1:0]            response_flushed,
+
+  input  logic [1:0][4:0]       clip_level,
+  output logic [1:0]            window_delivered,
+  output logic [1:0]            window_cut,
+
+  output logic                  fifo_write,
+  output logic [14:0]           fifo_word,
+  input  logic                  fifo_full
+);
+
+  // ---------------------------------------------------------------------------
+  // Clip
+  // ---------------------------------------------------------------------------
+  // Rev A0 limits each LLR to -(L+1) .. L.
+
+  function automatic logic [5:0] clip(input logic signed [5:0] value, input logic [4:0] level);
+    logic signed [6:0] upper;
+    logic signed [6:0] lower;
+    upper = {2'b00, level};
+    lower = -upper - 7'sd1;
+    if (7'(value) > upper)
+      return upper[5:0];
+    else if (7'(value) < lower)
+      return lower[5:0];
+    else
+      return value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Window selection by ticket
+  // ---------------------------------------------------------------------------
+
+  logic                   in_window;
+  logic                   dropping;
+  logic [OWNER_WIDTH-1:0] current_unit;
+  logic                   current_chan;
+  logic [4:0]             limit;
+  logic [2:0]             next_ticket;
+
+  logic [UNITS-1:0]       opening_match;
+  logic                   opening_valid;
+  logic [OWNER_WIDTH-1:0] opening_unit;
+  logic                   fifo_open;
+  logic                   beat_valid;
+  logic [11:0]            beat_data;
+  logic                   beat_first;
+  logic                   beat_last;
+  logic                   beat_chan;
+  logic [4:0]             beat_limit;
+  logic                   send_response;
+  logic                   response_chan;
+  logic                   open_window;
+  logic                   write_beat;
+  logic                   drop_beat;
+
+  always_comb begin
+    opening_valid = 1'b0;
+    opening_unit  = '0;
+    for (int i = 0; i < UNITS; i++) begin
+      opening_match[i] = unit_first[i] & (unit_ticket[i] == next_ticket);
+      if (unit_valid[i] & opening_match[i]) begin
+        opening_valid = 1'b1;
+        opening_unit  = OWNER_WIDTH'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    beat_valid = 1'b0;
+    beat_data  = 12'd0;
+    beat_first = 1'b0;
+    beat_last  = 1'b0;
+    beat_chan  = 1'b0;
+    for (int i = 0; i < UNITS; i++) begin
+      if (OWNER_WIDTH'(i) == (in_window ? current_unit : opening_unit)) begin
+        beat_valid = unit_valid[i];
+        beat_data  = unit_data[i];
+        beat_first = unit_first[i];
+        beat_last  = unit_last[i];
+        beat_chan  = unit_chan[i];
+      end
+    end
+  end
+
+  // fifo_down rises with the FIFO reset and falls one edge after its release,
+  // so the merge never samples the asynchronous assertion itself
+  logic fifo_down;
+
+  always_ff @(posedge clk or negedge fifo_rst_n) begin
+    if (!fifo_rst_n)
+      fifo_down <= 1'b1;
+    else
+      fifo_down <= 1'b0;
+  end
+
+  assign fifo_open = ~fifo_down & ~fifo_full;
+
+  // Responses go between windows, channel 0 first
+  assign send_response = ~in_window & (|response_valid) & fifo_open;
+  assign response_chan = ~response_valid[0];
+  assign open_window   = ~in_window & ~(|response_valid) & opening_valid & fifo_open;
+
+  // While the FIFO is in reset the rest of a leaving window is popped unused
+  assign drop_beat  = in_window & beat_valid & (dropping | fifo_down);
+  assign write_beat = open_window | (in_window & beat_valid & ~dropping & fifo_open);
+
+  // Ready never depends on the unit's own valid
+  always_comb begin
+    for (int i = 0; i < UNITS; i++) begin
+      if (in_window)
+        unit_ready[i] = (OWNER_WIDTH'(i) == current_unit) & (dropping | fifo_down | fifo_open);
+      else
+        unit_ready[i] = opening_match[i] & ~(|response_valid) & fifo_open;
+    end
+  end
+
+  always_comb begin
+    response_taken   = 2'b00;
+    response_flushed = 2'b00;
+    if (send_response)
+      response_taken[response_chan] = 1'b1;
+    if (fifo_down)
+      response_flushed = response_valid;
+  end
+
+  // ---------------------------------------------------------------------------
+  // FIFO write
+  // ---------------------------------------------------------------------------
+
+  assign beat_limit = in_window ? limit : clip_level[beat_chan];
+  assign fifo_write = send_response | write_beat;
+
+  always_comb begin
+    if (send_response)
+      fifo_word = {1'b1, response_chan, 1'b0, response_data[response_chan]};
+    else
+      fifo_word = {1'b0, beat_chan, beat_first,
+                   clip(beat_data[11:6], beat_limit), clip(beat_data[5:0], beat_limit)};
+  end
+
+  always_comb begin
+    window_delivered = 2'b00;
+    window_cut       = 2'b00;
+    if (in_window & write_beat & beat_last)
+      window_delivered[current_chan] = 1'b1;
+    if (drop_beat & beat_last)
+      window_cut[current_chan] = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_window    <= 1'b0;
+      dropping     <= 1'b0;
+      current_unit <= '0;
+      current_chan <= 1'b0;
+      limit        <= 5'd31;
+      next_ticket  <= 3'd0;
+    end else begin
+      if (open_window) begin
+        in_window    <= 1'b1;
+        current_unit <= opening_unit;
+        current_chan <= beat_chan;
+        limit        <= clip_level[beat_chan];
+      end else if ((write_beat | drop_beat) & beat_last) begin
+        in_window   <= 1'b0;
+        dropping    <= 1'b0;
+        next_ticket <= next_ticket + 3'd1;
+      end else if (in_window & fifo_down) begin
+        dropping <= 1'b1;
+      end
+    end
+  end
+
+endmodule

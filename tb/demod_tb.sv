@@ -1,0 +1,1711 @@
+// -----------------------------------------------------------------------------
+// demod_tb.sv : self-checking testbench of the demodulator
+// -----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module demod_tb;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+  localparam int  CASE_WORDS   = 1 << 18;
+  localparam int  CASE_MAGIC   = 32'h444d4431;
+  localparam int  MAX_EPOCHS   = 32;
+  localparam int  MAX_WINDOWS  = 2048;
+  localparam int  QUEUE_DEPTH  = 64;
+  localparam int  SCRIPT_DEPTH = 8;
+  localparam int  CLIP_HISTORY = 64;
+  localparam int  MAX_ERRORS   = 20;
+  localparam bit  REV_A1       = 1'b0;
+
+  localparam logic [3:0] REG_CTRL      = 4'h0;
+  localparam logic [3:0] REG_CLIP      = 4'h1;
+  localparam logic [3:0] REG_INVERT    = 4'h2;
+  localparam logic [3:0] REG_SYMBOLS   = 4'h4;
+  localparam logic [3:0] REG_DONE      = 4'h5;
+  localparam logic [3:0] REG_SKIPPED   = 4'h6;
+  localparam logic [3:0] REG_DISCARDED = 4'h7;
+  localparam logic [3:0] REG_FRAMING   = 4'h8;
+  localparam logic [3:0] REG_DROPPED   = 4'h9;
+
+  localparam int PACE_NOMINAL = 0;
+  localparam int PACE_FULL    = 1;
+  localparam int PACE_RANDOM  = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALL  = 2;
+  localparam int READY_BURST  = 3;
+
+  localparam int EP_IDLE   = 0;
+  localparam int EP_LIVE   = 1;
+  localparam int EP_CLOSED = 2;
+  localparam int EP_RESET  = 3;
+
+  localparam int TRIGGER_BEAT30 = 0;
+  localparam int TRIGGER_STALL  = 1;
+
+  // A window's clip level is latched when its first beat leaves the merge,
+  // up to this long previous the beat shows at the port with the decoder ready.
+  localparam real CLIP_LATENCY_NS = 600.0;
+
+  // One unit decodes a window in at most this many clk_core cycles
+  localparam real UNIT_WINDOW_CYCLES = 180.0;
+  localparam int  RATE_SKIP_WINDOWS  = 4;
+  localparam int  RATE_WINDOWS       = 24;
+
+  // ---------------------------------------------------------------------------
+  // Beat of an input port
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic       between;
+    logic       ignored;
+    logic       any;
+    logic       may_drop;
+    logic       is_sample;
+    logic       sym;
+    logic       idx;
+    logic [9:0] i;
+    logic [9:0] q;
+  } beat_t;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  logic clk_core   = 1'b0;
+  logic clk_dec    = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_dec_n  = 1'b0;
+
+  real     core_period = 7.142;
+  real     dec_period  = 8.0;
+  int      seed        = 1;
+  realtime last_core_edge = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.142;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // The clk_dec phase moves with the seed, so runs meet the crossing differently
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    #(1.3 + 0.7 * (seed % 7));
+    forever #(dec_period / 2.0) clk_dec = ~clk_dec;
+  end
+
+  always @(posedge clk_core)
+    last_core_edge = $realtime;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic        ddc0_valid;
+  logic        ddc0_type;
+  logic [9:0]  ddc0_i;
+  logic [9:0]  ddc0_q;
+  logic        ddc0_sym;
+  logic        ddc0_idx;
+  logic        ddc1_valid;
+  logic        ddc1_type;
+  logic [9:0]  ddc1_i;
+  logic [9:0]  ddc1_q;
+  logic        ddc1_sym;
+  logic        ddc1_idx;
+  logic        llr_valid;
+  logic        llr_ready = 1'b0;
+  logic [11:0] llr_data;
+  logic        llr_chan;
+  logic        llr_type;
+  logic        llr_first;
+  logic [7:0]  scan_out;
+
+  demod dut (
+    .clk_core   (clk_core),
+    .clk_dec    (clk_dec),
+    .rst_core_n (rst_core_n),
+    .rst_dec_n  (rst_dec_n),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out),
+    .ddc0_valid (ddc0_valid),
+    .ddc0_type  (ddc0_type),
+    .ddc0_i     (ddc0_i),
+    .ddc0_q     (ddc0_q),
+    .ddc0_sym   (ddc0_sym),
+    .ddc0_idx   (ddc0_idx),
+    .ddc1_valid (ddc1_valid),
+    .ddc1_type  (ddc1_type),
+    .ddc1_i     (ddc1_i),
+    .ddc1_q     (ddc1_q),
+    .ddc1_sym   (ddc1_sym),
+    .ddc1_idx   (ddc1_idx),
+    .llr_valid  (llr_valid),
+    .llr_ready  (llr_ready),
+    .llr_data   (llr_data),
+    .llr_chan   (llr_chan),
+    .llr_type   (llr_type),
+    .llr_first  (llr_first)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Errors and the verdict
+  // ---------------------------------------------------------------------------
+  int    errors = 0;
+  string first_error = "";
+  string test_name = "";
+  bit    verbose = 1'b0;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL: %s", first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic error(input string message);
+    errors++;
+    if (errors == 1)
+      first_error = $sformatf("%s at %0.1f ns", message, $realtime);
+    if (errors <= MAX_ERRORS)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  function automatic string pick(input bit condition, input string when_set, input string when_clear);
+    return condition ? when_set : when_clear;
+  endfunction
+
+  task automatic note(input string message);
+    $display("%0.1f ns: %s", $realtime, message);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+  // ---------------------------------------------------------------------------
+  // A private generator keeps the timing of a run the same whatever seeds the
+  // simulator's own generator.
+  logic [31:0] random_state = 32'h2545f491;
+
+  function automatic int random_below(input int limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % limit);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case data
+  // ---------------------------------------------------------------------------
+  logic [31:0] case_mem [CASE_WORDS];
+
+  int ep_count = 0;
+  int ep_chan      [MAX_EPOCHS];
+  int ep_clean     [MAX_EPOCHS];
+  int ep_beat_at   [MAX_EPOCHS];
+  int ep_beats     [MAX_EPOCHS];
+  int ep_win_at    [MAX_EPOCHS];
+  int ep_wins      [MAX_EPOCHS];
+  int ep_part_at   [MAX_EPOCHS];
+  int ep_parts     [MAX_EPOCHS];
+  int ep_gw        [MAX_EPOCHS];
+
+  // Epoch progress
+  int ep_state     [MAX_EPOCHS];
+  int ep_next_w    [MAX_EPOCHS];
+  int ep_lossy     [MAX_EPOCHS];
+  int ep_part_next [MAX_EPOCHS];
+  int ep_formed    [MAX_EPOCHS];
+  int ep_framing   [MAX_EPOCHS];
+  int ep_slots     [MAX_EPOCHS];
+
+  bit win_delivered [MAX_WINDOWS];
+  bit win_excused   [MAX_WINDOWS];
+
+  // Epochs of each channel in file order
+  int chan_eps   [2][MAX_EPOCHS];
+  int chan_ep_n  [2];
+  int chan_used  [2];
+  int chan_lo    [2];
+  int chan_live  [2];
+
+  task automatic load_case();
+    string path;
+    int    total_windows;
+    path = {"tests/cases/", test_name, ".hex"};
+    for (int a = 0; a < 4; a++)
+      case_mem[a] = 32'h0;
+    $readmemh(path, case_mem);
+    if (case_mem[0] != CASE_MAGIC) begin
+      error($sformatf("cannot read %s", path));
+      finish_run();
+    end
+    ep_count = int'(case_mem[1]);
+    if (ep_count > MAX_EPOCHS || int'(case_mem[2]) > CASE_WORDS) begin
+      error($sformatf("%s is larger than the bench's tables", path));
+      finish_run();
+    end
+    total_windows = 0;
+    for (int c = 0; c < 2; c++) begin
+      chan_ep_n[c] = 0;
+      chan_used[c] = 0;
+      chan_lo[c] = 0;
+      chan_live[c] = -1;
+    end
+    for (int e = 0; e < ep_count; e++) begin
+      ep_chan[e]    = int'(case_mem[4 + 8 * e]);
+      ep_clean[e]   = int'(case_mem[5 + 8 * e]) & 1;
+      ep_beat_at[e] = int'(case_mem[6 + 8 * e]);
+      ep_beats[e]   = int'(case_mem[7 + 8 * e]);
+      ep_win_at[e]  = int'(case_mem[8 + 8 * e]);
+      ep_wins[e]    = int'(case_mem[9 + 8 * e]);
+      ep_part_at[e] = int'(case_mem[10 + 8 * e]);
+      ep_parts[e]   = int'(case_mem[11 + 8 * e]);
+      ep_gw[e]      = total_windows;
+      total_windows += ep_wins[e];
+      ep_state[e]   = EP_IDLE;
+      ep_next_w[e]  = 0;
+      ep_lossy[e]   = 0;
+      ep_part_next[e] = 0;
+      ep_formed[e]  = 0;
+      ep_framing[e] = 0;
+      ep_slots[e]   = 0;
+      chan_eps[ep_chan[e]][chan_ep_n[ep_chan[e]]] = e;
+      chan_ep_n[ep_chan[e]]++;
+    end
+    if (total_windows > MAX_WINDOWS) begin
+      error("too many windows in the case file");
+      finish_run();
+    end
+    for (int g = 0; g < MAX_WINDOWS; g++) begin
+      win_delivered[g] = 1'b0;
+      win_excused[g] = 1'b0;
+    end
+  endtask
+
+  function automatic bit window_valid(input int e, input int w);
+    return case_mem[ep_win_at[e] + 65 * w][31];
+  endfunction
+
+  function automatic logic [11:0] window_raw(input int e, input int w, input int beat);
+    return case_mem[ep_win_at[e] + 65 * w + 1 + beat][11:0];
+  endfunction
+
+  function automatic int ready_windows(input int slots);
+    return slots >= 112 ? (slots - 112) / 64 + 1 : 0;
+  endfunction
+
+  function automatic bit span_overlaps(input int w, input int low, input int high);
+    return 64 * w < high && 64 * w + 112 > low;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register shadows and expected counters
+  // ---------------------------------------------------------------------------
+  int shadow_ctrl [2];
+  int shadow_clip [2];
+
+  realtime clip_time  [2][CLIP_HISTORY];
+  int      clip_value [2][CLIP_HISTORY];
+  int      clip_n     [2];
+
+  // Counts since the last core reset
+  int closed_formed   [2];
+  int closed_framing  [2];
+  int closed_windows  [2];
+  int seen_done       [2];
+  int seen_partial    [2];
+  int seen_dropped    [2];
+  int known_discarded [2];
+  bit discard_unknown [2];
+  int cut_budget = 0;
+
+  task automatic clip_record(input int c, input int level);
+    if (clip_n[c] == CLIP_HISTORY) begin
+      for (int k = 1; k < CLIP_HISTORY; k++) begin
+        clip_time[c][k - 1] = clip_time[c][k];
+        clip_value[c][k - 1] = clip_value[c][k];
+      end
+      clip_n[c]--;
+    end
+    clip_time[c][clip_n[c]] = $realtime;
+    clip_value[c][clip_n[c]] = level;
+    clip_n[c]++;
+  endtask
+
+  task automatic clear_core_state();
+    for (int c = 0; c < 2; c++) begin
+      shadow_ctrl[c] = 0;
+      shadow_clip[c] = 31;
+      clip_record(c, 31);
+      closed_formed[c] = 0;
+      closed_framing[c] = 0;
+      closed_windows[c] = 0;
+      seen_done[c] = 0;
+      seen_partial[c] = 0;
+      seen_dropped[c] = 0;
+      known_discarded[c] = 0;
+      discard_unknown[c] = 1'b0;
+    end
+    cut_budget = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Input drivers
+  // ---------------------------------------------------------------------------
+  logic       in_valid [2] = '{1'b0, 1'b0};
+  logic       in_type  [2] = '{1'b0, 1'b0};
+  logic       in_sym   [2] = '{1'b0, 1'b0};
+  logic       in_idx   [2] = '{1'b0, 1'b0};
+  logic [9:0] in_i     [2] = '{10'h0, 10'h0};
+  logic [9:0] in_q     [2] = '{10'h0, 10'h0};
+
+  assign ddc0_valid = in_valid[0];
+  assign ddc0_type  = in_type[0];
+  assign ddc0_sym   = in_sym[0];
+  assign ddc0_idx   = in_idx[0];
+  assign ddc0_i     = in_i[0];
+  assign ddc0_q     = in_q[0];
+  assign ddc1_valid = in_valid[1];
+  assign ddc1_type  = in_type[1];
+  assign ddc1_sym   = in_sym[1];
+  assign ddc1_idx   = in_idx[1];
+  assign ddc1_i     = in_i[1];
+  assign ddc1_q     = in_q[1];
+
+  // Sample stream
+  int play_next  [2] = '{0, 0};
+  int play_stop  [2] = '{0, 0};
+  int play_pace  [2] = '{0, 0};
+  int pace_phase [2] = '{0, 3};
+  int pace_gap   [2] = '{0, 0};
+  bit mid_symbol [2] = '{1'b0, 1'b0};
+  bit junk_on    [2] = '{1'b0, 1'b0};
+  bit junk_first [2] = '{1'b1, 1'b1};
+
+  // Packets, sent in idle cycles
+  beat_t packet_queue [2][QUEUE_DEPTH];
+  int    packet_head  [2] = '{0, 0};
+  int    packet_tail  [2] = '{0, 0};
+
+  // Beats placed on the edges right after a reset release
+  beat_t   script_beat   [2][SCRIPT_DEPTH];
+  int      script_length [2] = '{0, 0};
+  int      script_pos    [2] = '{0, 0};
+  bit      script_armed  [2] = '{1'b0, 1'b0};
+  bit      script_active [2] = '{1'b0, 1'b0};
+  realtime script_release = 0.0;
+  realtime last_input_time = 0.0;
+
+  // Reads waiting for their responses
+  logic [3:0]  read_addr   [2][QUEUE_DEPTH];
+  logic [11:0] read_expect [2][QUEUE_DEPTH];
+  logic [11:0] read_value  [2][QUEUE_DEPTH];
+  bit          read_any    [2][QUEUE_DEPTH];
+  bit          read_must   [2][QUEUE_DEPTH];
+  bit          read_got    [2][QUEUE_DEPTH];
+  int          read_head   [2] = '{0, 0};
+  int          read_tail   [2] = '{0, 0};
+  int          responses   [2] = '{0, 0};
+
+  // Response order log
+  int response_log_chan [16];
+  int response_log_n = 0;
+
+  function automatic logic [11:0] register_value(input int c, input logic [3:0] address);
+    case (address)
+      REG_CTRL: return 12'(shadow_ctrl[c]);
+      REG_CLIP: return 12'(shadow_clip[c]);
+      default:  return 12'h000;
+    endcase
+  endfunction
+
+  // Effect of a packet on the bench's view, when it is driven
+  task automatic packet_driven(input int c, input beat_t b);
+    logic [3:0] address;
+    int         k;
+    address = b.i[3:0];
+    if (b.i[9]) begin
+      case (address)
+        REG_CTRL:
+          shadow_ctrl[c] = int'(b.q[0]);
+        REG_CLIP:
+          if (b.q[4:0] != 5'd0) begin
+            shadow_clip[c] = int'(b.q[4:0]);
+            clip_record(c, shadow_clip[c]);
+          end
+        default: ;
+      endcase
+    end else begin
+      k = read_tail[c] % QUEUE_DEPTH;
+      if (read_tail[c] - read_head[c] >= QUEUE_DEPTH)
+        error("bench read queue overflow");
+      read_addr[c][k]   = address;
+      read_expect[c][k] = register_value(c, address);
+      read_any[c][k]    = b.any;
+      read_must[c][k]   = !b.may_drop && read_head[c] == read_tail[c];
+      read_got[c][k]    = 1'b0;
+      read_tail[c]++;
+    end
+  endtask
+
+  task automatic next_beat(input int c, output beat_t b, output bit drive);
+    bit          slot;
+    logic [31:0] word;
+    b = '0;
+    drive = 1'b0;
+
+    case (play_pace[c])
+      PACE_FULL:   slot = 1'b1;
+      PACE_RANDOM: slot = pace_gap[c] == 0;
+      default:     slot = pace_phase[c] == 0 || pace_phase[c] == 3;
+    endcase
+    pace_phase[c] = pace_phase[c] == 6 ? 0 : pace_phase[c] + 1;
+    if (pace_gap[c] > 0)
+      pace_gap[c]--;
+
+    // Reset script
+    if (script_armed[c] && !script_active[c] && $realtime < script_release
+        && $realtime + core_period > script_release)
+      script_active[c] = 1'b1;
+    if (script_active[c]) begin
+      b = script_beat[c][script_pos[c]];
+      drive = 1'b1;
+      if (!b.ignored && !b.is_sample)
+        packet_driven(c, b);
+      script_pos[c]++;
+      if (script_pos[c] == script_length[c]) begin
+        script_active[c] = 1'b0;
+        script_armed[c] = 1'b0;
+      end
+      return;
+    end
+
+    // Samples
+    if (slot && play_next[c] < play_stop[c]) begin
+      word = case_mem[play_next[c]];
+      b.is_sample = 1'b1;
+      b.idx = word[21];
+      b.sym = word[20];
+      b.i = word[19:10];
+      b.q = word[9:0];
+      play_next[c]++;
+      mid_symbol[c] = b.sym;
+      drive = 1'b1;
+      if (play_pace[c] == PACE_RANDOM)
+        pace_gap[c] = random_below(5);
+      return;
+    end
+
+    // Packets
+    if (packet_head[c] != packet_tail[c]) begin
+      b = packet_queue[c][packet_head[c] % QUEUE_DEPTH];
+      if (!b.between || mid_symbol[c] || play_next[c] >= play_stop[c]) begin
+        packet_head[c]++;
+        drive = 1'b1;
+        packet_driven(c, b);
+        return;
+      end
+      b = '0;
+    end
+
+    // Samples of a disabled channel
+    if (junk_on[c] && slot) begin
+      b.is_sample = 1'b1;
+      b.sym = junk_first[c];
+      b.idx = 1'(random_below(2));
+      b.i = 10'(random_below(1024));
+      b.q = 10'(random_below(1024));
+      junk_first[c] = !junk_first[c];
+      drive = 1'b1;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    for (int c = 0; c < 2; c++) begin
+      beat_t b;
+      bit    drive;
+      next_beat(c, b, drive);
+      if (drive)
+        last_input_time = $realtime;
+      in_valid[c] <= drive;
+      in_type[c]  <= drive && !b.is_sample;
+      in_sym[c]   <= b.sym;
+      in_idx[c]   <= b.idx;
+      in_i[c]     <= b.i;
+      in_q[c]     <= b.q;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output monitor
+  // ---------------------------------------------------------------------------
+  int          ready_mode = READY_STALL;
+  int          ready_percent = 50;
+  int          burst_left = 0;
+  bit          burst_level = 1'b1;
+
+  bit          win_open = 1'b0;
+  int          win_chan = 0;
+  int          win_count = 0;
+  logic [11:0] win_data [64];
+  realtime     win_first_time = 0.0;
+
+  bit          outputs_judged = 1'b0;
+  int          reset_events = 0;
+  int          dec_hold_edges = 0;
+  bit          stall_prev = 1'b0;
+  logic [14:0] stall_word = '0;
+  int          stall_reset_events = 0;
+  int          stall_edges = 0;
+  realtime     last_llr_time = 0.0;
+  int          beat30_events = 0;
+  event        beat30_event;
+  event        stall_event;
+  int          windows_total = 0;
+
+  // Saturated-phase rate measurement
+  bit          rate_armed = 1'b0;
+  realtime     rate_from = 0.0;
+  int          rate_count = 0;
+  realtime     rate_start = 0.0;
+  realtime     rate_end = 0.0;
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_STALL:  return 1'b0;
+      READY_RANDOM: return random_below(100) < ready_percent;
+      default: begin
+        if (burst_left == 0) begin
+          burst_level = !burst_level;
+          burst_left = burst_level ? 20 + random_below(80) : 20 + random_below(180);
+        end
+        burst_left--;
+        return burst_level;
+      end
+    endcase
+  endfunction
+
+  function automatic logic [5:0] clip_llr(input logic [5:0] value, input int level);
+    int low;
+    int x;
+    low = REV_A1 ? -level : -(level + 1);
+    x = int'($signed(value));
+    if (x < low)
+      x = low;
+    if (x > level)
+      x = level;
+    return 6'(x);
+  endfunction
+
+  function automatic logic [11:0] clip_pair(input logic [11:0] raw, input int level);
+    return {clip_llr(raw[11:6], level), clip_llr(raw[5:0], level)};
+  endfunction
+
+  // Clip levels that a window leaving at time t may carry
+  task automatic clip_candidates(input int c, input realtime t, output int levels [8], output int n);
+    int previous;
+    previous = 31;
+    n = 0;
+    for (int k = 0; k < clip_n[c]; k++)
+      if (clip_time[c][k] <= t - CLIP_LATENCY_NS)
+        previous = clip_value[c][k];
+    levels[n++] = previous;
+    for (int k = 0; k < clip_n[c]; k++)
+      if (clip_time[c][k] > t - CLIP_LATENCY_NS && clip_time[c][k] <= t && n < 8)
+        levels[n++] = clip_value[c][k];
+  endtask
+
+  function automatic bit window_equal(input int e, input int w, input int count, input int level);
+    for (int j = 0; j < count; j++)
+      if (win_data[j] != clip_pair(window_raw(e, w, j), level))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A window passed over by a later one of its channel
+  task automatic pass_window(input int c, input int e, input int w, input bit later_epoch);
+    int g;
+    g = ep_gw[e] + w;
+    if (!window_valid(e, w) || win_delivered[g] || win_excused[g] || ep_lossy[e])
+      return;
+    if (ep_state[e] == EP_RESET) begin
+      win_excused[g] = 1'b1;
+    end else if (ep_state[e] == EP_CLOSED && later_epoch && w >= ready_windows(ep_slots[e]) - 2) begin
+      win_excused[g] = 1'b1;
+    end else if (cut_budget > 0) begin
+      cut_budget--;
+      win_excused[g] = 1'b1;
+    end else begin
+      error($sformatf("channel %0d window %0d of epoch %0d was not delivered", c, w, e));
+      win_excused[g] = 1'b1;
+    end
+  endtask
+
+  // Find the model window of channel c that the received beats belong to
+  task automatic match_window(input int c, input int count, input bit partial, output bit found);
+    int levels [8];
+    int n_levels;
+    int e;
+    int k;
+    int w;
+    int level;
+    clip_candidates(c, win_first_time, levels, n_levels);
+    found = 1'b0;
+    for (k = chan_lo[c]; k < chan_used[c] && !found; k++) begin
+      e = chan_eps[c][k];
+      for (w = ep_next_w[e]; w < ep_wins[e] && !found; w++) begin
+        if (!window_valid(e, w))
+          continue;
+        for (int m = 0; m < n_levels && !found; m++)
+          if (window_equal(e, w, count, levels[m])) begin
+            found = 1'b1;
+            level = levels[m];
+          end
+        if (found)
+          break;
+      end
+      if (found)
+        break;
+    end
+    if (!found) begin
+      report_mismatch(c, count, levels, n_levels);
+      return;
+    end
+
+    // Earlier epochs of the channel are finished, and so are skipped windows
+    for (int j = chan_lo[c]; j < k; j++) begin
+      int old;
+      old = chan_eps[c][j];
+      for (int v = ep_next_w[old]; v < ep_wins[old]; v++)
+        pass_window(c, old, v, 1'b1);
+      ep_next_w[old] = ep_wins[old];
+    end
+    chan_lo[c] = k;
+    for (int v = ep_next_w[e]; v < w; v++)
+      pass_window(c, e, v, 1'b0);
+    ep_next_w[e] = w + 1;
+    if (verbose && partial)
+      note($sformatf("channel %0d epoch %0d window %0d cut, clip level %0d", c, e, w, level));
+    else if (verbose)
+      note($sformatf("channel %0d epoch %0d window %0d received, clip level %0d", c, e, w, level));
+    if (partial)
+      win_excused[ep_gw[e] + w] = 1'b1;
+    else
+      win_delivered[ep_gw[e] + w] = 1'b1;
+  endtask
+
+  task automatic report_mismatch(input int c, input int count, input int levels [8], input int n_levels);
+    int e;
+    int w;
+    string text;
+    text = $sformatf("channel %0d window at %0.1f ns matches no model window (clip levels", c, win_first_time);
+    for (int m = 0; m < n_levels; m++)
+      text = {text, $sformatf(" %0d", levels[m])};
+    text = {text, ")"};
+    e = chan_live[c] >= 0 ? chan_live[c] : (chan_used[c] > 0 ? chan_eps[c][chan_used[c] - 1] : -1);
+    if (e >= 0) begin
+      for (w = ep_next_w[e]; w < ep_wins[e]; w++)
+        if (window_valid(e, w))
+          break;
+      if (w < ep_wins[e]) begin
+        for (int j = 0; j < count; j++)
+          if (win_data[j] != clip_pair(window_raw(e, w, j), levels[0])) begin
+            text = {text, $sformatf("; next window %0d of epoch %0d differs at beat %0d: seen %03h expected %03h (raw %03h)",
+                                    w, e, j, win_data[j], clip_pair(window_raw(e, w, j), levels[0]),
+                                    window_raw(e, w, j))};
+            break;
+          end
+      end else begin
+        text = {text, "; no window of the channel is left"};
+      end
+    end
+    error(text);
+  endtask
+
+  task automatic window_complete();
+    bit found;
+    match_window(win_chan, 64, 1'b0, found);
+    seen_done[win_chan]++;
+    windows_total++;
+    if (rate_armed && win_first_time > rate_from) begin
+      rate_count++;
+      if (rate_count == RATE_SKIP_WINDOWS + 1)
+        rate_start = win_first_time;
+      if (rate_count == RATE_SKIP_WINDOWS + RATE_WINDOWS + 1)
+        rate_end = win_first_time;
+    end
+  endtask
+
+  // Responses match the oldest reads whose value they carry; reads passed over were dropped
+  task automatic response_received(input int c, input logic [11:0] value);
+    int k;
+    for (k = read_head[c]; k < read_tail[c]; k++)
+      if (read_any[c][k % QUEUE_DEPTH] || read_expect[c][k % QUEUE_DEPTH] == value)
+        break;
+    if (k == read_tail[c]) begin
+      if (read_head[c] < read_tail[c])
+        error($sformatf("channel %0d read response %03h, expected %03h (address %0h)", c, value,
+                        read_expect[c][read_head[c] % QUEUE_DEPTH], read_addr[c][read_head[c] % QUEUE_DEPTH]));
+      else
+        error($sformatf("channel %0d read response %03h with no read outstanding", c, value));
+      return;
+    end
+    for (int j = read_head[c]; j < k; j++) begin
+      if (read_must[c][j % QUEUE_DEPTH])
+        error($sformatf("channel %0d read of address %0h was dropped with no read waiting",
+                        c, read_addr[c][j % QUEUE_DEPTH]));
+      seen_dropped[c]++;
+    end
+    read_value[c][k % QUEUE_DEPTH] = value;
+    read_got[c][k % QUEUE_DEPTH] = 1'b1;
+    read_head[c] = k + 1;
+    responses[c]++;
+    if (response_log_n < 16)
+      response_log_chan[response_log_n] = c;
+    response_log_n++;
+  endtask
+
+  task automatic beat_taken();
+    last_llr_time = $realtime;
+    if (llr_type) begin
+      if (llr_first)
+        error("read response with llr_first set");
+      if (win_open)
+        error($sformatf("read response inside a window of channel %0d at beat %0d", win_chan, win_count));
+      response_received(int'(llr_chan), llr_data);
+      return;
+    end
+    if (!win_open) begin
+      if (!llr_first) begin
+        error($sformatf("LLR beat of channel %0d outside a window without llr_first", llr_chan));
+        return;
+      end
+      win_open = 1'b1;
+      win_chan = int'(llr_chan);
+      win_count = 0;
+      win_first_time = $realtime;
+    end else begin
+      if (llr_first)
+        error($sformatf("llr_first at beat %0d of a window of channel %0d", win_count, win_chan));
+      if (int'(llr_chan) != win_chan)
+        error($sformatf("llr_chan changed at beat %0d of a window of channel %0d", win_count, win_chan));
+    end
+    win_data[win_count] = llr_data;
+    win_count++;
+    if (win_count == 31) begin
+      beat30_events++;
+      -> beat30_event;
+    end
+    if (win_count == 64) begin
+      win_open = 1'b0;
+      window_complete();
+    end
+  endtask
+
+  always @(posedge clk_dec) begin
+    if (!outputs_judged) begin
+      stall_prev = 1'b0;
+    end else if (!rst_core_n || !rst_dec_n) begin
+      if (llr_valid)
+        error("llr_valid high during a reset");
+      stall_prev = 1'b0;
+      stall_edges = 0;
+    end else begin
+      if (dec_hold_edges > 0) begin
+        if (llr_valid)
+          error("llr_valid high within two clk_dec edges after a reset release");
+        dec_hold_edges--;
+      end
+      if (stall_prev && stall_reset_events == reset_events
+          && (!llr_valid || {llr_data, llr_chan, llr_type, llr_first} != stall_word))
+        error("LLR output changed while llr_ready was low");
+      stall_prev = llr_valid && !llr_ready;
+      stall_word = {llr_data, llr_chan, llr_type, llr_first};
+      stall_reset_events = reset_events;
+      stall_edges = stall_prev ? stall_edges + 1 : 0;
+      if (stall_edges == 2)
+        -> stall_event;
+      if (llr_valid && llr_ready)
+        beat_taken();
+    end
+    llr_ready <= next_ready();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port and register tasks
+  // ---------------------------------------------------------------------------
+  task automatic core_cycles(input int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  function automatic beat_t packet(input bit write, input logic [3:0] address, input int data);
+    beat_t b;
+    b = '0;
+    b.i = {write, 5'b0, address};
+    b.q = 10'(data);
+    return b;
+  endfunction
+
+  task automatic post(input int c, input beat_t b);
+    if (packet_tail[c] - packet_head[c] >= QUEUE_DEPTH)
+      error("bench packet queue overflow");
+    packet_queue[c][packet_tail[c] % QUEUE_DEPTH] = b;
+    packet_tail[c]++;
+  endtask
+
+  task automatic post_write(input int c, input logic [3:0] address, input int data, input bit between = 1'b0);
+    beat_t b;
+    b = packet(1'b1, address, data);
+    b.between = between;
+    post(c, b);
+  endtask
+
+  task automatic post_read(input int c, input logic [3:0] address, input bit between = 1'b0,
+                           input bit may_drop = 1'b0);
+    beat_t b;
+    b = packet(1'b0, address, 0);
+    b.between = between;
+    b.may_drop = may_drop;
+    post(c, b);
+  endtask
+
+  task automatic wait_sent(input int c);
+    int limit;
+    limit = 20000;
+    while (packet_head[c] != packet_tail[c] && limit > 0) begin
+      core_cycles(1);
+      limit--;
+    end
+    if (limit == 0)
+      error($sformatf("channel %0d packets were never sent", c));
+  endtask
+
+  task automatic read_reg(input int c, input logic [3:0] address, output int value);
+    beat_t b;
+    int    k;
+    int    limit;
+    wait_sent(c);
+    if (read_head[c] != read_tail[c])
+      error($sformatf("channel %0d register read with reads outstanding", c));
+    k = read_tail[c];
+    b = packet(1'b0, address, 0);
+    b.any = 1'b1;
+    post(c, b);
+    limit = 3000;
+    while (read_head[c] <= k && limit > 0) begin
+      core_cycles(1);
+      limit--;
+    end
+    value = -1;
+    if (limit == 0)
+      error($sformatf("channel %0d read of address %0h got no response", c, address));
+    else if (read_got[c][k % QUEUE_DEPTH])
+      value = int'(read_value[c][k % QUEUE_DEPTH]);
+  endtask
+
+  task automatic expect_reg(input int c, input logic [3:0] address, input int expected, input string name);
+    int value;
+    read_reg(c, address, value);
+    if (value >= 0 && value != (expected & 12'hfff))
+      error($sformatf("channel %0d %s reads %0d, expected %0d", c, name, value, expected & 12'hfff));
+  endtask
+
+  task automatic enable(input int c);
+    post_write(c, REG_CTRL, 1);
+    wait_sent(c);
+    core_cycles(8);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Epochs and playback
+  // ---------------------------------------------------------------------------
+  task automatic start_epoch(input int c, input bit lossy = 1'b0);
+    int e;
+    if (chan_used[c] >= chan_ep_n[c]) begin
+      error($sformatf("case file has no further epoch for channel %0d", c));
+      finish_run();
+    end
+    e = chan_eps[c][chan_used[c]];
+    chan_used[c]++;
+    chan_live[c] = e;
+    ep_state[e] = EP_LIVE;
+    ep_lossy[e] = lossy;
+    if (lossy)
+      discard_unknown[c] = 1'b1;
+    play_next[c] = ep_beat_at[e];
+    play_stop[c] = ep_beat_at[e];
+    mid_symbol[c] = 1'b0;
+  endtask
+
+  task automatic set_pace(input int c, input int pace);
+    play_pace[c] = pace;
+  endtask
+
+  // Next part of the live epoch
+  task automatic play_part(input int c, input int pace);
+    int e;
+    int row;
+    e = chan_live[c];
+    if (e < 0 || ep_part_next[e] >= ep_parts[e]) begin
+      error($sformatf("channel %0d has no part left to play", c));
+      return;
+    end
+    row = ep_part_at[e] + 4 * ep_part_next[e];
+    ep_part_next[e]++;
+    play_pace[c] = pace;
+    play_stop[c] = ep_beat_at[e] + int'(case_mem[row]);
+    ep_formed[e] = int'(case_mem[row + 1]);
+    ep_framing[e] = int'(case_mem[row + 2]);
+    ep_slots[e] = int'(case_mem[row + 3]);
+  endtask
+
+  // The rest of the live epoch
+  task automatic play_all(input int c, input int pace);
+    int e;
+    e = chan_live[c];
+    while (ep_part_next[e] < ep_parts[e])
+      play_part(c, pace);
+  endtask
+
+  // Clean epochs may also be played a number of symbols at a time
+  task automatic play_symbols(input int c, input int count, input int pace);
+    int e;
+    e = chan_live[c];
+    if (e < 0 || !ep_clean[e] || play_stop[c] + 2 * count > ep_beat_at[e] + ep_beats[e]) begin
+      error($sformatf("channel %0d cannot play %0d clean symbols", c, count));
+      return;
+    end
+    play_pace[c] = pace;
+    play_stop[c] += 2 * count;
+    ep_formed[e] += count;
+    ep_slots[e] += count;
+  endtask
+
+  task automatic wait_played(input int c);
+    int limit;
+    limit = 100000;
+    while (play_next[c] < play_stop[c] && limit > 0) begin
+      core_cycles(1);
+      limit--;
+    end
+    if (limit == 0)
+      error($sformatf("channel %0d playback did not finish", c));
+  endtask
+
+  task automatic wait_played_both();
+    wait_played(0);
+    wait_played(1);
+  endtask
+
+  // ENABLE 1 to 0 ends the epoch
+  task automatic disable_channel(input int c);
+    int e;
+    e = chan_live[c];
+    post_write(c, REG_CTRL, 0);
+    wait_sent(c);
+    if (e >= 0) begin
+      ep_state[e] = EP_CLOSED;
+      closed_formed[c] += ep_formed[e];
+      closed_framing[c] += ep_framing[e];
+      closed_windows[c] += (ep_slots[e] + 63) / 64;
+      chan_live[c] = -1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Quiet points
+  // ---------------------------------------------------------------------------
+  task automatic wait_idle(input int idle_cycles = 600);
+    int limit;
+    ready_mode = READY_ALWAYS;
+    limit = 200000;
+    while (limit > 0) begin
+      core_cycles(1);
+      limit--;
+      if (play_next[0] >= play_stop[0] && play_next[1] >= play_stop[1]
+          && packet_head[0] == packet_tail[0] && packet_head[1] == packet_tail[1]
+          && !script_active[0] && !script_active[1] && !llr_valid && !win_open
+          && $realtime - last_llr_time > idle_cycles * core_period
+          && $realtime - last_input_time > idle_cycles * core_period)
+        break;
+    end
+    if (limit == 0)
+      error("the output never went quiet");
+  endtask
+
+  // Reads that never got a response were dropped
+  task automatic settle_reads();
+    for (int c = 0; c < 2; c++) begin
+      for (int j = read_head[c]; j < read_tail[c]; j++) begin
+        if (read_must[c][j % QUEUE_DEPTH])
+          error($sformatf("channel %0d read of address %0h got no response", c, read_addr[c][j % QUEUE_DEPTH]));
+        seen_dropped[c]++;
+      end
+      read_head[c] = read_tail[c];
+    end
+  endtask
+
+  task automatic verify_windows(input int c);
+    for (int k = chan_lo[c]; k < chan_used[c]; k++) begin
+      int e;
+      int ready;
+      e = chan_eps[c][k];
+      if (ep_state[e] == EP_RESET || ep_lossy[e])
+        continue;
+      ready = ready_windows(ep_slots[e]);
+      if (ready > ep_wins[e]) begin
+        error($sformatf("epoch %0d is shorter in the case file than played", e));
+        ready = ep_wins[e];
+      end
+      for (int w = 0; w < ready; w++) begin
+        int g;
+        g = ep_gw[e] + w;
+        if (!window_valid(e, w) || win_delivered[g] || win_excused[g])
+          continue;
+        if (ep_state[e] == EP_CLOSED && w >= ready - 2)
+          continue;
+        error($sformatf("channel %0d window %0d of epoch %0d was not delivered", c, w, e));
+        win_excused[g] = 1'b1;
+      end
+    end
+  endtask
+
+  // Counters and registers of a channel against what the bench has applied
+  task automatic check_counters(input int c);
+    int formed;
+    int framing;
+    int accounted;
+    int symbols;
+    int done;
+    int skipped;
+    int discarded;
+    int value;
+    formed = closed_formed[c];
+    framing = closed_framing[c];
+    accounted = closed_windows[c];
+    if (chan_live[c] >= 0) begin
+      formed += ep_formed[chan_live[c]];
+      framing += ep_framing[chan_live[c]];
+      accounted += ready_windows(ep_slots[chan_live[c]]);
+    end
+
+    expect_reg(c, REG_CTRL, shadow_ctrl[c], "CTRL");
+    expect_reg(c, REG_CLIP, shadow_clip[c], "CLIP");
+    read_reg(c, REG_SYMBOLS, symbols);
+    read_reg(c, REG_DISCARDED, discarded);
+    if (discard_unknown[c]) begin
+      if (((symbols + discarded) & 12'hfff) != (formed & 12'hfff))
+        error($sformatf("channel %0d SYMBOLS %0d + SYMBOLS_DISCARDED %0d, expected %0d symbols formed",
+                        c, symbols, discarded, formed));
+      known_discarded[c] = discarded;
+      discard_unknown[c] = 1'b0;
+    end else begin
+      if (symbols != ((formed - known_discarded[c]) & 12'hfff))
+        error($sformatf("channel %0d SYMBOLS reads %0d, expected %0d", c, symbols, formed - known_discarded[c]));
+      if (discarded != (known_discarded[c] & 12'hfff))
+        error($sformatf("channel %0d SYMBOLS_DISCARDED reads %0d, expected %0d", c, discarded, known_discarded[c]));
+    end
+    expect_reg(c, REG_FRAMING, framing, "FRAMING_ERRORS");
+    read_reg(c, REG_DONE, done);
+    read_reg(c, REG_SKIPPED, skipped);
+    if (((done + skipped) & 12'hfff) != (accounted & 12'hfff))
+      error($sformatf("channel %0d WINDOWS_DONE %0d + WINDOWS_SKIPPED %0d, expected %0d windows",
+                      c, done, skipped, accounted));
+    if (done < (seen_done[c] & 12'hfff) || done > ((seen_done[c] + seen_partial[c]) & 12'hfff))
+      error($sformatf("channel %0d WINDOWS_DONE reads %0d, %0d windows were received whole and %0d in part",
+                      c, done, seen_done[c], seen_partial[c]));
+    expect_reg(c, REG_DROPPED, seen_dropped[c], "READS_DROPPED");
+  endtask
+
+  task automatic quiet_point(input string where);
+    wait_played_both();
+    wait_idle();
+    settle_reads();
+    for (int c = 0; c < 2; c++) begin
+      verify_windows(c);
+      check_counters(c);
+    end
+    note($sformatf("quiet point %s: %0d windows received", where, windows_total));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  // A window cut at the port is identified by its first beats and not delivered
+  task automatic cut_window();
+    bit found;
+    if (!win_open)
+      return;
+    win_open = 1'b0;
+    match_window(win_chan, win_count, 1'b1, found);
+    seen_partial[win_chan]++;
+  endtask
+
+  task automatic core_reset_state();
+    for (int c = 0; c < 2; c++) begin
+      for (int k = chan_lo[c]; k < chan_used[c]; k++)
+        ep_state[chan_eps[c][k]] = EP_RESET;
+      chan_lo[c] = chan_used[c];
+      chan_live[c] = -1;
+      play_stop[c] = play_next[c];
+      packet_head[c] = packet_tail[c];
+      read_head[c] = read_tail[c];
+      junk_on[c] = 1'b0;
+    end
+    clear_core_state();
+  endtask
+
+  // Dead-time script: the first three edges after rst_core_n rises must be ignored
+  task automatic arm_core_script(input realtime release_time);
+    beat_t b;
+    b = packet(1'b1, REG_CLIP, 7);
+    b.ignored = 1'b1;
+    script_beat[0][0] = b;
+    b = packet(1'b0, REG_CLIP, 0);
+    b.ignored = 1'b1;
+    script_beat[0][1] = b;
+    b = packet(1'b1, REG_CTRL, 1);
+    b.ignored = 1'b1;
+    script_beat[0][2] = b;
+    script_beat[0][3] = packet(1'b1, REG_CLIP, 5);
+    script_beat[0][4] = packet(1'b0, REG_CLIP, 0);
+    script_length[0] = 5;
+
+    b = packet(1'b0, REG_CTRL, 0);
+    b.ignored = 1'b1;
+    script_beat[1][0] = b;
+    b = packet(1'b1, REG_CLIP, 9);
+    b.ignored = 1'b1;
+    script_beat[1][1] = b;
+    b = '0;
+    b.is_sample = 1'b1;
+    b.sym = 1'b1;
+    b.ignored = 1'b1;
+    script_beat[1][2] = b;
+    script_beat[1][3] = packet(1'b0, REG_CLIP, 0);
+    script_length[1] = 4;
+    arm_script(release_time);
+  endtask
+
+  // After rst_dec_n the core runs on, so its first beat is a plain read
+  task automatic arm_dec_script(input realtime release_time);
+    beat_t b;
+    for (int c = 0; c < 2; c++) begin
+      b = packet(1'b0, REG_CTRL, 0);
+      b.may_drop = 1'b1;
+      script_beat[c][0] = b;
+      script_length[c] = 1;
+    end
+    arm_script(release_time);
+  endtask
+
+  task automatic arm_script(input realtime release_time);
+    script_release = release_time;
+    for (int c = 0; c < 2; c++) begin
+      script_pos[c] = 0;
+      script_armed[c] = 1'b1;
+      script_active[c] = 1'b0;
+    end
+  endtask
+
+  // Pulse one reset pin, triggered at beat 30 of a window or on a stalled beat.
+  // A short pulse lies between two clk_dec edges and ends at least one clk_core
+  // edge after the trigger, so that the dead-time script is armed in time.
+  task automatic reset_pulse(input bit core, input bit long_pulse, input int trigger);
+    realtime now;
+    realtime next_edge;
+    realtime assert_time;
+    realtime release_time;
+    real     phase;
+    bit      placed;
+
+    if (trigger == TRIGGER_STALL) begin
+      wait_window_beat(-1, 8);
+      ready_mode = READY_STALL;
+      @(stall_event);
+    end else begin
+      @(beat30_event);
+    end
+
+    placed = 1'b0;
+    while (!placed) begin
+      now = $realtime;
+      next_edge = last_core_edge + core_period;
+      while (next_edge <= now + 0.1)
+        next_edge += core_period;
+      if (long_pulse) begin
+        assert_time = now + 1.0;
+        release_time = assert_time + 400.0 + 0.9 * random_below(8);
+        phase = release_time - next_edge;
+        while (phase >= core_period)
+          phase -= core_period;
+        if (phase < 0.4 || phase > core_period - 0.4)
+          release_time += 1.0;
+        placed = 1'b1;
+      end else begin
+        release_time = now + 6.0;
+        if (release_time < next_edge + 0.5)
+          release_time = next_edge + 0.5;
+        assert_time = release_time - 5.0;
+        placed = release_time <= now + 7.5;
+        if (!placed) begin
+          note("short reset pulse moved to the next clk_dec period");
+          @(posedge clk_dec);
+        end
+      end
+    end
+    note($sformatf("%s pulse of %0.1f ns on rst_%s_n, %s", pick(long_pulse, "long", "short"),
+                   release_time - assert_time, pick(core, "core", "dec"),
+                   pick(trigger == TRIGGER_BEAT30, "at beat 30", "on a stalled beat")));
+
+    if (core)
+      arm_core_script(release_time);
+    else
+      arm_dec_script(release_time);
+    #(assert_time - $realtime);
+    reset_events++;
+    if (core)
+      rst_core_n = 1'b0;
+    else
+      rst_dec_n = 1'b0;
+    cut_window();
+    if (core)
+      core_reset_state();
+    else
+      cut_budget++;
+    #(release_time - $realtime);
+    if (core)
+      rst_core_n = 1'b1;
+    else
+      rst_dec_n = 1'b1;
+    dec_hold_edges = 2;
+    ready_mode = READY_ALWAYS;
+    llr_ready = 1'b1;
+  endtask
+
+  task automatic initial_reset();
+    clear_core_state();
+    rst_core_n = 1'b0;
+    rst_dec_n = 1'b0;
+
+    // Outputs are judged once the reset has met a clk_dec edge
+    #30.0;
+    outputs_judged = 1'b1;
+    #30.0;
+    rst_dec_n = 1'b1;
+    #17.0;
+    rst_core_n = 1'b1;
+    dec_hold_edges = 2;
+    ready_mode = READY_ALWAYS;
+    core_cycles(6);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  // Wait until beat n of a window of channel c is at the port
+  task automatic wait_window_beat(input int c, input int n);
+    int limit;
+    limit = 100000;
+    while (!(win_open && (win_chan == c || c < 0) && win_count >= n) && limit > 0) begin
+      core_cycles(1);
+      limit--;
+    end
+    if (limit == 0)
+      error($sformatf("no window of channel %0d reached beat %0d", c, n));
+  endtask
+
+  // Both channels beat for beat, packets between samples, clip change in mid-window
+  task automatic run_traffic();
+    enable(0);
+    enable(1);
+    post_write(0, REG_CLIP, 20);
+    post_write(1, REG_CLIP, 12);
+    wait_sent(0);
+    wait_sent(1);
+    start_epoch(0);
+    start_epoch(1);
+    play_part(0, PACE_NOMINAL);
+    play_part(1, PACE_NOMINAL);
+
+    // Reads and ignored writes between the samples of a symbol
+    core_cycles(500);
+    for (int r = 0; r < 4; r++) begin
+      logic [3:0] address;
+      address = r == 0 ? REG_CTRL : r == 1 ? REG_CLIP : r == 2 ? REG_INVERT : 4'h3;
+      post_read(0, address, 1'b1);
+      core_cycles(150);
+      post_read(1, r == 0 ? REG_CLIP : r == 1 ? REG_CTRL : r == 2 ? 4'he : 4'hb, 1'b1);
+      core_cycles(150);
+    end
+    post_write(0, REG_SYMBOLS, 12'h155, 1'b1);
+    post_write(1, 4'hc, 12'h2aa, 1'b1);
+    post_write(0, REG_CLIP, 0, 1'b1);
+    post_write(1, REG_CTRL, 1, 1'b1);
+    post_write(0, REG_DONE, 7, 1'b1);
+    post_write(1, REG_FRAMING, 3, 1'b1);
+    quiet_point("after the first part");
+
+    // Clip level written while a window of the channel is leaving
+    play_part(0, PACE_NOMINAL);
+    play_part(1, PACE_NOMINAL);
+    wait_window_beat(0, 20);
+    post_write(0, REG_CLIP, 3);
+    wait_window_beat(1, 20);
+    post_write(1, REG_CLIP, 5);
+    core_cycles(1500);
+    wait_window_beat(0, 40);
+    post_write(0, REG_CLIP, 6, 1'b1);
+    wait_window_beat(1, 40);
+    post_write(1, REG_CLIP, 0, 1'b1);
+    post_read(1, REG_CLIP, 1'b1);
+    quiet_point("at the end");
+
+    // Unused addresses and the rev A1 inversion bit
+    post_write(0, REG_INVERT, 1);
+    post_write(1, REG_INVERT, 1);
+    expect_reg(0, REG_INVERT, REV_A1 ? 1 : 0, "INVERT");
+    expect_reg(1, REG_INVERT, REV_A1 ? 1 : 0, "INVERT");
+    expect_reg(0, 4'h3, 0, "address 3");
+    expect_reg(1, 4'ha, 0, "address a");
+    expect_reg(0, 4'hf, 0, "address f");
+  endtask
+
+  // Decoder back-pressure, and reads that meet a full output
+  task automatic run_backpressure();
+    int first_log;
+    enable(0);
+    enable(1);
+    post_write(0, REG_CLIP, 9);
+    post_write(1, REG_CLIP, 4);
+    wait_sent(0);
+    wait_sent(1);
+    start_epoch(0);
+    start_epoch(1);
+    play_all(0, PACE_NOMINAL);
+    play_all(1, PACE_NOMINAL);
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    core_cycles(1200);
+    ready_percent = 15;
+    core_cycles(400);
+    ready_mode = READY_BURST;
+    core_cycles(1200);
+
+    // Four reads on each channel while the output stays full
+    ready_mode = READY_STALL;
+    core_cycles(1000);
+    if (!llr_valid)
+      error("output not backed up after a long stall");
+    for (int r = 0; r < 4; r++)
+      post_read(1, r == 0 ? REG_CTRL : r == 1 ? REG_CLIP : r == 2 ? REG_INVERT : 4'ha);
+    core_cycles(20);
+    for (int r = 0; r < 4; r++)
+      post_read(0, r == 0 ? REG_CTRL : r == 1 ? REG_CLIP : r == 2 ? REG_INVERT : 4'ha);
+    wait_sent(0);
+    wait_sent(1);
+    core_cycles(300);
+    first_log = response_log_n;
+    ready_mode = READY_ALWAYS;
+    core_cycles(600);
+    if (response_log_n - first_log != 2)
+      error($sformatf("%0d responses to eight reads under back-pressure, expected one per channel",
+                      response_log_n - first_log));
+    else if (response_log_chan[first_log] != 0)
+      error("channel 1 response left ahead of channel 0");
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    quiet_point("at the end");
+  endtask
+
+  // One overflow of channel c from the first discarded slot to extra slots past it
+  task automatic overflow_epoch(input int c, input int extra, inout int first_discard);
+    int e;
+    int fill;
+    int symbols;
+    int discarded;
+    int previous;
+    int first;
+    int count;
+    int low;
+    int high;
+
+    enable(c);
+    core_cycles(250);
+    start_epoch(c, 1'b1);
+    e = chan_live[c];
+    previous = known_discarded[c];
+    fill = extra < 0 ? 1400 : first_discard + extra;
+
+    ready_mode = READY_STALL;
+    play_symbols(c, fill, PACE_FULL);
+    wait_played(c);
+    core_cycles(40);
+    wait_idle();
+    settle_reads();
+    read_reg(c, REG_DISCARDED, discarded);
+    read_reg(c, REG_SYMBOLS, symbols);
+    count = discarded - previous;
+    first = fill - count;
+    note($sformatf("channel %0d overflow: %0d symbols discarded from slot %0d", c, count, first));
+    if (count <= 0) begin
+      error($sformatf("channel %0d buffer never filled", c));
+    end else begin
+      if (first % 64 != 0)
+        error($sformatf("channel %0d first discarded slot %0d is not the start of a window span", c, first));
+      if (extra < 0)
+        first_discard = first;
+      else if (first != first_discard || count != extra)
+        error($sformatf("channel %0d overflow covered slots %0d to %0d, intended %0d to %0d",
+                        c, first, fill - 1, first_discard, first_discard + extra - 1));
+    end
+    low = first;
+    high = fill;
+    known_discarded[c] = discarded;
+    discard_unknown[c] = 1'b0;
+
+    // Decoding resumes behind the gap
+    play_symbols(c, 200, PACE_FULL);
+    wait_played(c);
+    wait_idle();
+    settle_reads();
+    for (int w = 0; w < ready_windows(ep_slots[e]); w++) begin
+      bit expected;
+      expected = window_valid(e, w) && !span_overlaps(w, low, high);
+      if (win_delivered[ep_gw[e] + w] != expected)
+        error($sformatf("channel %0d window %0d %s after an overflow of slots %0d to %0d", c, w,
+                        pick(expected, "missing", "delivered"), low, high - 1));
+    end
+    check_counters(0);
+    check_counters(1);
+    disable_channel(c);
+    core_cycles(20);
+  endtask
+
+  task automatic run_overflow();
+    int first_discard;
+    first_discard = 0;
+    overflow_epoch(0, -1, first_discard);
+    overflow_epoch(0, 74, first_discard);
+    overflow_epoch(0, 40, first_discard);
+    overflow_epoch(1, 5, first_discard);
+  endtask
+
+  // Disable in mid-window, samples while disabled, enable again
+  task automatic run_disable();
+    int value;
+    enable(0);
+    enable(1);
+    post_write(0, REG_CLIP, 25);
+    start_epoch(0);
+    start_epoch(1);
+    play_all(0, PACE_NOMINAL);
+    play_all(1, PACE_NOMINAL);
+    wait_played(0);
+    disable_channel(0);
+    core_cycles(10);
+
+    // Samples of a disabled channel are ignored, its packets are not
+    junk_on[0] = 1'b1;
+    core_cycles(300);
+    expect_reg(0, REG_CTRL, 0, "CTRL");
+    read_reg(0, REG_SYMBOLS, value);
+    if (value != ep_formed[chan_eps[0][0]])
+      error($sformatf("channel 0 SYMBOLS reads %0d while disabled, expected %0d", value,
+                      ep_formed[chan_eps[0][0]]));
+    junk_on[0] = 1'b0;
+    core_cycles(10);
+
+    enable(0);
+    core_cycles(250);
+    start_epoch(0);
+    play_all(0, PACE_NOMINAL);
+
+    // Channel 1 is enabled again at once
+    wait_played(1);
+    disable_channel(1);
+    enable(1);
+    core_cycles(250);
+    start_epoch(1);
+    play_all(1, PACE_NOMINAL);
+    quiet_point("at the end");
+  endtask
+
+  // Start on idx 1, repeated idx, double sym marker, lost second sample, orphan
+  task automatic run_framing();
+    enable(0);
+    enable(1);
+    post_write(0, REG_CLIP, 8);
+    start_epoch(0);
+    start_epoch(1);
+    play_part(0, PACE_NOMINAL);
+    play_all(1, PACE_NOMINAL);
+    wait_played(0);
+    quiet_point("in mid-epoch");
+    play_all(0, PACE_NOMINAL);
+    quiet_point("at the end");
+  endtask
+
+  // Full-scale inputs at the sample rate
+  task automatic run_saturate();
+    enable(0);
+    enable(1);
+    start_epoch(0);
+    start_epoch(1);
+    play_all(0, PACE_FULL);
+    play_all(1, PACE_FULL);
+    quiet_point("at the end");
+  endtask
+
+  // rst_core_n alone, then an access on the first edge after it ends
+  task automatic run_reset_core();
+    for (int r = 0; r < 5; r++) begin
+      enable(0);
+      enable(1);
+      start_epoch(0);
+      start_epoch(1);
+      play_all(0, PACE_NOMINAL);
+      play_all(1, PACE_NOMINAL);
+      if (r == 4)
+        break;
+      reset_pulse(1'b1, r == 1 || r == 3, r == 0 || r == 3 ? TRIGGER_BEAT30 : TRIGGER_STALL);
+      core_cycles(12);
+      wait_idle(100);
+      settle_reads();
+      check_counters(0);
+      check_counters(1);
+    end
+    quiet_point("at the end");
+  endtask
+
+  // rst_dec_n alone while the core runs on
+  task automatic run_reset_dec();
+    enable(0);
+    enable(1);
+    post_write(0, REG_CLIP, 11);
+    start_epoch(0);
+    start_epoch(1);
+    play_all(0, PACE_NOMINAL);
+    play_all(1, PACE_NOMINAL);
+    for (int r = 0; r < 4; r++) begin
+      int target;
+      target = windows_total + 4;
+      while (windows_total < target)
+        core_cycles(1);
+      reset_pulse(1'b0, r == 1 || r == 3, r == 0 || r == 3 ? TRIGGER_BEAT30 : TRIGGER_STALL);
+      core_cycles(100);
+    end
+    quiet_point("at the end");
+  endtask
+
+  // Both channels at 20 Msym/s for power, then both inputs saturated.
+  // The rate is taken between first beats of windows 5 and 29 delivered in the
+  // saturated phase, while both buffers hold ready windows. With FB_UNITS
+  // unknown to the bench, the unit count is taken as 1 below 55 Msym/s and as
+  // 2 above, and the rate must reach that count times 64/180 of clk_core, less
+  // 1% for the port sampling, so that each unit spends at most 180 cycles a window.
+  task automatic run_workload();
+    real rate;
+    real unit_rate;
+    real cycles_per_window;
+    int  units;
+    enable(0);
+    enable(1);
+    start_epoch(0, 1'b1);
+    start_epoch(1, 1'b1);
+    $display("FIGURE nominal_start_ns %0d", int'($realtime));
+    play_part(0, PACE_NOMINAL);
+    play_part(1, PACE_NOMINAL);
+    wait_played_both();
+    $display("FIGURE nominal_end_ns %0d", int'($realtime));
+
+    rate_from = $realtime;
+    rate_armed = 1'b1;
+    play_part(0, PACE_FULL);
+    play_part(1, PACE_FULL);
+    quiet_point("at the end");
+    for (int c = 0; c < 2; c++)
+      if (known_discarded[c] == 0)
+        ep_lossy[chan_live[c]] = 0;
+    verify_windows(0);
+    verify_windows(1);
+
+    if (rate_end <= rate_start) begin
+      error($sformatf("only %0d windows in the saturated phase", rate_count));
+      return;
+    end
+    rate = RATE_WINDOWS * 64.0 / ((rate_end - rate_start) / 1000.0);
+    unit_rate = 64.0 / UNIT_WINDOW_CYCLES * 1000.0 / core_period;
+    units = rate < 55.0 ? 1 : 2;
+    cycles_per_window = (rate_end - rate_start) / core_period / RATE_WINDOWS * units;
+    note($sformatf("saturated: %0.2f Msym/s, %0.1f clk_core cycles per window per unit (%0d units)",
+                   rate, cycles_per_window, units));
+    $display("FIGURE msym_per_s %0.2f", rate);
+    if (rate < units * unit_rate * 0.99)
+      error($sformatf("decoding rate %0.2f Msym/s is below %0d x %0.2f", rate, units, unit_rate));
+    if (rate < 40.0)
+      error($sformatf("decoding rate %0.2f Msym/s is below 40", rate));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence and watchdog
+  // ---------------------------------------------------------------------------
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      error("no +test= plusarg");
+      finish_run();
+    end
+    for (int c = 0; c < 2; c++) begin
+      clip_n[c] = 0;
+      chan_ep_n[c] = 0;
+    end
+    verbose = $test$plusargs("verbose");
+    random_state = random_state ^ 32'(seed * 32'h9e3779b9);
+    load_case();
+    initial_reset();
+
+    if (test_name == "traffic")
+      run_traffic();
+    else if (test_name == "backpressure")
+      run_backpressure();
+    else if (test_name == "overflow")
+      run_overflow();
+    else if (test_name == "disable")
+      run_disable();
+    else if (test_name == "framing")
+      run_framing();
+    else if (test_name == "saturate")
+      run_saturate();
+    else if (test_name == "reset_core")
+      run_reset_core();
+    else if (test_name == "reset_dec")
+      run_reset_dec();
+    else if (test_name == "workload")
+      run_workload();
+    else
+      error($sformatf("unknown test %s", test_name));
+
+    for (int c = 0; c < 2; c++)
+      if (chan_used[c] != chan_ep_n[c])
+        error($sformatf("channel %0d used %0d of %0d epochs in the case file", c, chan_used[c], chan_ep_n[c]));
+    note($sformatf("%0d windows, %0d and %0d responses", windows_total, responses[0], responses[1]));
+    finish_run();
+  end
+
+  initial begin
+    #1ms;
+    error("watchdog: run did not finish within 1 ms");
+    finish_run();
+  end
+
+endmodule
