@@ -3,10 +3,10 @@
 // -----------------------------------------------------------------------------
 module acs_array (
   input  logic         clk,
-  input  logic         step_run,
-  input  logic         step_keep,
-  input  logic         step_backward,
-  input  logic         step_k5,
+  input  logic         next_run,
+  input  logic         next_keep,
+  input  logic         next_backward,
+  input  logic         next_k5,
   input  logic [319:0] gamma,
   output logic [319:0] branch,
   output logic [127:0] metric
@@ -15,6 +15,37 @@ module acs_array (
   logic [7:0] metric_q [16];
 
   for (genvar s = 0; s < 16; s++) begin : g_state
+
+    // -------------------------------------------------------------------------
+    // Step controls
+    // -------------------------------------------------------------------------
+    // The controls arrive one cycle ahead and every state registers its own
+    // copy twice, once for the branch select and once for the step itself, so
+    // that no control net fans out across the array. The keep attribute stops
+    // synthesis from merging the copies again.
+
+    logic run_select_q;
+    logic keep_select_q;
+    logic backward_select_q;
+    logic k5_select_q;
+    logic k5_q;
+    logic run_q;
+    logic keep_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      run_select_q      <= next_run;
+      keep_select_q     <= next_keep;
+      backward_select_q <= next_backward;
+      k5_select_q       <= next_k5;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      k5_q   <= k5_select_q;
+      run_q  <= run_select_q;
+      keep_q <= keep_select_q;
+    end
 
     // -------------------------------------------------------------------------
     // Candidate branch metrics
@@ -32,11 +63,11 @@ module acs_array (
       localparam int B  = 16*u + (16 - s) % 16;
 
       always_comb begin
-        if (u == 0 && step_keep)
+        if (u == 0 && keep_select_q)
           branch_next[u] = 5'd0;
-        else if (step_backward)
+        else if (backward_select_q)
           branch_next[u] = gamma[5*B +: 5];
-        else if (step_k5)
+        else if (k5_select_q)
           branch_next[u] = gamma[5*F5 +: 5];
         else
           branch_next[u] = gamma[5*F4 +: 5];
@@ -46,20 +77,6 @@ module acs_array (
         branch_q[u] <= branch_next[u];
 
       assign branch[5*(16*u + s) +: 5] = branch_q[u];
-    end
-
-    // Each state has its own copy of the step controls, so that the index
-    // select and the one-hot select see no shared high-fanout net in the loop.
-    // The keep attribute stops synthesis from merging the copies again.
-    logic k5_q;
-    logic run_q;
-    logic keep_q;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      k5_q   <= step_k5;
-      run_q  <= step_run;
-      keep_q <= step_keep;
     end
 
     // -------------------------------------------------------------------------

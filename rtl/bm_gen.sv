@@ -7,18 +7,26 @@ module bm_gen (
   output logic [319:0] gamma
 );
 
-  localparam int RAW_BITS = 18;
+  localparam int PRODUCT_BITS = 16;
+  localparam int STEP_BITS    = 6;
+
+  // The offset is an odd multiple of half a metric step, so a rotation and its
+  // negation share one sum y = raw + HALF. With Q = y >>> BM_SHIFT and Z set
+  // when the bits below BM_SHIFT are zero, raw gives BASE + Q and -raw gives
+  // BASE - Q + Z.
+  localparam int HALF = 1 << (demod_tables_pkg::BM_SHIFT - 1);
+  localparam int BASE = demod_tables_pkg::BM_OFFSET >> demod_tables_pkg::BM_SHIFT;
 
   // ---------------------------------------------------------------------------
   // Rotation products
   // ---------------------------------------------------------------------------
-  // The products are registered before they are summed. Products that repeat
-  // across m, or that are constant, are merged or removed by synthesis.
+  // zQ always enters with a plus sign, so HALF rides on its products. Products
+  // that repeat across m are merged by synthesis.
 
-  logic signed [RAW_BITS-1:0] real_cos_q      [4][4];
-  logic signed [RAW_BITS-1:0] real_sin_q      [4][4];
-  logic signed [RAW_BITS-1:0] imaginary_cos_q [4][4];
-  logic signed [RAW_BITS-1:0] imaginary_sin_q [4][4];
+  logic signed [PRODUCT_BITS-1:0] real_cos_q      [4][4];
+  logic signed [PRODUCT_BITS-1:0] real_sin_q      [4][4];
+  logic signed [PRODUCT_BITS-1:0] imaginary_cos_q [4][4];
+  logic signed [PRODUCT_BITS-1:0] imaginary_sin_q [4][4];
 
   for (genvar u = 0; u < 4; u++) begin : g_product
     logic signed [7:0] z_real;
@@ -32,71 +40,56 @@ module bm_gen (
       localparam logic signed [8:0] S = $signed({1'b0, demod_tables_pkg::bm_sin(2'(m))});
 
       always_ff @(posedge clk) begin
-        real_cos_q[u][m]      <= RAW_BITS'(z_real * C);
-        real_sin_q[u][m]      <= RAW_BITS'(z_real * S);
-        imaginary_cos_q[u][m] <= RAW_BITS'(z_imaginary * C);
-        imaginary_sin_q[u][m] <= RAW_BITS'(z_imaginary * S);
+        real_cos_q[u][m]      <= PRODUCT_BITS'(z_real * C);
+        real_sin_q[u][m]      <= PRODUCT_BITS'(z_real * S);
+        imaginary_cos_q[u][m] <= PRODUCT_BITS'(z_imaginary * C) + PRODUCT_BITS'(HALF);
+        imaginary_sin_q[u][m] <= PRODUCT_BITS'(z_imaginary * S) + PRODUCT_BITS'(HALF);
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Base rotations
+  // Metric steps
   // ---------------------------------------------------------------------------
-  // re(m) = zI*C_m + zQ*S_m and im(m) = zQ*C_m - zI*S_m for m = 0 to 3. The
-  // states m+4, m+8 and m+12 take im(m), -re(m) and -im(m).
-
-  logic signed [RAW_BITS-1:0] rotation_real      [4][4];
-  logic signed [RAW_BITS-1:0] rotation_imaginary [4][4];
-
-  for (genvar u = 0; u < 4; u++) begin : g_rotate
-    for (genvar m = 0; m < 4; m++) begin : g_phase
-      assign rotation_real[u][m]      = real_cos_q[u][m] + imaginary_sin_q[u][m];
-      assign rotation_imaginary[u][m] = imaginary_cos_q[u][m] - real_sin_q[u][m];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Offset, shift and clamp
-  // ---------------------------------------------------------------------------
+  // Products reach 127 * (91 + 91) in magnitude, so both metrics lie in -15
+  // to 31 and six bits hold them before the clamp.
 
   logic [4:0] gamma_q [4][16];
 
+  function automatic logic [4:0] clamp(input logic signed [STEP_BITS-1:0] value);
+    if (value < 0)
+      return 5'd0;
+    else if (32'(value) > demod_tables_pkg::BM_MAX)
+      return 5'(demod_tables_pkg::BM_MAX);
+    else
+      return value[4:0];
+  endfunction
+
   for (genvar u = 0; u < 4; u++) begin : g_symbol
+    for (genvar m = 0; m < 4; m++) begin : g_phase
+      logic signed [PRODUCT_BITS-1:0] sum_real;
+      logic signed [PRODUCT_BITS-1:0] sum_imaginary;
+      logic signed [STEP_BITS-1:0]    step_real;
+      logic signed [STEP_BITS-1:0]    step_imaginary;
+      logic                           exact_real;
+      logic                           exact_imaginary;
+
+      assign sum_real       = imaginary_sin_q[u][m] + real_cos_q[u][m];
+      assign sum_imaginary  = imaginary_cos_q[u][m] - real_sin_q[u][m];
+      assign step_real      = STEP_BITS'(sum_real >>> demod_tables_pkg::BM_SHIFT);
+      assign step_imaginary = STEP_BITS'(sum_imaginary >>> demod_tables_pkg::BM_SHIFT);
+      assign exact_real      = sum_real[demod_tables_pkg::BM_SHIFT-1:0] == '0;
+      assign exact_imaginary = sum_imaginary[demod_tables_pkg::BM_SHIFT-1:0] == '0;
+
+      always_ff @(posedge clk) begin
+        gamma_q[u][m]      <= clamp(STEP_BITS'(BASE) + step_real);
+        gamma_q[u][m + 4]  <= clamp(STEP_BITS'(BASE) + step_imaginary);
+        gamma_q[u][m + 8]  <= clamp(STEP_BITS'(BASE) - step_real + STEP_BITS'(exact_real));
+        gamma_q[u][m + 12] <= clamp(STEP_BITS'(BASE) - step_imaginary + STEP_BITS'(exact_imaginary));
+      end
+    end
+
     for (genvar phi = 0; phi < 16; phi++) begin : g_state
-      localparam int M = phi % 4;
-      localparam int Q = phi / 4;
-
-      logic signed [RAW_BITS-1:0] raw;
-      logic signed [RAW_BITS-1:0] biased;
-      logic signed [RAW_BITS-1:0] scaled;
-      logic [4:0]                 clamped;
-
-      if (Q == 0) begin : g_real
-        assign raw = rotation_real[u][M];
-      end else if (Q == 1) begin : g_imaginary
-        assign raw = rotation_imaginary[u][M];
-      end else if (Q == 2) begin : g_negative_real
-        assign raw = -rotation_real[u][M];
-      end else begin : g_negative_imaginary
-        assign raw = -rotation_imaginary[u][M];
-      end
-
-      assign biased = raw + RAW_BITS'(demod_tables_pkg::BM_OFFSET);
-      assign scaled = biased >>> demod_tables_pkg::BM_SHIFT;
-
-      always_comb begin
-        if (scaled < 0)
-          clamped = 5'd0;
-        else if (scaled > RAW_BITS'(demod_tables_pkg::BM_MAX))
-          clamped = 5'(demod_tables_pkg::BM_MAX);
-        else
-          clamped = scaled[4:0];
-      end
-
-      always_ff @(posedge clk)
-        gamma_q[u][phi] <= clamped;
-
       assign gamma[5*(16*u + phi) +: 5] = gamma_q[u][phi];
     end
   end

@@ -27,10 +27,10 @@ module fb_ctrl #(
   output logic [2:0]      claim_ticket,
 
   output logic            datapath_enable,
-  output logic            step_run,
-  output logic            step_keep,
-  output logic            step_backward,
-  output logic            step_k5,
+  output logic            next_run,
+  output logic            next_keep,
+  output logic            next_backward,
+  output logic            next_k5,
   output logic            llr_k5,
   output logic            llr_write,
 
@@ -52,7 +52,8 @@ module fb_ctrl #(
   localparam int STORE_FIRST   = 15;
   localparam int STORE_LAST    = 78;
   localparam int LLR_FIRST     = 112;
-  localparam int LLR_DEPTH     = 6;
+  localparam int STEP_DEPTH    = 6;
+  localparam int LLR_DEPTH     = 7;
 
   // ---------------------------------------------------------------------------
   // Read issue
@@ -142,51 +143,56 @@ module fb_ctrl #(
   // Step pipeline
   // ---------------------------------------------------------------------------
   // Stage 0 holds the captured read beat, stages 1 and 2 the branch metric
-  // generator, stage 3 the ACS step and stage 4 the metric after the step.
+  // generator, stage 3 the ACS step, stage 4 the metric after the step and
+  // stage 5 its copy. The normalised copy is ready in stage 6.
 
-  logic            valid [5];
-  logic [TAGW-1:0] tag   [5];
+  logic            valid [STEP_DEPTH];
+  logic [TAGW-1:0] tag   [STEP_DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < STEP_DEPTH; i++) begin
         valid[i] <= 1'b0;
         tag[i]   <= '0;
       end
     end else begin
       valid[0] <= rdd_valid;
       tag[0]   <= rdd_tag;
-      for (int i = 1; i < 5; i++) begin
+      for (int i = 1; i < STEP_DEPTH; i++) begin
         valid[i] <= valid[i-1];
         tag[i]   <= tag[i-1];
       end
     end
   end
 
-  // ACS controls, registered inside the array with the branch metrics. A gap
-  // inside a phase keeps the metrics; any other gap and the last step of a
-  // phase clear them, so that every phase starts from all zeros.
+  // ACS controls, given from stage 1 and registered inside the array before
+  // the branch select. A gap inside a phase keeps the metrics; any other gap
+  // and the last step of a phase clear them, so that every phase starts from
+  // all zeros.
   logic in_phase;
+  logic in_phase_next;
+
+  assign in_phase_next = valid[2] ? ~tag[2][TAG_LAST] : in_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       in_phase <= 1'b0;
-    else if (valid[2])
-      in_phase <= ~tag[2][TAG_LAST];
+    else
+      in_phase <= in_phase_next;
   end
 
-  assign step_run      = valid[2] & ~tag[2][TAG_LAST];
-  assign step_keep     = ~valid[2] & in_phase;
-  assign step_backward = tag[2][TAG_BACKWARD];
-  assign step_k5       = tag[2][TAG_ODD];
+  assign next_run      = valid[1] & ~tag[1][TAG_LAST];
+  assign next_keep     = ~valid[1] & in_phase_next;
+  assign next_backward = tag[1][TAG_BACKWARD];
+  assign next_k5       = tag[1][TAG_ODD];
   assign llr_k5        = tag[3][TAG_ODD];
 
   // ---------------------------------------------------------------------------
   // Alpha SRAM access
   // ---------------------------------------------------------------------------
   // An LLR step reads its alpha from stage 1, so that the data leaves the SRAM
-  // in the cycle of the step. A stored step writes from stage 4, when the
-  // metric copy holds its result. Reads and writes of one window are more
+  // in the cycle of the step. A stored step writes from stage 5, so that the
+  // write lands when the normalised copy holds its result. Reads and writes of one window are more
   // than 30 steps apart, so they never meet at the port.
 
   logic       read_now;
@@ -195,7 +201,7 @@ module fb_ctrl #(
   logic [5:0] write_row;
 
   assign read_now  = valid[1] & tag[1][TAG_BACKWARD] & tag[1][TAG_RESULT];
-  assign write_now = valid[4] & ~tag[4][TAG_BACKWARD] & tag[4][TAG_RESULT];
+  assign write_now = valid[5] & ~tag[5][TAG_BACKWARD] & tag[5][TAG_RESULT];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,7 +216,7 @@ module fb_ctrl #(
       else if (read_now)
         read_row <= read_row - 6'd1;
 
-      if (valid[4] & ~tag[4][TAG_BACKWARD] & tag[4][TAG_FIRST])
+      if (valid[5] & ~tag[5][TAG_BACKWARD] & tag[5][TAG_FIRST])
         write_row <= 6'd0;
       else if (write_now)
         write_row <= write_row + 6'd1;
@@ -252,7 +258,7 @@ module fb_ctrl #(
 
   always_comb begin
     datapath_enable = 1'b0;
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < STEP_DEPTH; i++)
       datapath_enable = datapath_enable | valid[i];
     for (int i = 0; i < LLR_DEPTH - 1; i++)
       datapath_enable = datapath_enable | llr_stage[i];

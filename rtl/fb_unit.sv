@@ -37,10 +37,10 @@ module fb_unit #(
 
   logic         datapath_clk;
   logic         datapath_enable;
-  logic         step_run;
-  logic         step_keep;
-  logic         step_backward;
-  logic         step_k5;
+  logic         next_run;
+  logic         next_keep;
+  logic         next_backward;
+  logic         next_k5;
   logic         llr_k5;
   logic         llr_write;
   logic         sram_read;
@@ -54,6 +54,7 @@ module fb_unit #(
   logic [319:0] gamma;
   logic [319:0] branch;
   logic [127:0] metric;
+  logic [127:0] metric_copy;
   logic [127:0] metric_norm;
   logic [127:0] alpha;
   logic [11:0]  llr;
@@ -83,10 +84,10 @@ module fb_unit #(
     .claim_chan      (claim_chan),
     .claim_ticket    (claim_ticket),
     .datapath_enable (datapath_enable),
-    .step_run        (step_run),
-    .step_keep       (step_keep),
-    .step_backward   (step_backward),
-    .step_k5         (step_k5),
+    .next_run        (next_run),
+    .next_keep       (next_keep),
+    .next_backward   (next_backward),
+    .next_k5         (next_k5),
     .llr_k5          (llr_k5),
     .llr_write       (llr_write),
     .sram_read       (sram_read),
@@ -122,21 +123,24 @@ module fb_unit #(
 
   acs_array u_acs (
     .clk           (datapath_clk),
-    .step_run      (step_run),
-    .step_keep     (step_keep),
-    .step_backward (step_backward),
-    .step_k5       (step_k5),
+    .next_run      (next_run),
+    .next_keep     (next_keep),
+    .next_backward (next_backward),
+    .next_k5       (next_k5),
     .gamma         (gamma),
     .branch        (branch),
     .metric        (metric)
   );
 
-  // One copy of the metrics, taken relative to state 0, serves as alpha write
-  // data after a forward step and as the LLR stage's beta during a backward
-  // step. Normalising here keeps the subtraction out of the LLR sum stage.
+  // The state metrics, taken relative to state 0, serve as alpha write data
+  // after a forward step and as the LLR stage's beta during a backward step.
+  // A plain copy comes first, so that the ACS registers drive only the loop.
+  always_ff @(posedge datapath_clk)
+    metric_copy <= metric;
+
   always_ff @(posedge datapath_clk) begin
     for (int s = 0; s < 16; s++)
-      metric_norm[8*s +: 8] <= metric[8*s +: 8] - metric[7:0];
+      metric_norm[8*s +: 8] <= metric_copy[8*s +: 8] - metric_copy[7:0];
   end
 
   // ---------------------------------------------------------------------------

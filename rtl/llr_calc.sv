@@ -10,9 +10,10 @@ module llr_calc (
   output logic [11:0]  llr
 );
 
-  // Branch sums lie in -124 to 155, because both metric sets spread over at
-  // most 62 and gamma is at most 31, so nine bits hold them exactly.
-  localparam int SUM_BITS = 9;
+  // Both metric sets spread over at most 62 and gamma is at most 31, so
+  // alpha + gamma lies in -62 to 93 and the branch sums in -124 to 155.
+  localparam int PARTIAL_BITS = 8;
+  localparam int SUM_BITS     = 9;
 
   localparam logic signed [SUM_BITS:0] LLR_MIN = -32;
   localparam logic signed [SUM_BITS:0] LLR_MAX = 31;
@@ -21,13 +22,13 @@ module llr_calc (
   // Input registers
   // ---------------------------------------------------------------------------
   // Both metric sets arrive relative to state 0. alpha comes straight from the
-  // SRAM pins, and beta is already a register copy of the state metrics.
-  // branch holds gamma(-s, u) at candidate (s, u) during a backward step, so
-  // gamma(phi, u) is taken from candidate -phi.
+  // SRAM pins, and beta is a register copy of the state metrics one cycle
+  // behind alpha. branch holds gamma(-s, u) at candidate (s, u) during a
+  // backward step, so gamma(phi, u) is taken from candidate -phi.
 
   logic signed [7:0] alpha_q [16];
   logic [4:0]        gamma_q [16][4];
-  logic              k5_q;
+  logic              k5_q    [1:3];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
@@ -35,15 +36,34 @@ module llr_calc (
       for (int u = 0; u < 4; u++)
         gamma_q[s][u] <= branch[5*(16*u + (16 - s) % 16) +: 5];
     end
-    k5_q <= step_k5;
+  end
+
+  // One copy of the index per symbol, and one per symbol and state pair for
+  // the beta select, so that no select net drives more than 16 multiplexers.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int u = 1; u < 4; u++)
+      k5_q[u] <= step_k5;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forward part of the branch sums
+  // ---------------------------------------------------------------------------
+
+  logic signed [PARTIAL_BITS-1:0] partial_q [4][16];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 4; u++)
+      for (int s = 0; s < 16; s++)
+        partial_q[u][s] <= PARTIAL_BITS'(alpha_q[s]) + $signed({3'd0, gamma_q[s][u]});
   end
 
   // ---------------------------------------------------------------------------
   // Branch sums
   // ---------------------------------------------------------------------------
-  // Branch (s, u) adds alpha(s), gamma(s, u) and beta(s + k*u). The backward
-  // metrics carry negated labels, beta(x) = beta'(-x), so beta(x) is read from
-  // entry -x.
+  // Branch (s, u) adds beta(s + k*u) to its forward part. The backward metrics
+  // carry negated labels, beta(x) = beta'(-x), so beta(x) is read from entry
+  // -x. Symbol 0 needs no select.
 
   logic signed [SUM_BITS-1:0] sum_q [4][16];
 
@@ -54,12 +74,20 @@ module llr_calc (
 
       logic signed [7:0] beta_successor;
 
-      assign beta_successor = k5_q ? beta[8*N5 +: 8] : beta[8*N4 +: 8];
+      if (u == 0) begin : g_direct
+        assign beta_successor = beta[8*N4 +: 8];
+      end else begin : g_select
+        logic k5_select_q;
+
+        (* keep *)
+        always_ff @(posedge clk)
+          k5_select_q <= k5_q[u];
+
+        assign beta_successor = k5_select_q ? beta[8*N5 +: 8] : beta[8*N4 +: 8];
+      end
 
       always_ff @(posedge clk)
-        sum_q[u][s] <= SUM_BITS'(alpha_q[s])
-                     + $signed({{(SUM_BITS-5){1'b0}}, gamma_q[s][u]})
-                     + SUM_BITS'(beta_successor);
+        sum_q[u][s] <= SUM_BITS'(partial_q[u][s]) + SUM_BITS'(beta_successor);
     end
   end
 

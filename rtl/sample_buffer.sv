@@ -62,6 +62,8 @@ module sample_buffer #(
   logic [4:0] queue_count;
   logic [4:0] count_after;
   logic [3:0] head_window;
+  logic [3:0] head_window_next;
+  logic [3:0] second_window;
 
   logic        slot_event;
   logic        stop;
@@ -99,11 +101,21 @@ module sample_buffer #(
   assign current_wrapped = ~event_first & wrapped;
   assign current_clean   = event_first ? 7'd0 : clean;
 
-  // Queue of ready whole windows, by window number modulo 16
-  assign queue_count = queue_write - queue_read;
-  assign head_window = window_queue[queue_read[3:0]];
-  assign head_valid  = queue_count != 5'd0;
-  assign head_drop   = draining;
+  // Queue of ready whole windows, by window number modulo 16. The head
+  // entry and its valid are kept in flops to keep the queue read off the
+  // full check and the dispatch pick.
+  assign queue_count   = queue_write - queue_read;
+  assign second_window = window_queue[4'(queue_read[3:0] + 4'd1)];
+  assign head_drop     = draining;
+
+  always_comb begin
+    if (pop)
+      head_window_next = (queue_count == 5'd1) ? ready_window : second_window;
+    else if (head_valid)
+      head_window_next = head_window;
+    else
+      head_window_next = ready_window;
+  end
   assign head_base   = {head_window, 6'd0};
 
   assign drop_pop     = pop & draining;
@@ -135,7 +147,6 @@ module sample_buffer #(
 
   assign skip_count = 2'(stop_top) + 2'(stop_below) + 2'(ready_skip) + 2'(drop_pop);
 
-  assign channel_idle = ~live & ~head_valid & ~reading;
 
   // fill counts the slots from the start of fill_window. It is carried to
   // the protected window as registered, so that a pop in this cycle reaches
@@ -162,6 +173,8 @@ module sample_buffer #(
       fill_window <= 4'd0;
       queue_write <= 5'd0;
       queue_read  <= 5'd0;
+      head_valid  <= 1'b0;
+      head_window <= 4'd0;
     end else begin
       if (slot_event) begin
         live      <= 1'b1;
@@ -194,6 +207,8 @@ module sample_buffer #(
       end
       queue_write <= queue_write + 5'(push);
       queue_read  <= queue_read + 5'(pop);
+      head_valid  <= count_after != 5'd0;
+      head_window <= head_window_next;
     end
   end
 
@@ -202,13 +217,17 @@ module sample_buffer #(
       window_queue[queue_write[3:0]] <= ready_window;
   end
 
-  // Status counts, registered to keep the counters off the dispatch path
+  // Status counts, registered to keep the counters off the dispatch path.
+  // The idle flag is registered too, which delays a channel start by one
+  // cycle at most.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      channel_idle     <= 1'b1;
       symbol_written   <= 1'b0;
       symbol_discarded <= 1'b0;
       windows_skipped  <= 2'd0;
     end else begin
+      channel_idle     <= ~live & ~head_valid & ~reading;
       symbol_written   <= store;
       symbol_discarded <= reject;
       windows_skipped  <= skip_count;
@@ -254,27 +273,16 @@ module sample_buffer #(
     end
   end
 
+  // The entries load on every free slot, so that the late full decision
+  // reaches only the two valid flags
   always_ff @(posedge clk) begin
-    if (write_go) begin
-      if (write_valid1) begin
-        write_address0 <= write_address1;
-        write_data0    <= write_data1;
-      end else if (store) begin
-        write_address0 <= event_slot;
-        write_data0    <= word;
-      end
-      if (write_valid1 & store) begin
-        write_address1 <= event_slot;
-        write_data1    <= word;
-      end
-    end else if (store) begin
-      if (!write_valid0) begin
-        write_address0 <= event_slot;
-        write_data0    <= word;
-      end else begin
-        write_address1 <= event_slot;
-        write_data1    <= word;
-      end
+    if (~write_valid0 | write_go) begin
+      write_address0 <= write_valid1 ? write_address1 : event_slot;
+      write_data0    <= write_valid1 ? write_data1 : word;
+    end
+    if (~write_valid1 | write_go) begin
+      write_address1 <= event_slot;
+      write_data1    <= word;
     end
   end
 
