@@ -91,8 +91,8 @@ to Claystone-DMD Demodulator: Specification unless another document is named.
      - Budget counted as placed instances, FB_UNITS chosen between 1 and 2 by
        trial count, clk_dec island in the south gap nearest the middle for
        either count (sections 1.2, 8.5 and 9.2).
-     - Trial synthesis counts for 1 and 2 units (section 8.6), and a placed
-       run of the chosen count.
+     - Trial synthesis counts for 1 and 2 units (section 8.6), which chose
+       FB_UNITS = 1, and run place_01 of that count.
    * - R9
      - With balanced clocks, the flops beside the SRAM pins miss A_DIN hold
        by about 0.66 ns at slow and 0.25 ns at fast, which needs 900 to
@@ -106,17 +106,18 @@ to Claystone-DMD Demodulator: Specification unless another document is named.
      - The longest read bus is about 2.9 mm, so two pipeline stages cannot
        keep each leg under 1 mm.
      - Minor
-     - Three stages for up to 3 mm, with each unit's read input and
-       ``bm_gen`` at the middle of its column (sections 2.4 and 9.2).
+     - Three read-bus stages after the bank multiplexer for up to 3 mm
+       (sections 2.4 and 9.2).
      - Placed run: read-bus stage lengths and slack.
    * - R11
      - A unit that waits for its ACS array to finish before taking the next
        window pays the read latency every time, about 190 cycles a window.
      - Minor
-     - The next window is taken in the cycle after the last read, with the
-       owner carried down the read pipeline (sections 2.4 and 4.1).
+     - The unit is free two cycles after its last read and starts the next
+       window a cycle later, 178 cycles a window, with the owner carried down
+       the read pipeline (sections 2.4 and 4.1).
      - Bench: saturated workload at 40 Msym/s or more, with at most 180
-       cycles per window.
+       cycles per window. The workload run measured 50.3 Msym/s.
    * - R12
      - Four reads sent while the output is held back have nowhere to wait,
        and the input cannot stall.

@@ -8,9 +8,9 @@ Claystone-DMD Demodulator: Integration Notes
 The block sits in the strip between the digital down-converter to the north
 and the LDPC decoder to the south, in orientation R0, so that its sample pins
 face the down-converter and its LLR pins face the decoder. It is a 4:1
-rectangle of about 4.0 mm × 1.0 mm with two forward-backward units, or
-3.5 mm × 0.88 mm with one. The exact outline follows trial synthesis and is
-given by the delivered LEF.
+rectangle of about 3.9 mm × 0.98 mm with one forward-backward unit, the count
+chosen at trial synthesis. The exact outline follows the synthesized area and
+is given by the delivered LEF.
 
 The block uses Metal1 to Metal5 for signals and TopMetal1 for its power
 straps, and its abstract obstructs all of them over the whole outline. The
@@ -38,7 +38,8 @@ the delivered LEF.
      - Down-converter, channel 0 and channel 1 outputs
    * - South
      - ``llr_valid``, ``llr_ready``, ``llr_data[11:0]``, ``llr_chan``,
-       ``llr_type``, ``llr_first``, near the middle
+       ``llr_type``, ``llr_first``, within 180 µm, east of the middle (about
+       2.37 mm from the west edge)
      - Metal4
      - LDPC decoder input
    * - West
@@ -103,7 +104,7 @@ while shifting.
 --------------------------
 
 The block's VDD and VSS pins are TopMetal1 straps running north to south over
-the full height, 4.0 µm wide, with one VDD and one VSS strap in every 150 µm.
+the full height, 2.2 µm wide, with one VDD and one VSS strap in every 75.6 µm.
 The chip feeds them from horizontal TopMetal2 straps, with a TopVia2 array at
 every crossing of two straps of the same net. These crossings are the feed
 points, and the chip's VDD and VSS TopMetal2 straps must cross the block at a
@@ -123,9 +124,10 @@ total budget after that 3%.
 The grid is sized from a planning figure of 200 mW, or 185 mA per rail at
 1.08 V, until the workload run gives the real activity. SRAM accesses at the
 full decoding rate account for about 15 mW of it, from the kit's access
-energies. For the hottest area, the add-compare-select clusters, the current
-density is taken as three times the mean over the standard-cell area,
-1.85 × 10⁻⁷ A/µm². The drops at that density are estimated below.
+energies. For the hottest area, the add-compare-select cluster, the current
+density is taken as three times the mean over the 2.98 mm² of standard-cell
+area, 1.86 × 10⁻⁷ A/µm². The drops at that density are estimated below, with
+each VDD followpin feeding the two rows beside it.
 
 .. list-table::
    :header-rows: 1
@@ -134,25 +136,25 @@ density is taken as three times the mean over the standard-cell area,
    * - Part of the path
      - Drop (mV)
      - Basis
-   * - Metal1 followpin between straps 150 µm apart
-     - 0.6
+   * - Metal1 followpin between straps 75.6 µm apart
+     - 0.3
      - 0.44 µm rail, 0.135 Ω/sq
    * - Via stack from Metal1 to TopMetal1
-     - 1.1
-     - About 10 Ω, 105 µA per stack
+     - 1.9
+     - About 18 Ω under a 2.2 µm strap, 106 µA per stack
    * - TopMetal1 strap between feed points 250 µm apart
      - 1.1
-     - 4.0 µm strap, 0.021 Ω/sq
+     - 2.2 µm strap, 0.021 Ω/sq
    * - Total for standard cells
-     - 2.8
-     - 9% of the block's share
+     - 3.3
+     - 10% of the block's share
    * - Metal5 strap and Via4 to an SRAM's supply pins
      - 0.3
      - About 2 mA per macro
 
 The same strap fed only at the block's north and south edges would drop
-18 mV, which is why the feed pitch is bounded. Each feed point carries about
-1.8 mA on average and up to 5.3 mA over the hottest area, and its TopVia2
+16 mV, which is why the feed pitch is bounded. Each feed point carries about
+0.9 mA on average and up to 3.5 mA over the hottest area, and its TopVia2
 array belongs to the chip's share. Sign-off measures the drop with the
 workload's activity against the block's 3%.
 

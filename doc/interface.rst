@@ -154,9 +154,10 @@ the fields below. ``sym`` and ``idx`` are ignored on a packet.
    * - ``ddc{c}_q[9:0]``
      - Write data, ignored on a read
 
-Packets of one channel take effect in beat order, and a packet changes the
-handling of the channel's samples from the next beat on. Packets are decoded
-whether or not the channel is enabled.
+Packets of one channel take effect in beat order. A write takes effect for
+the channel's next beat, except that a new epoch can start later
+(specification, section 4.5), and a read samples the register at that beat's
+edge. Packets are decoded whether or not the channel is enabled.
 
 3 Output beats
 ==============
@@ -307,24 +308,37 @@ do not show, the table says which outcomes are allowed.
        buffer.
    * - Packet between the two samples of a symbol
      - Pairing is not affected, and the two samples form the symbol.
-   * - Write and then read of one register in later beats of one channel
+   * - Write and then read of one register in consecutive or later beats of
+       one channel
      - The read returns the written value.
+   * - Read and then write of one register in consecutive beats of one
+       channel
+     - The read returns the value from before the write.
    * - Read while the channel's previous response waits
      - The read is dropped without a response, and ``READS_DROPPED`` counts
        it. A read whose beat comes after the previous response's transfer at
        the port is always answered. An earlier one is either answered or
        dropped and counted.
+   * - Read while the LLR FIFO's write side is in reset
+     - The response is held until the merge sees the reset, then dropped
+       without a response and counted in ``READS_DROPPED``. The timing after
+       the release is in the specification, section 6.4.
    * - Responses of both channels waiting
      - Channel 0 goes first.
    * - Response and a window at the merge
      - A response never splits a window. It leaves after the window that is
        leaving and before the next one, so at most one ``llr_first`` appears
-       between a read's packet beat and its response.
+       between a read's packet beat and its response. A response and a new
+       window that both wait between windows are taken response first.
    * - Counter read while its events occur
-     - The read returns the counter as it stands when the packet is decoded.
-       It includes every event caused by beats that arrived 32 or more cycles
-       before the packet's beat, and no event caused by a later beat. Window
-       counts are exact once no window of the channel is in flight.
+     - The read returns the counter as it stands in the cycle after the
+       packet's beat, and includes no event caused by that beat or a later
+       one. ``SYMBOLS``, ``SYMBOLS_DISCARDED``, ``FRAMING_ERRORS`` and the
+       windows skipped for a break include every event caused by a sample
+       beat 9 or more cycles before the packet's beat. ``WINDOWS_DONE``,
+       ``READS_DROPPED`` and the windows skipped for a disable or a reset are
+       exact once no window or response of the channel waits or is in
+       flight.
    * - ``CLIP`` write in mid-window
      - Each window is clipped at one level, latched at its first beat. A
        window whose first beat reaches the port before the write's beat uses
@@ -341,10 +355,11 @@ do not show, the table says which outcomes are allowed.
      - The window is either delivered or skipped. Every window whose span
        started is counted exactly once, in ``WINDOWS_DONE`` or
        ``WINDOWS_SKIPPED``.
-   * - ``ENABLE`` written 1 while a unit still reads the old epoch
-     - Samples are ignored until the old epoch's reads end, at most 200
-       cycles after the write while ``llr_ready`` stays high. The new epoch
-       starts at the next ``sym`` beat.
+   * - ``ENABLE`` written 1 while the old epoch is still in the block
+     - Samples are ignored until no unit reads the old epoch and none of its
+       windows waits, at most 200 cycles after the write while ``llr_ready``
+       stays high. On an idle channel, samples are taken from the next beat.
+       The new epoch starts at the next ``sym`` beat.
    * - ``ENABLE`` written with the value it holds
      - No effect.
    * - ``INVERT`` write between the two samples of a symbol (rev A1)
@@ -392,9 +407,10 @@ section 6.
    * - ``rst_dec_n`` low
      - ``llr_valid`` falls at once. Samples and packets are still accepted,
        and windows are decoded and back up. The rest of the window that was
-       leaving is dropped and counted in ``WINDOWS_SKIPPED``, and each held
-       response is dropped and counted in ``READS_DROPPED``. Beats already in
-       the LLR FIFO are lost without a count.
+       leaving is dropped and counted in ``WINDOWS_SKIPPED``. Each held
+       response, and each read that arrives until just after the release, is
+       dropped and counted in ``READS_DROPPED``. Beats already in the LLR
+       FIFO are lost without a count.
    * - Release of either
      - The dead times of the specification, section 6.4, apply. The first LLR
        beat after a reset always carries ``llr_first``, and a window cut by

@@ -84,11 +84,13 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 -------------------
 
 The parameter ``FB_UNITS`` of ``demod`` sets the number of forward-backward
-units to 1 or 2 (default 2), and the block holds 8 + 2 × FB_UNITS SRAM macros.
-Trial synthesis counts both values (section 8.6), and the one whose placed
-instance count lies nearer the planned 33,000 is kept. A third unit would stand
-idle, because each channel has one read port, which one unit owns at a time.
-Every script and the floorplan serve both values.
+units to 1 or 2, and the block holds 8 + 2 × FB_UNITS SRAM macros. Trial
+synthesis counted both values (section 8.6) and picked FB_UNITS = 1, which is
+the default of ``demod`` and of the flow. The block therefore holds 10 macros,
+eight sample-buffer banks and two forward-metric SRAMs, and one unit meets the
+decoding rate of both channels with a margin of 24% (section 8.4). A third
+unit would stand idle, because each channel has one read port, which one unit
+owns at a time. Every script and the floorplan still serve both values.
 
 2 Input and sample buffers
 ==========================
@@ -151,9 +153,10 @@ when a symbol's first sample arrives.
 A formed symbol is written to its slot, unless the buffer-full rule of section
 4.4 discards it, and a lost symbol leaves its slot empty. A lost symbol that
 was the first of its epoch takes no slot, and the next symbol starts the count
-again. The parity of a slot therefore always equals the index of the symbol in
-it, and a unit takes k = 4 for even slots and k = 5 for odd ones from the
-address alone.
+again. A lost symbol whose successor also breaks the index thus leaves two
+empty slots and counts two framing errors. The parity of a slot therefore
+always equals the index of the symbol in it, and a unit takes k = 4 for even
+slots and k = 5 for odd ones from the address alone.
 
 2.4 Sample buffer
 -----------------
@@ -167,11 +170,18 @@ z\ :sub:`u` in bits 16u+7 to 16u.
 
 At most one symbol arrives every two cycles. A write that meets the read in
 the same bank waits in a two-entry write queue, and reads never wait. The
-channel has one read port, owned by one unit at a time. Bank read data is
-registered in capture flops beside the bank's pins, before the 4:1 bank
-multiplexer, and reaches the units through three pipeline stages of the read
-bus. Each read carries the owner's index and a tag of the unit through this
-pipeline, and returns after a fixed latency.
+channel has one read port, owned by one unit at a time. A read request
+reaches the banks through two register stages. Bank read data is registered in
+capture flops beside the bank's pins, before the 4:1 bank multiplexer, and
+reaches the units through three pipeline stages of the read bus. Each read
+carries the owner's index and a tag of the unit through this pipeline, and its
+data returns exactly 7 cycles after the unit issued it.
+
+A symbol's word is loaded into the write queue 8 cycles after the beat of its
+second sample and is written into its bank at the 9th cycle or later. The
+counts of section 4 and the status counters follow the same pipeline, so
+``SYMBOLS``, ``SYMBOLS_DISCARDED`` and the windows skipped for a break change
+9 cycles after the beat, and ``FRAMING_ERRORS`` 2 cycles after it.
 
 .. include:: arithmetic.rst
 
@@ -216,10 +226,12 @@ per read, a fixed number of cycles later.
 
 A window thus takes 80 forward and 96 backward reads, 176 in all. The unit
 holds back the 113th read (slot 64w+79), which starts the LLR output, until
-its reversal buffer is empty. It releases the channel's read port and is
-free for the next window in the cycle after its last read, while its last
-steps are still in the pipeline. With windows waiting, the dispatcher starts a
-free unit within 4 cycles, so a unit spends at most 180 cycles on a window.
+its reversal buffer is empty. Each LLR pair reaches the reversal buffer 7
+cycles after its backward step. The unit raises ``unit_free``, which also
+releases the channel's read port, in the second cycle after its last read,
+while its last steps are still in the pipeline. The dispatcher starts it in
+the next cycle, so with windows waiting a unit spends 178 cycles on a window,
+within the 180 cycles of the throughput budget.
 
 4.2 Dispatch and output order
 -----------------------------
@@ -230,12 +242,14 @@ break is skipped at that point (section 4.3). Every other ready window waits
 for dispatch.
 
 The dispatcher gives the oldest waiting window, by the cycle in which it became
-ready and with channel 0 first on a tie, to a free unit, provided that no unit
-owns that channel's read port. A window whose port is owned does not hold back
-a waiting window of the other channel. Windows of one channel are dispatched
-in window order. A unit owns the port from dispatch until it issues its last
-read of the window. Each dispatch carries the next 3-bit ticket, and
-``llr_merge`` takes windows in ticket order.
+ready and with channel 0 first on a tie, to the lowest-numbered free unit,
+provided that no unit owns that channel's read port. A window whose port is
+owned does not hold back a waiting window of the other channel. Windows of one
+channel are dispatched in window order. A unit owns the port from dispatch
+until it raises ``unit_free`` again. The dispatcher makes at most one dispatch
+or one drop (section 4.5) per cycle, and the unit starts in the cycle after
+the dispatcher sees ``unit_free``. Each dispatch carries the next 3-bit
+ticket, and ``llr_merge`` takes windows in ticket order.
 
 A unit offers a window to the merge only once all 64 rows of its reversal
 buffer are written. Windows leave the block in dispatch order, each as 64
@@ -272,18 +286,22 @@ before this happens.
 4.5 Disable and enable
 ----------------------
 
-Writing ``ENABLE`` from 1 to 0 ends the epoch. A half-formed symbol is dropped
-without a framing error. Windows whose span has started (count above 64w) and
-that are not yet dispatched are skipped and counted, while dispatched windows
-finish and are delivered. Later sample beats are ignored and counted nowhere.
+Writing ``ENABLE`` from 1 to 0 ends the epoch from the channel's next beat. A
+half-formed symbol is dropped without a framing error, and later sample beats
+are ignored and counted nowhere. The disable passes down the sample path
+behind the symbols before it. Windows whose span has started (count above 64w)
+and that are not yet ready are then skipped and counted, and ready windows
+still queued for dispatch are dropped by the dispatcher one at a time and
+counted as skipped. Dispatched windows finish and are delivered.
 
 Writing ``ENABLE`` from 0 to 1 opens a new epoch with its own window numbering
-from 0. Sample beats are ignored until no unit is reading the channel's buffer
-and no window of the old epoch waits, which takes at most 200 cycles after the
-write while the decoder keeps ``llr_ready`` high. Pairing then starts at the
-next ``sym`` beat. A write of the value that ``ENABLE`` already holds changes
-nothing. Both enable changes take effect from the channel's next beat after the
-packet.
+from 0. When the channel is idle, sample beats are accepted from the next
+beat. Otherwise they are ignored until no unit is reading the channel's
+buffer, no window of the old epoch is queued and the old epoch's disable has
+passed down the sample path, and for one cycle more. This takes at most 200
+cycles after the write while the decoder keeps ``llr_ready`` high. Pairing
+then starts at the next ``sym`` beat. A write of the value that ``ENABLE``
+already holds changes nothing.
 
 5 Output stage
 ==============
@@ -294,16 +312,20 @@ clipped to the channel's level L, latched from ``CLIP`` of the window's channel
 as its first beat passes, so the whole window uses one level. In rev A0 the
 result is min(max(x, −(L+1)), L), and rev A1 makes the lower limit −L.
 
-A register read response is one beat, and the merge emits it only between
-windows. A response held when a window ends goes out before the next window,
-and when both channels hold one, channel 0 goes first. ``WINDOWS_DONE`` counts
-a window when its 64th beat enters the FIFO.
+A register read samples the register at the clk_core edge after the packet's
+beat, and its response is one beat that the merge emits only between windows. A
+response and a new window that both wait between windows are taken response
+first, and when both channels hold a response, channel 0 goes first. The
+response enters the FIFO 2 cycles after the packet's beat at the earliest.
+``WINDOWS_DONE`` counts a window when its 64th beat enters the FIFO.
 
 ``llr_fifo`` holds 16 entries of 15 bits (12 data bits, channel, type and first
 flag). Its write side runs on clk_core and its read side on clk_dec, with Gray
 pointers crossing through ``sync_2ff``, and a word is read only under the
 synchronized write pointer. A two-entry skid on clk_dec drives the ``llr_*``
-outputs from flops, and ``llr_ready`` loads only the skid's enables.
+outputs from flops, and ``llr_ready`` loads only the skid's enables. A word
+written into an empty FIFO is offered at the port at the 3rd rising clk_dec
+edge after the write, or at the 4th when a pointer synchronizer resolves late.
 
 6 Resets
 ========
@@ -336,8 +358,10 @@ running and sees no beat until new windows arrive.
 A low ``rst_dec_n`` resets the FIFO, the skid and ``llr_valid``, and the core
 keeps running. Samples are accepted and windows are decoded as usual. While
 the FIFO's write side is in reset, the merge discards the rest of a window that
-was leaving and counts it in ``WINDOWS_SKIPPED`` of its channel, discards each
-held response and counts it in ``READS_DROPPED``, and then waits. The units
+was leaving and counts it in ``WINDOWS_SKIPPED`` of its channel when its last
+beat is discarded, and then waits. Each held response, and the response of
+each read that arrives meanwhile, is discarded and counted in
+``READS_DROPPED``. The units
 back up behind the merge, and the buffers fill under the rule of section 4.4.
 After the release, the merge starts again at the first beat of the next window
 in ticket order, so ``llr_first`` always opens a window at the port.
@@ -360,7 +384,14 @@ reset.
        the 4th edge on are accepted. Pairing starts at the first ``sym`` beat
        without a framing error.
    * - The later of the two resets rises
-     - ``llr_valid`` stays low at least until the 2nd rising clk_dec edge.
+     - Every ``llr_*`` output is 0 while either reset is low, and
+       ``llr_valid`` rises no earlier than the 3rd rising clk_dec edge after
+       the later reset rises.
+   * - ``rst_dec_n`` rises
+     - A read whose packet beat comes at or before the 1st rising clk_core
+       edge after the release is dropped and counted (section 6.3). Reads
+       from the 2nd edge on are answered, or from the 3rd when the reset
+       synchronizer resolves late.
    * - ``ENABLE`` written from 0 to 1
      - Sample beats are ignored for up to 200 cycles (section 4.5).
 
@@ -419,7 +450,10 @@ No chain ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``.
 There is one for each unit's datapath, one for each of the 64 rows of each
 reversal buffer, and one for each channel's sample path after the packet
-decoder, 67 gates for FB_UNITS = 1 and 132 for FB_UNITS = 2.
+decoder, 67 gates for FB_UNITS = 1 and 132 for FB_UNITS = 2. The sample-path
+gate is enabled while ``ENABLE`` is set, while the channel's epoch is open and
+while any flop of the path still holds a valid sample or event, so it closes
+about 8 cycles after a disable.
 
 8 Budgets
 =========
@@ -637,7 +671,10 @@ margin.
 
 A unit decodes 64 symbols in at most 180 cycles, which is 64/180 × 140 MHz =
 49.8 Msym/s. Against the 40 Msym/s of both channels at full rate, this leaves a
-margin of 24% with FB_UNITS = 1 and a factor of 2.5 with FB_UNITS = 2. A
+margin of 24% with FB_UNITS = 1 and a factor of 2.5 with FB_UNITS = 2. Back to
+back a window takes 178 cycles (section 4.1), or 50.3 Msym/s, and the
+testbench's workload run with both inputs saturated measured 50.3 Msym/s with
+FB_UNITS = 1. A
 channel at 20 Msym/s yields 64 symbols every 448 cycles, of which its read port
 is busy for 176, or 39%. The output carries one beat per clk_dec cycle, 125
 Mbeat/s, against 40 Mbeat/s of LLRs.
@@ -687,7 +724,7 @@ a sixth), the standard-cell area at synthesis is 0.57 mm² for FB_UNITS = 1 and
 -------------------
 
 The counts of the first synthesis run replace the estimate of section 8.5 and
-set the outline of section 9.1 and the choice of FB_UNITS.
+set the outline of section 9.1 and the choice of FB_UNITS, which is 1.
 
 .. list-table:: Trial synthesis
    :header-rows: 1
@@ -711,51 +748,55 @@ set the outline of section 9.1 and the choice of FB_UNITS.
 
 The outline is a 4:1 rectangle sized for 46% starting utilization, counted as
 the standard-cell area at synthesis plus the macro area, over the core area.
-From the estimates of section 8.5 this gives the sizes below, which the trial
-synthesis count replaces. Both sides are rounded to whole rows (3.78 µm) and
-sites (0.48 µm).
+The floorplan script computes it from the synthesized netlist, rounds the
+height to whole rows (3.78 µm) and the width to whole sites (0.48 µm), and
+leaves one row and eight sites between core and die, so that the Metal1
+followpins of the outer rows stay inside the die. The following sizes are
+from the first placement run (run place_01), which placed the core on the die
+edge, and the margin adds 7.7 µm to the width and 7.6 µm to the height.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 40 30 30
 
-   * - FB_UNITS
-     - Cells (mm²)
-     - Macros (mm²)
-     - Core (mm²)
-     - Outline (mm)
-   * - 1
-     - 0.57
-     - 0.85
-     - 3.08
-     - 3.51 × 0.88
-   * - 2
-     - 0.89
-     - 0.95
-     - 4.00
-     - 4.00 × 1.00
+   * - Figure
+     - Value
+     - Source
+   * - Standard cells at synthesis
+     - 0.913 mm²
+     - Run place_01
+   * - Macros, 8 banks and 2 forward-metric SRAMs
+     - 0.846 mm²
+     - Kit LEF
+   * - Core
+     - 3.825 mm²
+     - Run place_01
+   * - Die
+     - 3,907.2 × 979.0 µm
+     - Run place_01
 
 9.2 Columns and macros
 ----------------------
 
-The die is divided, west to east, into the CH0 column, the FB columns and the
+The die is divided, west to east, into the CH0 column, the FB column and the
 CH1 column, so that both channels' reads travel along the long axis towards
-the units in the middle. The plan below is drawn for FB_UNITS = 2.
+the unit in the middle. The plan below is drawn for FB_UNITS = 1 and is not to
+scale.
 
 ::
 
               ddc0_* pins                                               ddc1_* pins
-       +-----------------+-----------------------+-----------------------+-----------------+
-       | ddc_rx cfg_regs | alpha SRAM, pins S    |    alpha SRAM, pins S | ddc_rx cfg_regs |
-       | mf_bank         |                       |                       |         mf_bank |
-   clk | bank, pins S    |  acs_array  bm_gen    |    bm_gen  acs_array  |    bank, pins S |
-   rst | pin channel ========= read bus band ===================== pin channel            |
-  scan | bank, pins N    |  llr_calc  reverse    |    reverse  llr_calc  |    bank, pins N |
-       | bank, pins S    |                       |                       |    bank, pins S |
-       | pin channel ====>                       |                     <==== pin channel  |
-       | bank, pins N    | alpha SRAM  |  merge fifo skid  | alpha SRAM  |    bank, pins N |
-       +-----------------+-----------------------+-----------------------+-----------------+
-                                            llr_* pins
+       +------------------+--------------------------------------+------------------+
+       | ddc_rx cfg_regs  |     alpha SRAM (states 8-15), pins S | ddc_rx cfg_regs  |
+  clk  | mf_bank          |         acs_array region             |          mf_bank |
+  rst  | bank 0, pins S   |                                      |   bank 0, pins S |
+  scan | pin channel      |   bm_gen  llr_calc  llr_reverse      |      pin channel |
+       | bank 1, pins N   |                                      |   bank 1, pins N |
+       | bank 2, pins S   |                                      |   bank 2, pins S |
+       | pin channel      |                                      |      pin channel |
+       | bank 3, pins N   | alpha SRAM (0-7), pins N | merge fifo |   bank 3, pins N |
+       +------------------+--------------------------------------+------------------+
+                                                       llr_* pins
 
 The macros and their placement are given below. Sizes are from the kit's LEF.
 
@@ -770,41 +811,50 @@ The macros and their placement are given below. Sizes are from the kit's LEF.
    * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 8
      - 784.48 × 118.78
-     - Sample banks, two facing pairs in each CH column, upper bank R0, lower
-       bank MX
+     - Sample banks, stacked from the south edge of each CH column as two
+       facing pairs, upper bank R0 with pins south, lower bank MX with pins
+       north
    * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 2 × FB_UNITS
      - 784.48 × 64.36
-     - Forward metrics (alpha SRAMs), one at the north of each FB column in
-       R0 (states 0 to 7) and one at the south in MX (states 8 to 15)
+     - Forward metrics. States 8 to 15 on the north edge of each FB column,
+       centred, in R0. States 0 to 7 on the south edge in MX, at the column's
+       west side, or its east side for a column east of the die middle
 
 Every pin of a macro lies on Metal2 along one 784 µm edge, with the address
 and control pins near its middle. The macros block Metal1 to Metal4, and
 Metal5, which runs east-west, is the only signal layer over them, so
 north-south wiring passes only beside macros. Each macro's pin edge faces a
-logic region that it reaches without crossing another macro, with at least
-40 µm of rows along it for the capture and drive flops. Each macro has a
-placement halo of 10 µm, reduced to 5 µm on its pin edge, so the pin channel
-between a facing pair is 90 µm high.
+logic region that it reaches without crossing another macro. Rows are cut
+12 µm beside every macro and 6 µm above and below it. The two banks of a pair
+stand 100 µm apart, which leaves 44 µm of rows along each pin edge for the
+capture and drive flops, and the two pairs of a column stand back to back,
+10 µm apart. The upper pair ends about 685 µm above the core's south edge,
+and the band above it holds the channel's input logic under its pins. The FB
+column starts 40 µm inside each bank column.
 
-The pin channels open towards the FB columns, and the read buses leave along
-them to a band that crosses the FB columns at their middle, where each unit's
-read input and ``bm_gen`` sit. The longest read path, from CH0's westmost pins
-to the far unit, is about 2.9 mm and is split into three stages of at most
-1 mm. Each ``acs_array`` is placed by region as one compact cluster, because of
-its dense cross-wiring.
+The pin channels open towards the FB column, and the read buses leave along
+them. The read-bus stages are placed by the placer, and the placement run
+reports each stage's length and slack against the 1 mm budget of section 8.3.
+Each unit's ``acs_array`` is fenced in an exclusive region, because of its
+dense cross-wiring. The region holds the fan-in cone of the ACS state
+registers back to the nearest registers, sized at 60% density as a rectangle
+twice as wide as high, centred in the column just below the pin rows of the
+north forward-metric SRAM. In run place_01 it held 7,654 cells in
+538 × 269 µm.
 
-``llr_merge``, ``llr_fifo`` and the whole clk_dec domain sit in the south gap
-nearest the middle of the die, under the LLR pins. The south forward-metric
-SRAMs are pushed to the outer sides of their FB columns to keep that gap open,
-and with FB_UNITS = 1 the single south SRAM sits at the west side of the
-column. The floorplan script finds macros, pins and regions by query from
-instance names.
+``llr_merge``, ``llr_fifo`` and the whole clk_dec domain sit in the south gap,
+the free stretch of the south edge nearest the die middle, under the LLR pins.
+With FB_UNITS = 1 the gap runs from the south forward-metric SRAM to CH1's
+banks, 1,514 µm in run place_01, and the script stops when a gap is narrower
+than 200 µm. The floorplan script finds macros by query from instance names,
+and pins and regions from the placed macros.
 
 9.3 Pins
 --------
 
-The pins are placed by side as follows.
+The pins are placed by side as follows, spread evenly over the stated
+stretch.
 
 .. list-table::
    :header-rows: 1
@@ -817,20 +867,20 @@ The pins are placed by side as follows.
    * - North
      - ``ddc0_*`` (24)
      - Metal4
-     - Over CH0's input region
+     - Over CH0's input band, 60 µm in from each end of the bank column
    * - North
      - ``ddc1_*`` (24)
      - Metal4
-     - Over CH1's input region
+     - Over CH1's input band, likewise
    * - South
      - ``llr_*`` (17)
      - Metal4
-     - Over the clk_dec island
+     - 180 µm centred on the middle of the south gap
    * - West
-     - ``clk_core``, ``clk_dec``, ``rst_core_n``, ``rst_dec_n``, ``scan_en``,
-       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (22)
+     - ``clk_core``, ``clk_dec``, ``rst_core_n``, ``rst_dec_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (22)
      - Metal3
-     - Along CH0's input region and upper pin channel
+     - Along CH0's input band, 20 µm in from each end
    * - East
      - None
      -
@@ -839,46 +889,48 @@ The pins are placed by side as follows.
 9.4 Power grid
 --------------
 
-The grid has Metal1 followpins on every row and TopMetal1 straps running north
-to south across the full height, which are the block's VDD and VSS pins. The
-straps are 4.0 µm wide, with one VDD and one VSS strap in every 150 µm, and
-each crossing with a followpin of its net carries a via stack from Metal1 to
-TopMetal1. A row segment shorter than the pitch, between macros, gets its own
-strap pair.
+The grid has Metal1 followpins 0.44 µm wide on every row and TopMetal1 straps
+2.2 µm wide running north to south across the full height, which are the
+block's VDD and VSS pins. One VDD and one VSS strap lie in every 75.6 µm,
+37.8 µm apart, and each crossing of a strap with a followpin of its net
+carries a via stack from Metal1 to TopMetal1.
 
-Over every SRAM, horizontal Metal5 straps 5 µm wide cross its Metal4 supply
-pins and join the TopMetal1 straps above. One VDD and one VSS strap lie over
-the periphery band along the pin edge, where the pins are VDD! and VSS!, and
-one VDD and one VSS strap over the array band, where they are VDDARRAY! and
-VSS!. VDDARRAY! joins VDD. There is no ring and no TopMetal2, which belongs to
-the chip. The feed points, the IR share and the derivation of the drop are
-given in Claystone-DMD Demodulator: Integration Notes, section 4.
+Over every SRAM, horizontal Metal5 straps 2.0 µm wide, alternately VDD and
+VSS 10 µm apart, cross the macro's Metal4 supply pins, connect to them and
+join the TopMetal1 straps above. VDD! and VDDARRAY! join VDD, and VSS! joins
+VSS. There is no ring and no TopMetal2, which belongs to the chip. The feed
+points, the IR share and the estimate of the drop are given in Claystone-DMD
+Demodulator: Integration Notes, section 4.
 
 9.5 Spare cells
 ---------------
 
-A spare cluster holds one ``sg13g2_sdfrbpq_1`` on a clk_core leaf, in a scan
-chain and reset by the core reset, one each of ``inv``, ``nand2``, ``nor2``,
-``xor2`` and ``mux2``, and a tie cell holding their inputs. Every point of the
-standard-cell area must lie within 60 µm of a spare flop and of each spare
-gate type. Clusters are laid by row band as follows.
+A spare cluster spans two rows. The lower row holds one ``sg13g2_sdfrbpq_1``
+on clk_core, with its enable on ``scan_en``, reset by the core reset and with
+its data and scan inputs on its own output. It is joined to a scan chain when
+the chains are stitched. The upper row holds one each of ``inv``, ``nand2``,
+``nor2``, ``xor2`` and ``mux2`` and a ``tielo`` that holds their inputs, with
+the ``nand2`` inputs on the inverter's output. A cluster is 16.8 µm wide.
+Every point of the standard-cell area must lie within 60 µm of a spare flop
+and of each spare gate type. The clusters are placed and fixed at the
+floorplan, before placement, scan insertion and the clock tree, as follows.
 
-* Open areas get a staggered grid with a pitch of 100.8 µm (210 sites) along
-  the rows and 75.6 µm (20 rows) across them, alternate rows offset by half a
-  pitch. No point is then farther than 54.6 µm from a cluster.
-* A channel between macros up to 100 µm wide gets a row of clusters along its
-  centre line at a pitch of at most 2·√(60² − (h/2)²) for rows h wide, 84 µm
-  for the 80 µm of rows in a pin channel.
-* A grid point that falls on a macro or halo moves to the nearest free row.
-* Denser fields sit beside each channel's input register (12 ``xor2``, 4
-  ``nand2``, 4 ``nor2``, 2 ``mux2`` and 2 flops) and beside the clip in
-  ``llr_merge`` (8 each of ``nand2``, ``nor2`` and ``inv``, 4 ``xor2`` and 4
-  ``mux2``).
+* Ten clusters sit in a line under each channel's ``ddc`` pins, for change 2
+  at the input register, and ten under the LLR pins, for change 1 at the clip
+  in ``llr_merge`` (section 10).
+* The core is cut into horizontal bands at every macro keep-out edge. Each
+  free field of a band gets staggered lines of clusters, ⌈h / 69.4 µm⌉ lines
+  for a band h high, spaced s apart, at a pitch of at most 2·√(r² − s²/4)
+  along each line. The radius r is 49.6 µm, the limit less half a cluster and
+  2 µm for legalisation. The 88 µm of rows in a pin channel thus get two lines
+  44 µm apart at a pitch of 89 µm.
+* Each lattice point moves to the nearest free two-row slot.
+* Every row is then scanned in 10 µm steps, and a point still farther than r
+  from a spare flop gets a cluster of its own.
 
-The grid gives about 410 clusters for FB_UNITS = 2, about 2,900 instances or
-4.7% of the placed estimate, and about 290 clusters for FB_UNITS = 1. Spares are placed and fixed at the floorplan,
-before placement, scan insertion and the clock tree, and a script checks their
-coverage over the real rows before placement.
+In run place_01 the floorplan laid 730 clusters, 5,110 cells or 6.3% of the
+placed instances, and no row point lay farther than 54.5 µm from a spare of
+any type. A script checks this coverage over the real rows before placement.
 
 10 Respin provisions
 ====================
