@@ -6,18 +6,6 @@
 # reference model. Run from the repository root:
 #   python3 model/gen_vectors.py            (all runs)
 #   python3 model/gen_vectors.py traffic    (one run)
-#
-# A file holds one 32-bit word per line, in hexadecimal, laid out as follows.
-#   header        4 words   magic 0x444d4431, epoch count, word count, 0
-#   epoch table   8 words   channel, flags, beat address, beat count,
-#                           window address, window count, part address, part count
-#   part table    4 words   end beat, symbols written, framing errors, slot count
-#   beats         1 word    bit 21 idx, bit 20 sym, bits 19:10 I, bits 9:0 Q
-#   windows      65 words   bit 31 delivered (not skipped) and bits 15:0 window
-#                           number, then 64 words of LLR1 (11:6) and LLR0 (5:0)
-# The part figures are cumulative from the epoch start, as the channel counters
-# see them once the beats up to the part's end have been applied. Flag bit 0
-# marks a clean epoch, in which symbol n is beats 2n and 2n+1 and takes slot n.
 import argparse
 import sys
 from pathlib import Path
@@ -30,17 +18,25 @@ import demod_model as model  # noqa: E402
 MAGIC      = 0x444D4431
 CASES      = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FLAG_CLEAN = 1
+FLAG_GAP   = 2
 
 
 # -----------------------------------------------------------------------------
 # Epoch streams
 # -----------------------------------------------------------------------------
 class Epoch:
-    def __init__(self, channel, beats, part_ends=(), clean=False):
+    def __init__(self, channel, beats, part_ends=(), clean=False, gap=None):
         self.channel = channel
         self.beats = list(beats)
         self.part_ends = sorted(set(list(part_ends) + [len(self.beats)]))
         self.clean = clean
+        self.gap = gap
+
+    def flags(self):
+        flags = FLAG_CLEAN if self.clean else 0
+        if self.gap is not None:
+            flags |= FLAG_GAP | (self.gap << 16)
+        return flags
 
 
 def cpm_beats(count, seed, first_slot=0, amplitude=model.AMPLITUDE, ebn0_db=9.0, edits=None, lead_orphan=False):
@@ -89,9 +85,11 @@ def full_scale_beats(count, seed):
     return result
 
 
-def clean_epoch(channel, count, seed, part_symbols=(), **options):
-    beats = cpm_beats(count, seed, **options)
-    return Epoch(channel, beats, [2 * n for n in part_symbols], clean=True)
+def clean_epoch(channel, count, seed, part_symbols=(), gap=None, **options):
+    if gap is None:
+        return Epoch(channel, cpm_beats(count, seed, **options), [2 * n for n in part_symbols], clean=True)
+    beats = cpm_beats(count, seed, edits={gap: "lost_symbol"}, **options)
+    return Epoch(channel, beats, gap=gap)
 
 
 # -----------------------------------------------------------------------------
@@ -106,19 +104,23 @@ def run_epochs(name):
     if name == "backpressure":
         return [clean_epoch(0, 760, 201), clean_epoch(1, 760, 202, ebn0_db=6.0)]
     if name == "overflow":
+        # The index breaks fall while the buffer already protects a window
         return [clean_epoch(0, 1800, 301), clean_epoch(0, 1800, 302),
-                clean_epoch(0, 1800, 303), clean_epoch(1, 1800, 304)]
+                clean_epoch(0, 1800, 303, gap=500), clean_epoch(1, 1800, 304, gap=700)]
     if name == "disable":
         # Both disables fall between the two samples of a symbol
-        first = cpm_beats(420, 401)
+        first = cpm_beats(306, 401)
         second = cpm_beats(360, 403, lead_orphan=True)
         third = cpm_beats(620, 402)
         fourth = cpm_beats(300, 404)
-        return [Epoch(0, first[:-1]), Epoch(0, second), Epoch(1, third[:-1]), Epoch(1, fourth)]
+        return [Epoch(0, first[:-1], [600]), Epoch(0, second),
+                Epoch(1, third[:-1], [400]), Epoch(1, fourth)]
     if name == "framing":
+        # Slots 559 (channel 0) and 367 and 495 (channel 1) are left empty, each
+        # the last slot of a window span
         ch0 = cpm_beats(720, 501, lead_orphan=True,
-                        edits={150: "lost_symbol", 330: "double_sym", 520: "lost_second", 600: "orphan"})
-        ch1 = cpm_beats(640, 502, first_slot=1, edits={300: "lost_second", 450: "lost_symbol"})
+                        edits={150: "lost_symbol", 330: "double_sym", 557: "lost_second", 600: "orphan"})
+        ch1 = cpm_beats(640, 502, first_slot=1, edits={366: "lost_second", 494: "lost_symbol"})
         return [Epoch(0, ch0, [len(ch0) // 2]), Epoch(1, ch1)]
     if name == "saturate":
         return [Epoch(0, full_scale_beats(560, 601)), Epoch(1, full_scale_beats(560, 602))]
@@ -131,6 +133,9 @@ def run_epochs(name):
             epochs.append(Epoch(0, cpm_beats(count, seed + 10 * r, lead_orphan=True)))
             epochs.append(Epoch(1, cpm_beats(count, seed + 10 * r + 1, lead_orphan=True)))
         return epochs
+    if name == "testmode":
+        return [Epoch(0, cpm_beats(300, 1001)), Epoch(1, cpm_beats(300, 1002)),
+                Epoch(0, cpm_beats(300, 1003, lead_orphan=True)), Epoch(1, cpm_beats(300, 1004, lead_orphan=True))]
     if name == "workload":
         return [clean_epoch(0, 2500, 901, part_symbols=[900]),
                 clean_epoch(1, 2500, 902, part_symbols=[900])]
@@ -138,18 +143,54 @@ def run_epochs(name):
 
 
 RUNS = ["traffic", "backpressure", "overflow", "disable", "framing", "saturate",
-        "reset_core", "reset_dec", "workload"]
+        "reset_core", "reset_dec", "testmode", "workload"]
 
 
 # -----------------------------------------------------------------------------
 # File
 # -----------------------------------------------------------------------------
+# A file holds one 32-bit word per line, in hexadecimal, laid out as follows.
+#   header        4 words   magic 0x444d4431, epoch count, word count, 0
+#   epoch table   8 words   channel, flags, beat address, beat count,
+#                           window address, window count, part address, part count
+#   part table    4 words   end beat, symbols written, framing errors, slot count
+#   beats         1 word    bit 21 idx, bit 20 sym, bits 19:10 I, bits 9:0 Q
+#   windows      65 words   bit 31 delivered (not skipped), bits 30:16 the beat
+#                           that makes the window ready and bits 15:0 the window
+#                           number, then 64 words of LLR1 (11:6) and LLR0 (5:0)
+# The part figures are cumulative from the epoch start, as the channel counters
+# see them once the beats up to the part's end have been applied. Flag bit 0
+# marks a clean epoch, in which symbol n is beats 2n and 2n+1 and takes slot n.
+# Flag bit 1 marks one that lost the symbol of the slot in bits 31:16, so that
+# the symbols after it take slot n + 1.
+
+
 def beat_word(beat):
     return ((beat.idx & 1) << 21) | ((beat.sym & 1) << 20) | ((beat.i & 0x3FF) << 10) | (beat.q & 0x3FF)
 
 
 def pair_word(pair):
     return ((int(pair[0]) & 0x3F) << 6) | (int(pair[1]) & 0x3F)
+
+
+def ready_beats(beats, result):
+    """For each window, the beat that completes the first symbol at or past its span."""
+    completing = []
+    pending = False
+    for n, beat in enumerate(beats):
+        if beat.type:
+            continue
+        if beat.sym:
+            pending = True
+        elif pending:
+            completing.append(n)
+            pending = False
+    slots = sorted(result.words)
+    ready = []
+    for w in range(len(result.windows)):
+        k = next(k for k, slot in enumerate(slots) if slot >= 64 * w + model.SPAN - 1)
+        ready.append(completing[k])
+    return ready
 
 
 def encode(epochs):
@@ -164,12 +205,12 @@ def encode(epochs):
             figures = result if end == len(epoch.beats) else model.run_channel(epoch.beats[:end])
             part_rows.append([end, figures.symbols_written, figures.framing_errors, figures.count])
         window_rows = []
-        for w in range(len(result.windows)):
+        for w, ready in enumerate(ready_beats(epoch.beats, result)):
             llr = result.windows[w]
             if isinstance(llr, str):
-                window_rows.append([w] + [0] * 64)
+                window_rows.append([(ready << 16) | w] + [0] * 64)
             else:
-                window_rows.append([(1 << 31) | w] + [pair_word(pair) for pair in llr])
+                window_rows.append([(1 << 31) | (ready << 16) | w] + [pair_word(pair) for pair in llr])
         tables.append([epoch, len(beats), len(windows), len(parts), len(epoch.beats), len(window_rows), len(part_rows)])
         beats += [beat_word(beat) for beat in epoch.beats]
         windows += window_rows
@@ -182,7 +223,7 @@ def encode(epochs):
     total = window_base + 65 * len(windows)
     words = [MAGIC, len(epochs), total, 0]
     for epoch, beat_at, window_at, part_at, beat_count, window_count, part_count in tables:
-        words += [epoch.channel, FLAG_CLEAN if epoch.clean else 0,
+        words += [epoch.channel, epoch.flags(),
                   beat_base + beat_at, beat_count,
                   window_base + 65 * window_at, window_count,
                   part_base + 4 * part_at, part_count]

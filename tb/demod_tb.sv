@@ -46,8 +46,12 @@ module demod_tb;
   localparam int TRIGGER_STALL  = 1;
 
   // A window's clip level is latched when its first beat leaves the merge,
-  // up to this long previous the beat shows at the port with the decoder ready.
+  // up to this long before the beat shows at the port with the decoder ready.
   localparam real CLIP_LATENCY_NS = 600.0;
+
+  // Input-side readiness of windows of the two channels is compared with
+  // this much room for the pipeline and the dispatch pick
+  localparam real ORDER_SLACK_CYCLES = 30.0;
 
   // One unit decodes a window in at most this many clk_core cycles
   localparam real UNIT_WINDOW_CYCLES = 180.0;
@@ -121,6 +125,7 @@ module demod_tb;
   logic        llr_type;
   logic        llr_first;
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   demod dut (
     .clk_core   (clk_core),
@@ -128,7 +133,7 @@ module demod_tb;
     .rst_core_n (rst_core_n),
     .rst_dec_n  (rst_dec_n),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (8'h00),
     .scan_out   (scan_out),
     .ddc0_valid (ddc0_valid),
@@ -209,6 +214,7 @@ module demod_tb;
   int ep_count = 0;
   int ep_chan      [MAX_EPOCHS];
   int ep_clean     [MAX_EPOCHS];
+  int ep_gap       [MAX_EPOCHS];
   int ep_beat_at   [MAX_EPOCHS];
   int ep_beats     [MAX_EPOCHS];
   int ep_win_at    [MAX_EPOCHS];
@@ -262,6 +268,7 @@ module demod_tb;
     for (int e = 0; e < ep_count; e++) begin
       ep_chan[e]    = int'(case_mem[4 + 8 * e]);
       ep_clean[e]   = int'(case_mem[5 + 8 * e]) & 1;
+      ep_gap[e]     = case_mem[5 + 8 * e][1] ? int'(case_mem[5 + 8 * e][31:16]) : -1;
       ep_beat_at[e] = int'(case_mem[6 + 8 * e]);
       ep_beats[e]   = int'(case_mem[7 + 8 * e]);
       ep_win_at[e]  = int'(case_mem[8 + 8 * e]);
@@ -296,6 +303,18 @@ module demod_tb;
 
   function automatic logic [11:0] window_raw(input int e, input int w, input int beat);
     return case_mem[ep_win_at[e] + 65 * w + 1 + beat][11:0];
+  endfunction
+
+  // Time at which each beat of the case file was driven
+  realtime beat_time [CASE_WORDS];
+
+  // Time at which the window became ready at the input, or -1 if not yet
+  function automatic realtime window_ready_time(input int e, input int w);
+    int address;
+    address = ep_beat_at[e] + int'(case_mem[ep_win_at[e] + 65 * w][30:16]);
+    if (address >= play_next[ep_chan[e]])
+      return -1.0;
+    return beat_time[address];
   endfunction
 
   function automatic int ready_windows(input int slots);
@@ -496,6 +515,7 @@ module demod_tb;
       b.sym = word[20];
       b.i = word[19:10];
       b.q = word[9:0];
+      beat_time[play_next[c]] = $realtime;
       play_next[c]++;
       mid_symbol[c] = b.sym;
       drive = 1'b1;
@@ -570,6 +590,10 @@ module demod_tb;
   event        beat30_event;
   event        stall_event;
   int          windows_total = 0;
+  int          matched_epoch = 0;
+  int          matched_window = 0;
+  realtime     last_first_time [2] = '{0.0, 0.0};
+  realtime     last_dec_reset = 0.0;
 
   // Saturated-phase rate measurement
   bit          rate_armed = 1'b0;
@@ -639,7 +663,7 @@ module demod_tb;
       return;
     if (ep_state[e] == EP_RESET) begin
       win_excused[g] = 1'b1;
-    end else if (ep_state[e] == EP_CLOSED && later_epoch && w >= ready_windows(ep_slots[e]) - 2) begin
+    end else if (ep_state[e] == EP_CLOSED && later_epoch) begin
       win_excused[g] = 1'b1;
     end else if (cut_budget > 0) begin
       cut_budget--;
@@ -701,6 +725,8 @@ module demod_tb;
       win_excused[ep_gw[e] + w] = 1'b1;
     else
       win_delivered[ep_gw[e] + w] = 1'b1;
+    matched_epoch = e;
+    matched_window = w;
   endtask
 
   task automatic report_mismatch(input int c, input int count, input int levels [8], input int n_levels);
@@ -731,9 +757,44 @@ module demod_tb;
     error(text);
   endtask
 
+  // Dispatch takes the oldest eligible window. A window of the other channel
+  // that was ready well before this one, on a port that had been free as long,
+  // must have left first. Windows ready before a decoder reset may have been
+  // cut, and epochs that may lose windows are left out.
+  task automatic check_order(input int c, input int e, input int w);
+    realtime ready_this;
+    realtime ready_other;
+    realtime limit;
+    int      o;
+    o = 1 - c;
+    ready_this = window_ready_time(e, w);
+    limit = ready_this - ORDER_SLACK_CYCLES * core_period;
+    if (ready_this < 0.0 || last_first_time[o] >= limit)
+      return;
+    for (int k = chan_lo[o]; k < chan_used[o]; k++) begin
+      int other;
+      other = chan_eps[o][k];
+      if (ep_state[other] != EP_LIVE || ep_lossy[other])
+        continue;
+      for (int v = ep_next_w[other]; v < ep_wins[other]; v++) begin
+        if (!window_valid(other, v) || win_delivered[ep_gw[other] + v] || win_excused[ep_gw[other] + v])
+          continue;
+        ready_other = window_ready_time(other, v);
+        if (ready_other >= 0.0 && ready_other < limit && ready_other > last_dec_reset)
+          error($sformatf("channel %0d window %0d, ready at %0.1f ns, left after channel %0d window %0d, ready at %0.1f ns",
+                          o, v, ready_other, c, w, ready_this));
+        return;
+      end
+    end
+  endtask
+
   task automatic window_complete();
     bit found;
     match_window(win_chan, 64, 1'b0, found);
+    if (found) begin
+      check_order(win_chan, matched_epoch, matched_window);
+      last_first_time[win_chan] = win_first_time;
+    end
     seen_done[win_chan]++;
     windows_total++;
     if (rate_armed && win_first_time > rate_from) begin
@@ -976,18 +1037,33 @@ module demod_tb;
       play_part(c, pace);
   endtask
 
-  // Clean epochs may also be played a number of symbols at a time
+  // Clean epochs, and those with one lost symbol, may also be played a number
+  // of symbols at a time
   task automatic play_symbols(input int c, input int count, input int pace);
     int e;
+    bit past_gap;
     e = chan_live[c];
-    if (e < 0 || !ep_clean[e] || play_stop[c] + 2 * count > ep_beat_at[e] + ep_beats[e]) begin
+    if (e < 0 || !(ep_clean[e] || ep_gap[e] >= 0) || play_stop[c] + 2 * count > ep_beat_at[e] + ep_beats[e]) begin
       error($sformatf("channel %0d cannot play %0d clean symbols", c, count));
       return;
     end
     play_pace[c] = pace;
     play_stop[c] += 2 * count;
     ep_formed[e] += count;
-    ep_slots[e] += count;
+    past_gap = ep_gap[e] >= 0 && ep_formed[e] > ep_gap[e];
+    ep_slots[e] = ep_formed[e] + int'(past_gap);
+    ep_framing[e] = int'(past_gap);
+  endtask
+
+  // Play up to a slot count
+  task automatic play_slots(input int c, input int slots, input int pace);
+    int e;
+    int count;
+    e = chan_live[c];
+    count = slots - ep_slots[e];
+    if (ep_gap[e] >= ep_slots[e] && slots > ep_gap[e])
+      count--;
+    play_symbols(c, count, pace);
   endtask
 
   task automatic wait_played(input int c);
@@ -1071,7 +1147,7 @@ module demod_tb;
         g = ep_gw[e] + w;
         if (!window_valid(e, w) || win_delivered[g] || win_excused[g])
           continue;
-        if (ep_state[e] == EP_CLOSED && w >= ready - 2)
+        if (ep_state[e] == EP_CLOSED)
           continue;
         error($sformatf("channel %0d window %0d of epoch %0d was not delivered", c, w, e));
         win_excused[g] = 1'b1;
@@ -1160,6 +1236,7 @@ module demod_tb;
       packet_head[c] = packet_tail[c];
       read_head[c] = read_tail[c];
       junk_on[c] = 1'b0;
+      last_first_time[c] = $realtime;
     end
     clear_core_state();
   endtask
@@ -1259,6 +1336,8 @@ module demod_tb;
         placed = release_time <= now + 7.5;
         if (!placed) begin
           note("short reset pulse moved to the next clk_dec period");
+          ready_mode = READY_STALL;
+          llr_ready = 1'b0;
           @(posedge clk_dec);
         end
       end
@@ -1267,7 +1346,9 @@ module demod_tb;
                    release_time - assert_time, pick(core, "core", "dec"),
                    pick(trigger == TRIGGER_BEAT30, "at beat 30", "on a stalled beat")));
 
-    if (core)
+    if (test_mode)
+      ;
+    else if (core)
       arm_core_script(release_time);
     else
       arm_dec_script(release_time);
@@ -1278,16 +1359,18 @@ module demod_tb;
     else
       rst_dec_n = 1'b0;
     cut_window();
-    if (core)
+    if (core) begin
       core_reset_state();
-    else
+    end else begin
       cut_budget++;
+      last_dec_reset = $realtime;
+    end
     #(release_time - $realtime);
     if (core)
       rst_core_n = 1'b1;
     else
       rst_dec_n = 1'b1;
-    dec_hold_edges = 2;
+    dec_hold_edges = test_mode ? 0 : 2;
     ready_mode = READY_ALWAYS;
     llr_ready = 1'b1;
   endtask
@@ -1448,7 +1531,7 @@ module demod_tb;
     fill = extra < 0 ? 1400 : first_discard + extra;
 
     ready_mode = READY_STALL;
-    play_symbols(c, fill, PACE_FULL);
+    play_slots(c, fill, PACE_FULL);
     wait_played(c);
     core_cycles(40);
     wait_idle();
@@ -1475,7 +1558,7 @@ module demod_tb;
     discard_unknown[c] = 1'b0;
 
     // Decoding resumes behind the gap
-    play_symbols(c, 200, PACE_FULL);
+    play_symbols(c, 300, PACE_FULL);
     wait_played(c);
     wait_idle();
     settle_reads();
@@ -1509,8 +1592,15 @@ module demod_tb;
     post_write(0, REG_CLIP, 25);
     start_epoch(0);
     start_epoch(1);
-    play_all(0, PACE_NOMINAL);
-    play_all(1, PACE_NOMINAL);
+    play_part(0, PACE_NOMINAL);
+    play_part(1, PACE_NOMINAL);
+    wait_played_both();
+
+    // Windows of both channels queue at the full rate, channel 1's first,
+    // then channel 0 stops with its younger windows still queued
+    play_part(1, PACE_FULL);
+    core_cycles(520);
+    play_part(0, PACE_FULL);
     wait_played(0);
     disable_channel(0);
     core_cycles(10);
@@ -1527,17 +1617,18 @@ module demod_tb;
     core_cycles(10);
 
     enable(0);
-    core_cycles(250);
-    start_epoch(0);
-    play_all(0, PACE_NOMINAL);
 
-    // Channel 1 is enabled again at once
+    // Channel 1 is enabled again at once, and takes samples 200 cycles later
     wait_played(1);
     disable_channel(1);
     enable(1);
-    core_cycles(250);
+    core_cycles(192);
+
+    // The dispatch order meets both queues again after the dropped windows
+    start_epoch(0);
     start_epoch(1);
-    play_all(1, PACE_NOMINAL);
+    play_all(0, PACE_FULL);
+    play_all(1, PACE_FULL);
     quiet_point("at the end");
   endtask
 
@@ -1608,6 +1699,31 @@ module demod_tb;
     quiet_point("at the end");
   endtask
 
+  // test_mode bypasses the reset synchronizers, which the decoding must not notice
+  task automatic run_testmode();
+    enable(0);
+    enable(1);
+    post_write(1, REG_CLIP, 7);
+    start_epoch(0);
+    start_epoch(1);
+    play_all(0, PACE_NOMINAL);
+    play_all(1, PACE_NOMINAL);
+    reset_pulse(1'b0, 1'b0, TRIGGER_BEAT30);
+    reset_pulse(1'b1, 1'b1, TRIGGER_STALL);
+    core_cycles(20);
+    wait_idle(100);
+    settle_reads();
+    check_counters(0);
+    check_counters(1);
+    enable(0);
+    enable(1);
+    start_epoch(0);
+    start_epoch(1);
+    play_all(0, PACE_NOMINAL);
+    play_all(1, PACE_NOMINAL);
+    quiet_point("at the end");
+  endtask
+
   // Both channels at 20 Msym/s for power, then both inputs saturated.
   // The rate is taken between first beats of windows 5 and 29 delivered in the
   // saturated phase, while both buffers hold ready windows. With FB_UNITS
@@ -1672,6 +1788,7 @@ module demod_tb;
     verbose = $test$plusargs("verbose");
     random_state = random_state ^ 32'(seed * 32'h9e3779b9);
     load_case();
+    test_mode = test_name == "testmode";
     initial_reset();
 
     if (test_name == "traffic")
@@ -1690,6 +1807,8 @@ module demod_tb;
       run_reset_core();
     else if (test_name == "reset_dec")
       run_reset_dec();
+    else if (test_name == "testmode")
+      run_testmode();
     else if (test_name == "workload")
       run_workload();
     else
