@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# place.tcl : scan, global placement, repair and legalisation of demod
+# -----------------------------------------------------------------------------
+source flow/views.tcl
+read_db $build_dir/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+file mkdir $build_dir/reports
+
+# =============================================================================
+# Scan replacement
+# =============================================================================
+# The flops are rebuilt, so the constraints, whose exceptions name them, are
+# read only afterwards.
+source flow/scan_replace.tcl
+read_constraints
+
+# =============================================================================
+# Global placement
+# =============================================================================
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach adjustment $layer_adjust {
+    set_global_routing_layer_adjustment {*}$adjustment
+}
+global_placement -density $place_density -routability_driven
+
+# =============================================================================
+# Scan stitching
+# =============================================================================
+source flow/scan_stitch.tcl
+
+# =============================================================================
+# Tie sharing
+# =============================================================================
+source flow/ties.tcl
+
+# =============================================================================
+# Electrical repair
+# =============================================================================
+# Without margins, setup repair and legalisation left a few SRAM data pins
+# 0.03 ns over their 0.6 ns slew limit.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_connect
+write_db $build_dir/3_1_place_repaired.odb
+
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_tns  > $reports/3_1_place_repaired.txt
+report_wns  >> $reports/3_1_place_repaired.txt
+report_worst_slack -max >> $reports/3_1_place_repaired.txt
+report_check_types -max_slew -max_capacitance -max_fanout >> $reports/3_1_place_repaired.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $reports/3_1_place_repaired.txt
+
+# =============================================================================
+# Setup repair
+# =============================================================================
+# Hold waits for the clock tree. The margin of 0.3 ns is kept for the skew
+# of the tree and for wires that placement parasitics underestimate. The
+# iteration cap ends the run after about three minutes, when the worst paths
+# left are those that the RTL must shorten.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_iterations 1500
+
+# =============================================================================
+# Legalisation
+# =============================================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# =============================================================================
+# Reports
+# =============================================================================
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+report_tns -digits 3 > $reports/3_place_summary.txt
+report_wns -digits 3 >> $reports/3_place_summary.txt
+report_worst_slack -min -digits 3 >> $reports/3_place_summary.txt
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set file [open $reports/3_place_summary.txt a]
+puts $file [format "instances %d" [llength [$block getInsts]]]
+puts $file [format "cell area um2 %.0f" $cell_area]
+puts $file [format "utilization %.3f" [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]]
+close $file
+
+source flow/read_bus.tcl
+
+write_db $build_dir/3_place.odb

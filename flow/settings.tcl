@@ -1,0 +1,104 @@
+# -----------------------------------------------------------------------------
+# settings.tcl : flow settings of the demodulator by stage
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Run
+# =============================================================================
+set design_json   [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set build_dir     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/a0"}]
+set fb_units      [expr {[info exists ::env(FB_UNITS)] ? $::env(FB_UNITS) : 1}]
+set threads       8
+
+# =============================================================================
+# Kit
+# =============================================================================
+set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set bank_master   RM_IHPSG13_1P_256x64_c2_bm_bist
+set alpha_master  RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_lefs    [list $kit/sg13g2_sram/lef/$bank_master.lef $kit/sg13g2_sram/lef/$alpha_master.lef]
+set slow_libs     [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib \
+                        $kit/sg13g2_sram/lib/${alpha_master}_slow_1p08V_125C.lib]
+set fast_libs     [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $kit/sg13g2_sram/lib/${bank_master}_fast_1p32V_m55C.lib \
+                        $kit/sg13g2_sram/lib/${alpha_master}_fast_1p32V_m55C.lib]
+set site          CoreSite
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+set flop_cell     sg13g2_dfrbpq_1
+set scan_cell     sg13g2_sdfrbpq_1
+set tie_high      {sg13g2_tiehi L_HI}
+set tie_low       {sg13g2_tielo L_LO}
+set abc_driver    sg13g2_buf_4
+set abc_load_ff   6.0
+set abc_period_ps 7142
+
+# The delay-oriented mapping met the clock on this kit where ABC's default did not.
+set abc_script    "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# Flops other than the scan twin's base, latches, clock gates, tri-states, delay
+# and physical cells are kept out of mapping.
+set dont_use {
+    sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1
+    sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dlhq_1 sg13g2_dlhr_1
+    sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_sighold sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2
+    sg13g2_einvn_4 sg13g2_einvn_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1 sg13g2_antennanp sg13g2_tiehi sg13g2_tielo
+    sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8
+}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+set utilization   0.46
+set aspect        4.0
+
+# The die edge lies a row outside the core, so that the Metal1 followpins of
+# the outer rows, which straddle the row edges, stay inside the die.
+set core_margin   3.78
+
+# Macro keep-outs and channels (um).
+set halo_side     12.0
+set halo_pin      6.0
+set back_gap      10.0
+set pin_rows      44.0
+set column_gap    40.0
+
+# Instance queries, in channel and unit order.
+set bank_patterns  {g_channel?0?.* g_channel?1?.*}
+set alpha_patterns {g_unit?0?.* g_unit?1?.*}
+# A unit's ACS registers, by the names synthesis gives them (%d is the unit).
+set acs_expression {^g_unit.%d..u_fb[.](u_acs[.]|metric.[0-9]|branch.[0-9])}
+set acs_density    0.60
+
+# Pin layers.
+set pin_layer_ns  Metal4
+set pin_layer_ew  Metal3
+
+# Power grid.
+set rail_width    0.44
+set strap_layer   TopMetal1
+set strap_width   2.2
+set strap_pitch   75.6
+set strap_offset  13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Spares: coverage radius (um) and clusters at each change site.
+set spare_radius   60.0
+set dense_clusters 10
+
+# =============================================================================
+# Place
+# =============================================================================
+set place_density 0.60
+set scan_chains   8
+set signal_layers {Metal2 Metal5}
+set layer_adjust  {{Metal2 0.50} {Metal3 0.40} {Metal4 0.15} {Metal5 0.15}}
+set sync_first    {*gray_sync.stage1* *u_release.stage1*}

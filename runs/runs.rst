@@ -1,0 +1,95 @@
+=====================================
+Claystone-DMD Demodulator: Flow Runs
+=====================================
+
+1 Runs
+======
+
+Each row below is one run of the rev A0 flow with FB_UNITS = 1. Timing is at
+the slow corner (1.08 V, 125 °C) with placement parasitics and ideal clocks,
+hold before any hold repair. Overflow and DRC count wait for global and
+detailed routing. Cell area is the standard-cell area, and instances count
+every cell and macro. A run that decided something has its own record, named
+after the run.
+
+.. list-table:: Flow runs
+   :header-rows: 1
+   :widths: 10 14 16 8 9 8 8 7 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Cell area (mm²)
+     - Instances
+   * - place_01
+     - babe0ff, RTL in work
+     - Placement, no setup repair
+     - −5.80
+     - −2,247
+     - −0.64
+     - not routed
+     - not routed
+     - 1.170
+     - 80,980
+   * - place_02
+     - babe0ff, RTL in work
+     - Setup repair, stopped
+     - −3.93 at the checkpoint
+     - −2,160 at the checkpoint
+     - not read
+     - not routed
+     - not routed
+     - 1.093
+     - 70,294
+   * - place_03
+     - as place_02
+     - Setup repair on the place_02 checkpoint
+     - −0.31
+     - −3.4
+     - not read
+     - not routed
+     - not routed
+     - 1.097
+     - 70,549
+   * - place_04
+     - c45aae1, RTL in work
+     - Placement, failed in the report
+     - −0.397
+     - −1.911
+     - −0.613
+     - not routed
+     - not routed
+     - 1.159 before setup repair
+     - 72,679
+   * - place_05
+     - 2d792cc
+     - Placement and checks; early sign-off fails in ``sdc``
+     - +0.045
+     - 0
+     - −0.611
+     - not routed
+     - not routed
+     - 1.056
+     - 63,368
+   * - place_06
+     - 2d792cc
+     - Placement and checks; early sign-off fails in ``sdc``
+     - +0.289
+     - 0
+     - −0.679
+     - not routed
+     - not routed
+     - 1.058
+     - 63,476
+
+2 Picture
+=========
+
+The picture of the latest placed run, ``place.png``, shows the SRAMs in grey,
+the cells coloured by unit (gates take the unit of the nearest named
+register), the spare clusters in black and the pins in red.
