@@ -60,8 +60,12 @@ to Claystone-DMD Demodulator: Specification unless another document is named.
      - Serious
      - Readiness follows the symbol count, and any break in the 112-slot
        span skips the window (sections 4.2 to 4.4).
-     - Bench: overflow runs from offsets 10 and 40 and one ending inside a
-       forward warm-up. Decoding resumes and the counters match.
+     - Bench run ``overflow``. Under the buffer-full rule the first discarded
+       slot is always 64 × w_old + 1024, a span start, so an overflow cannot
+       start at offset 10 or 40. The run asserts this, and covers the case
+       with overflows of 74, 40 and 5 symbols that end at offset 10 of the
+       next window, inside a span and inside a forward warm-up. Decoding
+       resumes and the counters match.
    * - R6
      - Framing errors and a disable leave windows decoded across a gap or
        orphaned, and a receive-path clock gate on the enable would hide the

@@ -728,17 +728,27 @@ set the outline of section 9.1 and the choice of FB_UNITS, which is 1.
 
 .. list-table:: Trial synthesis
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - FB_UNITS
-     - Instances at synthesis
-     - Standard-cell area (µm²)
+     - Cells at synthesis, ABC buffers and ties aside
+     - Standard-cell area at synthesis (mm²)
+     - Placed instances
    * - 1
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - 52,368
+     - 0.815
+     - 63,476 (run place_06)
    * - 2
-     - to be filled from the first synthesis run
-     - to be filled from the first synthesis run
+     - 81,742
+     - 1.252
+     - not placed
+
+The counts come from ``make count`` on the RTL of commit 2d792cc. The rule of
+section 1.2 keeps FB_UNITS = 1, and the planned size of the block is corrected
+to about 63,500 placed instances with 10 SRAM macros. The unit and the matched
+filters are about twice the estimate of section 8.5, mostly in pipeline
+registers that the 7.142 ns period needs and in the tie cells of registers
+without reset.
 
 9 Floorplan
 ===========
