@@ -59,7 +59,7 @@ foreach {master pin} [concat $tie_high $tie_low] {
             incr sum_y [lindex $entry 3]
         }
         set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] tie_${kind}_$count]
-        set net [odb::dbNet_create $block tie_${kind}_$count]
+        set net [odb::dbNet_create $block tie_${kind}_net_$count]
         $tie setLocation [expr {$sum_x / [llength $group] - [[$tie getMaster] getWidth] / 2}] \
             [expr {$sum_y / [llength $group]}]
         $tie setPlacementStatus PLACED

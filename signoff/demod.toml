@@ -6,11 +6,12 @@ name    = "demod-$rev"
 design  = "design.json"
 
 [vars]
-rev = "a0"
+rev   = "a0"
+final = "6_final"
 
 [files]
 synth = "build/$rev/1_synth.v"
-odb   = "build/$rev/6_final.odb"
+odb   = "build/$rev/$final.odb"
 gds   = "build/$rev/6_final.gds"
 
 [[mode]]
