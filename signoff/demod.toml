@@ -57,3 +57,39 @@ input_ns  = [0.0, 4.0]
 name      = "llr_*"
 modes     = ["shift"]
 output_ns = [0.0, 3.6]
+
+# =============================================================================
+# Clock-domain crossings
+# =============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.read_gray", "u_fifo.u_write_gray_sync.d"]
+reason = "LLR FIFO pointers, Gray-coded so that one bit changes a step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.memory"]
+reason = "LLR FIFO words, read only below the synchronised write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_dec_n"]
+reason = "asynchronous reset pins, released through rst_sync in each domain"
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement and compared in functional mode"
+
+# =============================================================================
+# Power
+# =============================================================================
+[power]
+workload = "test=workload"
+from_ns  = "nominal_start_ns"
+to_ns    = "nominal_end_ns"
