@@ -18,8 +18,12 @@ set step  5.0
 # =============================================================================
 set spares 0
 set cells  0
+# Fill and decap cells hold no logic, so they are not counted as instances.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [$master isFiller]} continue
+    if {[string match *decap* [$master getName]] || [string match *fill* [$master getName]]} continue
     incr cells
     if {![regexp {^spare_\d+_(.*)$} [$inst getName] -> type]} continue
     incr spares

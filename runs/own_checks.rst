@@ -1,0 +1,166 @@
+=============================================
+Claystone-DMD Demodulator: Own Checks
+=============================================
+
+1 Checks
+========
+
+Three checks cover what the sign-off command does not measure. Each is a make
+target in the section "Own checks" of the Makefile, and ``make own-checks``
+runs all three. A check fails when a file is missing, a tool stops or a line
+that it reads does not parse.
+
+The following table lists the checks and what each one judges.
+
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Target
+     - Files
+     - Check
+   * - ``scan-shift``
+     - ``tests/scan_shift_tb.sv``, ``tests/sg13g2_slgcp_1.v``,
+       ``scripts/write_netlist.tcl``
+     - Shift mode on a netlist (scan_en = 1, test_mode = 1, both clocks at
+       20 MHz). A random pattern goes into all eight chains at once, and each
+       chain must return it at scan_out after exactly the length that
+       ``scan_chains.txt`` gives it, with at least 257 bits compared. The
+       clock gate model fails on any edge at which its test enable is not
+       high, so every gate must take scan_en.
+   * - ``reset-x``
+     - ``tests/reset_x_tb.sv``
+     - Four-state RTL simulation in Icarus with the SRAM models built with
+       FUNCTIONAL and the kit's Verilog for ``sg13g2_slgcp_1``. Both resets
+       are released apart and the dead time is waited out. From then on,
+       llr_valid, llr_chan, llr_type, llr_first and scan_out must be known at
+       every clk_dec edge, for 400 idle cycles and then 1,200 cycles of
+       samples on both channels. llr_valid must also be low while the resets
+       are held, and some LLR beats must leave the block.
+   * - ``floorplan-figures``
+     - ``scripts/floorplan_figures.tcl``, with ``scripts/check_spares.tcl``
+     - Starting utilisation (from the floorplan's area report) and the
+       database's utilisation without spacer cells, the spare share and
+       60 µm coverage of the database's rows, and the insertion delay and
+       skew of both clocks at the slow corner. A database whose clock nets
+       drive more loads than the fanout limit of 8, or that has no clock
+       buffer, fails as having no clock tree.
+
+The spare share is that of ``check_spares.tcl``, which counts every instance
+but the macros, filler and decap cells included.
+
+The netlist is a make variable, ``SCAN_NETLIST``, which defaults to the placed
+database written out as Verilog. The database of the figures is
+``FIGURES_ODB``, with optional extracted parasitics in ``FIGURES_SPEF``.
+Neither target rebuilds a database, so that a check never starts the flow.
+
+Icarus 13 cannot elaborate mf_bank's de-tilt function, whose ports are
+unpacked arrays. The reset check therefore simulates that one module as Yosys
+translates it (read_slang), at the event width that demod gives it, and every
+other module as written.
+
+The placed netlist names each tie cell after the net that it drives, which
+Verilator rejects (``Instance has the same name as variable``). The scan check
+renames those instances in its copy of the netlist.
+
+2 Results
+=========
+
+The checks ran on the rev A0 build with FB_UNITS = 1, and the table below
+gives their results.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Target
+     - Input
+     - Result
+   * - ``scan-shift``
+     - ``3_place.odb`` as Verilog
+     - Passed. Chains 0 to 6 return the pattern after 1,224 shifts and
+       chain 7 after 53. Build 88 s, simulation 0.1 s.
+   * - ``scan-shift``
+     - ``4_cts.odb`` as Verilog
+     - Passed, through the clock tree, with the same lengths.
+   * - ``reset-x``
+     - RTL
+     - Passed. No unknown control output, 448 LLR beats in 7 windows.
+       Build and simulation 90 s.
+   * - ``floorplan-figures``
+     - ``3_place.odb``
+     - Failed as intended, with no clock tree on either clock. Utilisation
+       46.0% at the start and 52.8% placed. Spares are 7.30% of 63,466
+       instances, and every row point lies within 60 µm of each spare type.
+   * - ``floorplan-figures``
+     - ``4_cts.odb``
+     - Passed. Utilisation 56.1%, spares 6.93% of 66,854 instances, coverage
+       as placed.
+
+The clock figures of ``4_cts.odb`` below are at the slow corner with
+placement parasitics, so they are estimates until the routed database and its
+extraction are checked.
+
+.. list-table:: Clock figures of 4_cts.odb
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - clk_core
+     - clk_dec
+   * - Clock buffers
+     - 2,523
+     - 12
+   * - Insertion delay, mean
+     - 3.047 ns
+     - 0.919 ns
+   * - Insertion delay, range over flops
+     - 2.868 to 3.307 ns
+     - 0.916 to 0.920 ns
+   * - Skew over flops
+     - 0.439 ns
+     - 0.004 ns
+   * - SRAM clock ahead of the flop mean
+     - 0.817 to 0.888 ns
+     - none
+
+The routed database ``6_final.odb`` and the final netlist ``6_final.v`` do not
+exist yet, so neither check has run on them.
+
+3 Seen to Fail
+==============
+
+Each check was run once on a deliberately broken copy of its input, kept in
+the build folder, and the following table gives what it reported.
+
+.. list-table:: Broken inputs
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Target
+     - Broken input
+     - Report
+   * - ``scan-shift``
+     - ``u_fifo.u_write_gray_sync.stage1[3]`` takes its scan input from the
+       flop before its predecessor, so chain 7 loses a flop.
+     - ``chain 7 ... 717 wrong  arrives after 52 shifts  FAIL``, exit 1.
+   * - ``scan-shift``
+     - The test enable of the channel 0 sample gate is tied low.
+     - ``clock gate ... u_sample_gate.u_cell: test enable is 0 during
+       shift``, exit 1.
+   * - ``scan-shift``
+     - A chain list with ``12x4`` as a length, and a netlist that does not
+       exist.
+     - ``unparsed: chain 3 ...`` and ``no netlist``, exit 1.
+   * - ``reset-x``
+     - ``llr_fifo`` without the reset of its output word.
+     - ``llr_chan x llr_type x llr_first x``, ``RESET X FAIL 747 unknown
+       control samples``, exit 1.
+   * - ``reset-x``
+     - A source list naming a file that does not exist.
+     - Icarus stops in the preprocessor, exit 1.
+   * - ``floorplan-figures``
+     - ``3_place.odb``, which has no clock tree, and an area report that does
+       not exist.
+     - ``no clock tree built`` for both clocks, and ``no utilization line``,
+       exit 1.

@@ -1,0 +1,169 @@
+// -----------------------------------------------------------------------------
+// reset_x_tb.sv : four-state check of the control outputs after reset
+// -----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module reset_x_tb;
+
+  localparam real CORE_HALF_NS = 3.571;
+  localparam real DEC_HALF_NS  = 4.0;
+  localparam int  DEAD_CYCLES  = 3;
+  localparam int  IDLE_CYCLES  = 400;
+  localparam int  BUSY_CYCLES  = 1200;
+
+  // Ports
+  logic        clk_core   = 1'b0;
+  logic        clk_dec    = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_dec_n  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [7:0]  scan_in    = '0;
+  wire  [7:0]  scan_out;
+  logic        ddc_valid [2];
+  logic        ddc_type  [2];
+  logic        ddc_sym   [2];
+  logic        ddc_idx   [2];
+  logic [9:0]  ddc_i     [2];
+  logic [9:0]  ddc_q     [2];
+  logic        llr_ready  = 1'b1;
+  wire         llr_valid;
+  wire  [11:0] llr_data;
+  wire         llr_chan;
+  wire         llr_type;
+  wire         llr_first;
+
+  demod dut (
+    .clk_core   (clk_core),
+    .clk_dec    (clk_dec),
+    .rst_core_n (rst_core_n),
+    .rst_dec_n  (rst_dec_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .ddc0_valid (ddc_valid[0]),
+    .ddc0_type  (ddc_type[0]),
+    .ddc0_sym   (ddc_sym[0]),
+    .ddc0_idx   (ddc_idx[0]),
+    .ddc0_i     (ddc_i[0]),
+    .ddc0_q     (ddc_q[0]),
+    .ddc1_valid (ddc_valid[1]),
+    .ddc1_type  (ddc_type[1]),
+    .ddc1_sym   (ddc_sym[1]),
+    .ddc1_idx   (ddc_idx[1]),
+    .ddc1_i     (ddc_i[1]),
+    .ddc1_q     (ddc_q[1]),
+    .llr_valid  (llr_valid),
+    .llr_ready  (llr_ready),
+    .llr_data   (llr_data),
+    .llr_chan   (llr_chan),
+    .llr_type   (llr_type),
+    .llr_first  (llr_first)
+  );
+
+  // Clocks
+  // clk_dec starts at an unrelated phase, as on the chip.
+  initial forever #(CORE_HALF_NS) clk_core = ~clk_core;
+
+  initial begin
+    #1.3;
+    forever #(DEC_HALF_NS) clk_dec = ~clk_dec;
+  end
+
+  // Control outputs
+  wire [11:0] control = {scan_out, llr_valid, llr_chan, llr_type, llr_first};
+
+  bit  checking = 1'b0;
+  int  unknown  = 0;
+  int  beats    = 0;
+  int  firsts   = 0;
+
+  always @(posedge clk_dec) begin
+    if (checking) begin
+      if ($isunknown(control)) begin
+        if (unknown < 10) $display("%t unknown control output: scan_out %b llr_valid %b llr_chan %b llr_type %b llr_first %b",
+                                   $realtime, scan_out, llr_valid, llr_chan, llr_type, llr_first);
+        unknown++;
+      end
+      if (llr_valid === 1'b1 && llr_ready) begin
+        beats++;
+        if (llr_first === 1'b1) firsts++;
+      end
+    end
+  end
+
+  // Stimulus
+  task automatic idle_inputs();
+    for (int c = 0; c < 2; c++) begin
+      ddc_valid[c] = 1'b0;
+      ddc_type[c]  = 1'b0;
+      ddc_sym[c]   = 1'b0;
+      ddc_idx[c]   = 1'b0;
+      ddc_i[c]     = '0;
+      ddc_q[c]     = '0;
+    end
+  endtask
+
+  task automatic write_register(input int c, input logic [3:0] address, input logic [9:0] value);
+    @(negedge clk_core);
+    ddc_valid[c] = 1'b1;
+    ddc_type[c]  = 1'b1;
+    ddc_i[c]     = {1'b1, 5'd0, address};
+    ddc_q[c]     = value;
+    @(negedge clk_core);
+    idle_inputs();
+  endtask
+
+  // Both channels take one sample a cycle, two samples a symbol, with the
+  // index alternating from 0.
+  task automatic traffic(input int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      @(negedge clk_core);
+      for (int c = 0; c < 2; c++) begin
+        ddc_valid[c] = 1'b1;
+        ddc_type[c]  = 1'b0;
+        ddc_sym[c]   = (n % 2 == 0);
+        ddc_idx[c]   = 1'((n / 2) % 2);
+        ddc_i[c]     = 10'($urandom);
+        ddc_q[c]     = 10'($urandom);
+      end
+    end
+    @(negedge clk_core);
+    idle_inputs();
+  endtask
+
+  // Sequence
+  initial begin
+    idle_inputs();
+
+    // Both resets, released apart
+    // llr_valid must be low while either reset is held.
+    repeat (8) @(posedge clk_core);
+    if (llr_valid !== 1'b0) $fatal(1, "RESET X FAIL llr_valid is %b in reset", llr_valid);
+    #0.7 rst_dec_n = 1'b1;
+    repeat (5) @(posedge clk_core);
+    #0.9 rst_core_n = 1'b1;
+    repeat (DEAD_CYCLES + 1) @(posedge clk_core);
+    repeat (4) @(posedge clk_dec);
+    checking = 1'b1;
+
+    // Inputs idle
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    $display("idle: %0d cycles, %0d unknown control samples", IDLE_CYCLES, unknown);
+
+    // Traffic on both channels
+    write_register(0, 4'h0, 10'd1);
+    write_register(1, 4'h0, 10'd1);
+    traffic(BUSY_CYCLES);
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    $display("traffic: %0d cycles, %0d LLR beats in %0d windows, %0d unknown control samples",
+             BUSY_CYCLES, beats, firsts, unknown);
+
+    if (unknown != 0) $fatal(1, "RESET X FAIL %0d unknown control samples", unknown);
+    if (beats == 0) $fatal(1, "RESET X FAIL no LLR beat left the block");
+    $display("RESET X PASS");
+    $finish;
+  end
+
+endmodule
