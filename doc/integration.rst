@@ -163,12 +163,18 @@ workload's activity against the block's 3%.
 
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
 on a single clock, so the chip needs no lockup latch between them. Chains 0 to
-6 hold the clk_core flops, balanced and estimated at about 1,100 flops each,
-and chain 7 holds the clk_dec flops, estimated at about 100. The scan run
-reports the final lengths. Shift mode sets ``scan_en`` = 1 and ``test_mode`` =
-1, with both clocks at 20 MHz, so the longest chain loads in about 55 µs. In
-functional mode both pins are held at 0. The SRAMs' BIST inputs are tied off
-inside the block.
+6 hold the clk_core flops and the spare flops, 1,224 each in run place_06, and
+chain 7 holds the 53 clk_dec flops. Shift mode sets ``scan_en`` = 1 and
+``test_mode`` = 1, with both clocks at 20 MHz, so the longest chain loads in
+about 61 µs. In functional mode both pins are held at 0. The SRAMs' BIST
+inputs are tied off inside the block.
+
+The scan ports are timed against the clock of their chain at the block's
+pins. In every mode the chip may take up to 5.0 ns after that clock's edge
+to bring ``scan_in`` to the pin, and up to 5.0 ns before the next edge to take
+``scan_out`` from it. The
+functional ports keep the budgets of the specification, section 8.1, in shift
+mode too.
 
 6 Respin provisions
 ===================
