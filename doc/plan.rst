@@ -762,8 +762,7 @@ The floorplan script computes it from the synthesized netlist, rounds the
 height to whole rows (3.78 µm) and the width to whole sites (0.48 µm), and
 leaves one row and eight sites between core and die, so that the Metal1
 followpins of the outer rows stay inside the die. The following sizes are
-from the first placement run (run place_01), which placed the core on the die
-edge, and the margin adds 7.7 µm to the width and 7.6 µm to the height.
+from run place_06.
 
 .. list-table::
    :header-rows: 1
@@ -773,17 +772,17 @@ edge, and the margin adds 7.7 µm to the width and 7.6 µm to the height.
      - Value
      - Source
    * - Standard cells at synthesis
-     - 0.913 mm²
-     - Run place_01
+     - 0.811 mm²
+     - Run place_06
    * - Macros, 8 banks and 2 forward-metric SRAMs
      - 0.846 mm²
      - Kit LEF
    * - Core
-     - 3.825 mm²
-     - Run place_01
+     - 3.604 mm²
+     - Run place_06
    * - Die
-     - 3,907.2 × 979.0 µm
-     - Run place_01
+     - 3,791.5 × 960.1 µm
+     - Run place_06
 
 9.2 Columns and macros
 ----------------------
@@ -938,8 +937,8 @@ floorplan, before placement, scan insertion and the clock tree, as follows.
 * Every row is then scanned in 10 µm steps, and a point still farther than r
   from a spare flop gets a cluster of its own.
 
-In run place_01 the floorplan laid 730 clusters, 5,110 cells or 6.3% of the
-placed instances, and no row point lay farther than 54.5 µm from a spare of
+In run place_06 the floorplan laid 662 clusters, 4,634 cells or 7.3% of the
+placed instances, and no row point lay farther than 55.3 µm from a spare of
 any type. A script checks this coverage over the real rows before placement.
 
 10 Respin provisions
