@@ -27,13 +27,18 @@ SYNTH_IN    := $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/settings.tcl
 FLOOR_IN    := $(BUILD)/1_synth.v flow/floorplan.tcl flow/spares.tcl $(VIEWS)
 PLACE_IN    := $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl \
                flow/ties.tcl flow/read_bus.tcl $(VIEWS)
+CORNERS     := flow/settings.tcl flow/corners.tcl flow/clock_report.tcl flow/constraints/func.sdc
+CTS_IN      := $(BUILD)/3_place.odb flow/cts.tcl $(CORNERS)
+ROUTE_IN    := $(BUILD)/4_cts.odb flow/route.tcl $(CORNERS)
+FINISH_IN   := $(BUILD)/5_route.odb flow/finish.tcl flow/gds.py $(CORNERS)
+KLAYOUT     := klayout -zz
 MODES       := func shift
 
 digest = mkdir -p $(LOGS) && { sha256sum $(1); echo "FB_UNITS=$(FB_UNITS)"; } | sha256sum > $@.new && \
          if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place picture cts route finish views count model-test bench test ci \
-        check-targets check-spares check-constraints early clean FORCE
+.PHONY: all synth floorplan place picture cts route finish route-picture views signoff count \
+        model-test bench test ci check-targets check-spares check-constraints early clean FORCE
 
 all: place
 
@@ -44,6 +49,10 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 picture: $(BUILD)/3_place.png
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.gds
+route-picture: $(BUILD)/6_final.png
 
 $(BUILD)/.synth.digest: FORCE
 	@$(call digest,$(SYNTH_IN))
@@ -51,6 +60,12 @@ $(BUILD)/.floorplan.digest: $(BUILD)/1_synth.v FORCE
 	@$(call digest,$(FLOOR_IN))
 $(BUILD)/.place.digest: $(BUILD)/2_floorplan.odb FORCE
 	@$(call digest,$(PLACE_IN))
+$(BUILD)/.cts.digest: $(BUILD)/3_place.odb FORCE
+	@$(call digest,$(CTS_IN))
+$(BUILD)/.route.digest: $(BUILD)/4_cts.odb FORCE
+	@$(call digest,$(ROUTE_IN))
+$(BUILD)/.finish.digest: $(BUILD)/5_route.odb FORCE
+	@$(call digest,$(FINISH_IN))
 
 $(BUILD)/1_synth.v: $(BUILD)/.synth.digest
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
@@ -70,8 +85,32 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	ODB=$< MAP=$(BUILD)/reports/3_place_map.txt $(OPENROAD) flow/picture.tcl > $(LOGS)/3_picture.log 2>&1
 	klayout -zz -rd map_path=$(BUILD)/reports/3_place_map.txt -rd png_path=$@ -r flow/picture.py >> $(LOGS)/3_picture.log 2>&1
 
-cts route finish views:
-	@echo "make $@: the $@ stage is not written yet; the flow ends at placement"; exit 1
+$(BUILD)/4_cts.odb: $(BUILD)/.cts.digest
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
+	@cat $(BUILD)/reports/4_cts_summary.txt
+
+$(BUILD)/5_route.odb: $(BUILD)/.route.digest
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+	@cat $(BUILD)/reports/5_2_repaired_summary.txt
+
+# The final database, DEF and netlist come with the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/.finish.digest
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -20 $(LOGS)/6_finish.log; exit 1; }
+	$(KLAYOUT) -rd def_path=$(BUILD)/6_final.def -rd gds_path=$@ -rd top=demod -r flow/gds.py \
+	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
+	$(KLAYOUT) -rd gds_path=$< -rd png_path=$@ -r flow/layout_picture.py > $(LOGS)/6_picture.log 2>&1
+
+views:
+	@echo "make $@: the $@ stage is not written yet; the flow ends at the GDS"; exit 1
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+signoff: finish
+	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)/demod-$(REV) -j 8
 
 # =============================================================================
 # Counts
@@ -130,3 +169,78 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# =============================================================================
+# Own checks
+# =============================================================================
+# These read the databases and netlists that exist and never rebuild them, so
+# that a check does not start the flow.
+OWNCHECK      ?= build/owncheck
+KIT           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_NETLIST  ?= $(OWNCHECK)/3_place.v
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
+FIGURES_ODB   ?= $(BUILD)/3_place.odb
+FIGURES_SPEF  ?=
+SRAM_LIBS     := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                 $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MODELS   := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: own-checks scan-shift reset-x floorplan-figures
+
+own-checks:
+	$(MAKE) --no-print-directory -k scan-shift reset-x floorplan-figures
+
+$(OWNCHECK)/3_place.v: FORCE
+	@mkdir -p $(OWNCHECK)
+	ODB=$(BUILD)/3_place.odb NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl > $(OWNCHECK)/write_netlist.log 2>&1 \
+	    || { tail -5 $(OWNCHECK)/write_netlist.log; exit 1; }
+
+# Cell models come from Liberty, which has no function for the clock gate, and
+# the SRAMs stay empty since no chain passes through them. Verilator can't
+# build an instance that shares its net's name, as the tie cells do, so those
+# instances are renamed.
+scan-shift: $(filter $(OWNCHECK)/%,$(SCAN_NETLIST))
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "scan-shift: no chain list $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(OWNCHECK)/scan_shift
+	awk '/^chain/ { if ($$2 !~ /^[0-9]+$$/ || $$4 !~ /^[0-9]+$$/ || $$5 != "flops") { print "unparsed: " $$0 > "/dev/stderr"; exit 1 } \
+	    printf "+length%d=%d ", $$2, $$4 }' $(SCAN_CHAINS) > $(OWNCHECK)/scan_shift/lengths
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	    write_verilog -noattr $(OWNCHECK)/scan_shift/cells.v; design -reset; \
+	    read_liberty -lib $(SRAM_LIBS); write_verilog -noattr -blackboxes $(OWNCHECK)/scan_shift/macros.v"
+	cp $(SCAN_NETLIST) $(OWNCHECK)/scan_shift/netlist.v
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	    --top-module scan_shift_tb -Mdir $(OWNCHECK)/scan_shift/obj -o scan_shift \
+	    tests/scan_shift_tb.sv tests/sg13g2_slgcp_1.v $(OWNCHECK)/scan_shift/cells.v \
+	    $(OWNCHECK)/scan_shift/macros.v $(OWNCHECK)/scan_shift/netlist.v \
+	    > $(OWNCHECK)/scan_shift/build.log 2>&1 || { grep -m 10 %Error $(OWNCHECK)/scan_shift/build.log; exit 1; }
+	$(OWNCHECK)/scan_shift/obj/scan_shift $$(cat $(OWNCHECK)/scan_shift/lengths) +verilator+rand+reset+2 +verilator+seed+1 2>&1 \
+	    | tee $(OWNCHECK)/scan_shift/run.log | grep -v "^- "
+	@grep -q "^SCAN PASS" $(OWNCHECK)/scan_shift/run.log
+
+# Icarus can't take mf_bank's functions with unpacked array ports, so that
+# module is simulated as Yosys translates it, at the width that demod gives it.
+reset-x:
+	@mkdir -p $(OWNCHECK)/reset_x
+	width=$$(sed -n 's/^ *localparam int EVENT_WIDTH *= *\([0-9][0-9]*\);.*/\1/p' rtl/demod.sv); \
+	test -n "$$width" || { echo "reset-x: no EVENT_WIDTH in rtl/demod.sv"; exit 1; }; \
+	yosys -q -p "read_slang -G EVENT_WIDTH=$$width rtl/demod_tables_pkg.sv rtl/mf_bank.sv --top mf_bank; \
+	    proc; opt_clean; write_verilog -noattr $(OWNCHECK)/reset_x/mf_bank.v"; \
+	sed -i "s/^module mf_bank(/module mf_bank #(parameter EVENT_WIDTH = $$width) (/" $(OWNCHECK)/reset_x/mf_bank.v
+	iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o $(OWNCHECK)/reset_x/reset_x.vvp tests/reset_x_tb.sv \
+	    $(filter-out rtl/mf_bank.sv,$(RTL)) $(OWNCHECK)/reset_x/mf_bank.v $(SRAM_MODELS) \
+	    -l $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -l $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    > $(OWNCHECK)/reset_x/build.log 2>&1 || { grep -m 10 error $(OWNCHECK)/reset_x/build.log; exit 1; }
+	vvp -n $(OWNCHECK)/reset_x/reset_x.vvp 2>&1 | tee $(OWNCHECK)/reset_x/run.log
+	@grep -q "^RESET X PASS" $(OWNCHECK)/reset_x/run.log
+
+floorplan-figures:
+	@mkdir -p $(OWNCHECK)
+	status=0; \
+	ODB=$(FIGURES_ODB) SPEF=$(FIGURES_SPEF) $(OPENROAD) scripts/floorplan_figures.tcl 2>&1 \
+	    | tee $(OWNCHECK)/floorplan_figures.log | grep -v "^\[INFO ODB" || status=1; \
+	ODB=$(FIGURES_ODB) $(OPENROAD) scripts/check_spares.tcl 2>&1 \
+	    | tee $(OWNCHECK)/check_spares.log | grep -v "^\[INFO ODB" || status=1; \
+	exit $$status

@@ -5,12 +5,14 @@ Claystone-DMD Demodulator: Flow Runs
 1 Runs
 ======
 
-Each row below is one run of the rev A0 flow with FB_UNITS = 1. Timing is at
-the slow corner (1.08 V, 125 °C) with placement parasitics and ideal clocks,
-hold before any hold repair. Overflow and DRC count wait for global and
-detailed routing. Cell area is the standard-cell area, and instances count
-every cell and macro. A run that decided something has its own record, named
-after the run.
+Each row below is one run of the rev A0 flow with FB_UNITS = 1. Setup timing
+is at the slow corner (1.08 V, 125 °C). Up to place_06 it uses placement
+parasitics and ideal clocks, with hold before any hold repair. From cts_01 on
+the clocks are propagated, the parasitics are those of the stage reached, and
+hold is the worse of the slow and fast (1.32 V, −40 °C) corners. Overflow and
+DRC count wait for global and detailed routing. Cell area is the
+standard-cell area, and instances count every cell and macro. A run that
+decided something has its own record, named after the run.
 
 .. list-table:: Flow runs
    :header-rows: 1
@@ -86,6 +88,36 @@ after the run.
      - not routed
      - 1.058
      - 63,476
+   * - cts_01
+     - c0d628d, flow in work
+     - Clock trees, SRAM clock taps, setup and hold repair
+     - +0.151
+     - 0
+     - +0.037 (fast)
+     - not routed
+     - not routed
+     - 1.175
+     - 66,864
+   * - route_01
+     - c0d628d, flow in work
+     - Global route, stopped with overflow; then converged with the memories typed as core cells
+     - −1.641 at global route
+     - −54.1 at global route
+     - −0.280 (fast)
+     - 2,589 after 20 iterations; 0 with the fix
+     - not routed
+     - 1.175
+     - 66,864
+   * - route_02
+     - c0d628d, flow in work
+     - Repair at global route, antennas, fill; detailed route stalled, left in its fourth pass
+     - −0.677 at global route
+     - −1.67 at global route
+     - −0.077 (fast)
+     - 0
+     - 13,213 router markers after three passes
+     - 1.180
+     - 67,232
 
 2 Picture
 =========

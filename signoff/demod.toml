@@ -5,6 +5,10 @@ include = "signoff/demod.limits.toml"
 name    = "demod-$rev"
 design  = "design.json"
 
+# The flat layout of 67,000 instances makes the gate-level, power and deck
+# runs long, so every time-out is four times the stock one.
+patience = 4
+
 [vars]
 rev   = "a0"
 final = "6_final"

@@ -1,0 +1,117 @@
+# -----------------------------------------------------------------------------
+# route.tcl : global route, antennas, fill and detailed route of demod
+# -----------------------------------------------------------------------------
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/4_cts.odb
+source flow/clock_report.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+set reports $build_dir/reports
+
+# =============================================================================
+# Global route
+# =============================================================================
+# A bank column is crossed north to south only beside its banks, so the pin
+# channels and Metal5 over the banks carry long detours east. Every layer
+# keeps less in reserve than usual for that reason, since with more the
+# router did not clear its last overflows.
+set route_adjust {{Metal2 0.25} {Metal3 0.20} {Metal4 0.0} {Metal5 0.05}}
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach adjustment $route_adjust {
+    set_global_routing_layer_adjustment {*}$adjustment
+}
+
+# The global router merges a block's obstructions into its outline and then
+# closes Metal5 over it as well, although the memory abstracts leave Metal5
+# free. For the global route alone the memories are typed as core cells,
+# which the router reads shape by shape, and Metal2 over them, which their
+# obstructions leave in slivers only, is closed by region short of the pin
+# edges. They are typed back as blocks right after.
+set memory_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {$master ni $memory_masters} { lappend memory_masters $master }
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment \
+        [list [expr {[um [$box xMin]] + 8.0}] [expr {[um [$box yMin]] + 8.0}] \
+              [expr {[um [$box xMax]] - 8.0}] [expr {[um [$box yMax]] - 8.0}]] \
+        -layer Metal2 -adjustment 1.0
+}
+pin_access
+foreach master $memory_masters { $master setType CORE }
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+foreach master $memory_masters { $master setType BLOCK }
+
+estimate_parasitics -global_routing
+report_slacks 5_1_global_route
+
+# =============================================================================
+# Repair on global-route parasitics
+# =============================================================================
+# Nets that cross a bank column detour around its banks, which placement's
+# estimate did not see, and the worst of them missed setup by 1.6 ns behind
+# small buffers. Their drivers are sized and buffered on the routed lengths
+# and routed again before timing is repaired, since repairs made ahead of
+# that reroute lost 0.26 ns of setup and 0.12 ns of hold in it.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1500
+repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt
+
+estimate_parasitics -global_routing
+report_slacks 5_2_repaired
+
+# =============================================================================
+# Antennas
+# =============================================================================
+# The margin keeps the ratio well under the kit's limit, since the detailed
+# router's wires differ from the global guides.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+check_placement -verbose
+
+# =============================================================================
+# Fill
+# =============================================================================
+# Plain fill only: the decap cells break rule M1.b next to some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+write_db $build_dir/5_1_global_route.odb
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+detailed_route \
+    -output_drc      $reports/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+
+# A net that still breaks the ratio on its routed wires gets a diode, and the
+# router runs again.
+if {[check_antennas -report_file $reports/5_route_antennas.rpt]} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    detailed_route \
+        -output_drc      $reports/5_route_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose         1
+    check_antennas -report_file $reports/5_route_antennas.rpt
+}
+global_connect
+
+write_db  $build_dir/5_route.odb
+write_def $build_dir/5_route.def
