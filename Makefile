@@ -109,8 +109,13 @@ views:
 # =============================================================================
 # Sign-off
 # =============================================================================
+# The own checks run on the final netlist and database even when the sign-off
+# run fails, and the target fails if either did.
 signoff: finish
-	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)/demod-$(REV) -j 8
+	status=0; \
+	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)/demod-$(REV) -j 8 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks SCAN_NETLIST=$(BUILD)/6_final.v FIGURES_ODB=$(BUILD)/6_final.odb || status=1; \
+	exit $$status
 
 # =============================================================================
 # Counts

@@ -18,28 +18,40 @@ by unit, spare clusters black, pins red). The die is 3,791.5 x 960.1 um.
 ## Status
 
 The design is **not signed off**. RTL, testbench, model, constraints and the
-flow through placement are in place and pass CI. Clock tree, routing, GDS and
-a whole `signoff run` have not been made yet, so timing with a built tree,
-hold, IR drop, DRC and LVS are open. RTL is not frozen.
+flow through placement pass CI. The clock trees are built and meet setup and
+hold at both corners (run cts_01). Global routing reaches zero overflow only
+with lowered layer adjustments, and detailed routing was stopped after three
+passes with 13,213 router markers, mostly Metal2 shorts and spacing beside the
+bank columns (runs route_01 and route_02). There is therefore no routed
+database or GDS yet, and no whole `signoff run` has been made: routed timing,
+IR drop, DRC, LVS and antennas are open. The RTL is not frozen.
 
 The following table gives each target of the hand-off sheet against the
 latest measured figure, with the run and commit that produced it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | WNS +0.289 ns, TNS 0, placed, ideal clocks | place_06, 2d792cc (RTL), c0d628d (flow) |
-| clk_dec setup, slow corner | 8.0 ns, 0.25 ns uncertainty | WNS +0.76 ns (the scan input of chain 7), placed, ideal clocks | place_06 |
-| Hold, slow and fast | no violation | -0.679 ns at the SRAM data inputs, before any hold repair or clock tree | place_06 |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | WNS +0.289 ns placed with ideal clocks; +0.151 ns with the clock tree | place_06 and cts_01, flow 7909d1f, RTL 2d792cc |
+| clk_dec setup, slow corner | 8.0 ns, 0.25 ns uncertainty | met; worst +0.76 ns placed (the scan input of chain 7) | place_06 |
+| Hold, slow and fast | no violation | +0.087 ns slow, +0.037 ns fast, with the clock tree | cts_01 |
+| SRAM clock ahead of the registers | about 0.7 ns at slow | 0.76 to 0.83 ns at slow, 0.32 to 0.41 ns at fast; 3 delay cells at SRAM inputs | cts_01 |
+| Clock insertion delay and spread | registers on port paths near the mean | clk_core 2.873 ns, spread 0.418 ns; clk_dec 0.867 ns, spread 0.004 ns (slow) | cts_01 |
 | Decoding rate, both channels | at least 40 Msym/s | 50.35 Msym/s (saturated workload) | bench run `test=workload`, 9781571 |
-| Starting utilisation | 46% | 46% at the floorplan; 52.8% placed | place_06 |
-| Placed instances | about 33,000 (planned) | 63,476 with FB_UNITS = 1 | place_06 |
+| Starting utilisation | 46% | 46% at the floorplan; 52.8% placed, 56.1% with the tree | place_06, cts_01 |
+| Placed instances | about 33,000 (planned) | 63,476 placed, 66,864 with the tree, FB_UNITS = 1 | place_06, cts_01 |
 | SRAM macros | 10 to 14 by FB_UNITS | 10 (FB_UNITS = 1) | place_06 |
 | Spare cells | at least 2% of instances, every point within 60 um of each type | 662 clusters, 4,634 cells, 7.3%; farthest point 55.3 um | place_06 |
-| Scan | full scan, 8 chains | 7 chains of 1,224 flops on clk_core, 1 of 53 on clk_dec, placed | place_06 |
+| Scan | full scan, 8 chains | 7 chains of 1,224 flops on clk_core, 1 of 53 on clk_dec; shift simulation passes on the placed and tree netlists | place_06, own check `scan-shift` |
+| Routing | no overflow, no DRC | global route 0 overflow; detailed route stopped with 13,213 markers | route_02 |
 | Static IR drop | 3% per rail | not measured (no routed database) | |
 | DRC, LVS, antennas | clean | not run (no GDS) | |
 | RTL line and branch coverage | 90% | 100% lines, 98.9% branches | signoff --only coverage, 9781571 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff --only mutants, 9781571 |
+
+Checks of the sign-off command run on the placed database (`-D
+final=3_place`, with the tie nets renamed as the flow now names them) passed:
+equivalence with the synthesised netlist, gate-level simulation of every bench
+run on both netlists, structure, size and crossings.
 
 The plan's size of about 33,000 placed instances was an estimate. Trial
 synthesis counted 52,368 cells for one unit and 81,742 for two, so one unit is
@@ -78,5 +90,7 @@ It runs the model's tests, `signoff run signoff/demod.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with the
 project's own checks of the floorplan, scan, constraints and spare coverage,
 and `signoff run --early` on the placed database. `make place` builds through
-placement alone, and `make count` synthesises both unit counts. Results go to
-`build/`.
+placement alone, `make cts` and `make route` continue from it, `make signoff`
+runs the whole flow to GDS and the whole sign-off, and `make own-checks` runs
+the project's own scan-shift, reset and floorplan checks. `make count`
+synthesises both unit counts. Results go to `build/`.
