@@ -97,7 +97,7 @@ adjustment of Metal2 crowds:
 
 The second pass left 14,313 violations after another 18 min and the third
 13,213 after 18 min more, so the router had nearly stalled at about 18 min
-a pass. The run was left in its fourth pass when it had to end, so no
+a pass. The run was stopped in its fourth pass as not converging, so no
 routed database, DEF or GDS came from it, and sign-off did not run. At
 that rate the router would not finish clean within its 64 passes: the
 Metal2 that the low global-route adjustments leave crowded has to be
