@@ -171,6 +171,25 @@ if {$gap_right - $gap_left < 200.0} { error "south gap of [expr {$gap_right - $g
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin -row_min_width 20
 
 # =============================================================================
+# Bank lanes
+# =============================================================================
+# Banks block Metal1 to Metal4, so the write bus and bank controls that join a
+# stack's two pin channels pass beside it. A soft blockage keeps the global
+# placer's logic out of that lane, which leaves its Metal2 and Metal4 tracks
+# to those nets. Repair buffers may still use it.
+foreach channel {0 1} {
+    lassign $north_band($channel) bx0 by0 bx1 by1
+    if {$channel == 0} {
+        set lane_x0 [expr {$bx1 + $halo_side}]
+        set lane_x1 [expr {$lane_x0 + $bank_lane}]
+    } else {
+        set lane_x1 [expr {$bx0 - $halo_side}]
+        set lane_x0 [expr {$lane_x1 - $bank_lane}]
+    }
+    create_blockage -region [list $lane_x0 $y0 $lane_x1 $by0] -soft
+}
+
+# =============================================================================
 # Pins
 # =============================================================================
 # Pins go in the order given, evenly spread over a stretch of one edge. A

@@ -14,11 +14,8 @@ set reports $build_dir/reports
 # =============================================================================
 # Global route
 # =============================================================================
-# A bank column is crossed north to south only beside its banks, so the pin
-# channels and Metal5 over the banks carry long detours east. Every layer
-# keeps less in reserve than usual for that reason, since with more the
-# router did not clear its last overflows.
-set route_adjust {{Metal2 0.25} {Metal3 0.20} {Metal4 0.0} {Metal5 0.05}}
+# The adjustments are those that placement assumed.
+set route_adjust $layer_adjust
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach adjustment $route_adjust {
     set_global_routing_layer_adjustment {*}$adjustment

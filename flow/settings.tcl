@@ -68,7 +68,8 @@ set halo_side     12.0
 set halo_pin      6.0
 set back_gap      10.0
 set pin_rows      44.0
-set column_gap    40.0
+set column_gap    100.0
+set bank_lane     60.0
 
 # Instance queries, in channel and unit order.
 set bank_patterns  {g_channel?0?.* g_channel?1?.*}

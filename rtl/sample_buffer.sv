@@ -378,7 +378,9 @@ module sample_buffer #(
   logic                   bus_valid [3];
   logic [TAG_WIDTH-1:0]   bus_tag   [3];
   logic [OWNER_WIDTH-1:0] bus_owner [3];
-  logic [63:0]            bus_data  [3];
+  logic [63:0]            pair_data [2];
+  logic                   pair_select;
+  logic [63:0]            bus_data  [1:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -402,14 +404,22 @@ module sample_buffer #(
     capture_bank  <= access_bank;
     capture_tag   <= access_tag;
     capture_owner <= access_owner;
-    bus_data[0]   <= bank_capture[capture_bank];
     bus_tag[0]    <= capture_tag;
     bus_owner[0]  <= capture_owner;
     for (int s = 1; s < 3; s++) begin
-      bus_data[s]  <= bus_data[s-1];
       bus_tag[s]   <= bus_tag[s-1];
       bus_owner[s] <= bus_owner[s-1];
     end
+  end
+
+  // Each bank pair has its own first bus stage, so that a pair's read data
+  // leaves along its own pin channel and never crosses the other pair.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      pair_data[p] <= bank_capture[{p[0], capture_bank[0]}];
+    pair_select <= capture_bank[1];
+    bus_data[1] <= pair_data[pair_select];
+    bus_data[2] <= bus_data[1];
   end
 
   assign response_valid = bus_valid[2];
