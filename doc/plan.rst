@@ -172,8 +172,11 @@ At most one symbol arrives every two cycles. A write that meets the read in
 the same bank waits in a two-entry write queue, and reads never wait. The
 channel has one read port, owned by one unit at a time. A read request
 reaches the banks through two register stages. Bank read data is registered in
-capture flops beside the bank's pins, before the 4:1 bank multiplexer, and
-reaches the units through three pipeline stages of the read bus. Each read
+capture flops beside the bank's pins, before any multiplexer, and reaches
+the units through three pipeline stages of the read bus. The first stage is
+split by bank pair, each half choosing between its pair's two banks, and the
+second stage chooses between the pairs, so that no read data crosses from
+one pair's pin channel to the other's. Each read
 carries the owner's index and a tag of the unit through this pipeline, and its
 data returns exactly 7 cycles after the unit issued it.
 
@@ -840,7 +843,11 @@ stand 100 µm apart, which leaves 44 µm of rows along each pin edge for the
 capture and drive flops, and the two pairs of a column stand back to back,
 10 µm apart. The upper pair ends about 685 µm above the core's south edge,
 and the band above it holds the channel's input logic under its pins. The FB
-column starts 40 µm inside each bank column.
+column starts 100 µm inside each bank column. A lane 60 µm wide beside the
+halo of each bank stack, on its FB side, has no rows from the core's south
+edge to the top of the stack, which keeps logic out of it. The write data, addresses and bank controls that
+join the stack's two pin channels run through that lane, since run route_02
+stalled in detailed routing with the lane filled by logic.
 
 The pin channels open towards the FB column, and the read buses leave along
 them. The read-bus stages are placed by the placer, and the placement run

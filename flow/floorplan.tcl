@@ -168,15 +168,42 @@ foreach box $macro_boxes {
 }
 if {$gap_right - $gap_left < 200.0} { error "south gap of [expr {$gap_right - $gap_left}] um is too narrow" }
 
-cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin -row_min_width 20
+set row_min_width 20.0
+cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin -row_min_width $row_min_width
 
 # =============================================================================
 # Bank lanes
 # =============================================================================
 # Banks block Metal1 to Metal4, so the write bus and bank controls that join a
-# stack's two pin channels pass beside it. A soft blockage keeps the global
-# placer's logic out of that lane, which leaves its Metal2 and Metal4 tracks
-# to those nets. Repair buffers may still use it.
+# stack's two pin channels pass beside it. A lane beside each stack is kept
+# free of rows, which leaves its Metal2 and Metal4 tracks to those nets. A
+# placement blockage would serve as well, but the global placer then counts
+# its area into the ACS region and stops (GPL-0301).
+proc cut_lane {lane_x0 lane_y0 lane_x1 lane_y1} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[um [$box yMin]] >= $lane_y1 || [um [$box yMax]] <= $lane_y0} continue
+        if {[um [$box xMin]] >= $lane_x1 || [um [$box xMax]] <= $lane_x0} continue
+        set name   [$row getName]
+        set site   [$row getSite]
+        set orient [$row getOrient]
+        set step   [$row getSpacing]
+        lassign [$row getOrigin] row_x row_y
+        set row_x1 [$box xMax]
+        odb::dbRow_destroy $row
+        set left_sites  [expr {max(0, ([dbu $lane_x0] - $row_x) / $step)}]
+        set right_x     [expr {$row_x + int(ceil(([dbu $lane_x1] - $row_x) / double($step))) * $step}]
+        set right_sites [expr {max(0, ($row_x1 - $right_x) / $step)}]
+        set least [expr {[dbu $::row_min_width] / $step}]
+        if {$left_sites >= $least} {
+            odb::dbRow_create $::block ${name}_west $site $row_x $row_y $orient HORIZONTAL $left_sites $step
+        }
+        if {$right_sites >= $least} {
+            odb::dbRow_create $::block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $step
+        }
+    }
+}
+
 foreach channel {0 1} {
     lassign $north_band($channel) bx0 by0 bx1 by1
     if {$channel == 0} {
@@ -186,7 +213,7 @@ foreach channel {0 1} {
         set lane_x1 [expr {$bx0 - $halo_side}]
         set lane_x0 [expr {$lane_x1 - $bank_lane}]
     }
-    create_blockage -region [list $lane_x0 $y0 $lane_x1 $by0] -soft
+    cut_lane $lane_x0 $y0 $lane_x1 $by0
 }
 
 # =============================================================================
