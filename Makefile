@@ -30,6 +30,7 @@ PLACE_IN    := $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_replace.tcl flo
 CORNERS     := flow/settings.tcl flow/corners.tcl flow/clock_report.tcl flow/constraints/func.sdc
 CTS_IN      := $(BUILD)/3_place.odb flow/cts.tcl $(CORNERS)
 ROUTE_IN    := $(BUILD)/4_cts.odb flow/route.tcl $(CORNERS)
+DETAIL_IN   := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(CORNERS)
 FINISH_IN   := $(BUILD)/5_route.odb flow/finish.tcl flow/gds.py $(CORNERS)
 KLAYOUT     := klayout -zz
 MODES       := func shift
@@ -64,6 +65,8 @@ $(BUILD)/.cts.digest: $(BUILD)/3_place.odb FORCE
 	@$(call digest,$(CTS_IN))
 $(BUILD)/.route.digest: $(BUILD)/4_cts.odb FORCE
 	@$(call digest,$(ROUTE_IN))
+$(BUILD)/.detail.digest: $(BUILD)/5_1_global_route.odb FORCE
+	@$(call digest,$(DETAIL_IN))
 $(BUILD)/.finish.digest: $(BUILD)/5_route.odb FORCE
 	@$(call digest,$(FINISH_IN))
 
@@ -89,9 +92,13 @@ $(BUILD)/4_cts.odb: $(BUILD)/.cts.digest
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
 	@cat $(BUILD)/reports/4_cts_summary.txt
 
-$(BUILD)/5_route.odb: $(BUILD)/.route.digest
-	$(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+$(BUILD)/5_1_global_route.odb: $(BUILD)/.route.digest
+	$(OPENROAD) flow/route.tcl > $(LOGS)/5_1_route.log 2>&1 || { tail -20 $(LOGS)/5_1_route.log; exit 1; }
 	@cat $(BUILD)/reports/5_2_repaired_summary.txt
+
+$(BUILD)/5_route.odb: $(BUILD)/.detail.digest
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1 || { tail -20 $(LOGS)/5_2_detail_route.log; exit 1; }
+	@grep "Number of violations" $(LOGS)/5_2_detail_route.log | tail -1
 
 # The final database, DEF and netlist come with the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/.finish.digest

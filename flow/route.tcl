@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.tcl : global route, antennas, fill and detailed route of demod
+# route.tcl : global route, repair, antennas and fill of demod
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -24,19 +24,23 @@ foreach adjustment $route_adjust {
 # The global router merges a block's obstructions into its outline and then
 # closes Metal5 over it as well, although the memory abstracts leave Metal5
 # free. For the global route alone the memories are typed as core cells,
-# which the router reads shape by shape, and Metal2 over them, which their
-# obstructions leave in slivers only, is closed by region short of the pin
-# edges. They are typed back as blocks right after.
+# which the router reads shape by shape, and Metal2 and Metal4 over them are
+# closed by region short of the pin edges. Their obstructions leave Metal2 in
+# slivers and Metal4 in gaps between the supply pins, which the detailed
+# router could not use (run route_03: 323 Metal4 shorts left after eight
+# passes). They are typed back as blocks right after.
 set memory_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     if {$master ni $memory_masters} { lappend memory_masters $master }
     set box [$inst getBBox]
-    set_global_routing_region_adjustment \
-        [list [expr {[um [$box xMin]] + 8.0}] [expr {[um [$box yMin]] + 8.0}] \
-              [expr {[um [$box xMax]] - 8.0}] [expr {[um [$box yMax]] - 8.0}]] \
-        -layer Metal2 -adjustment 1.0
+    foreach layer {Metal2 Metal4} {
+        set_global_routing_region_adjustment \
+            [list [expr {[um [$box xMin]] + 8.0}] [expr {[um [$box yMin]] + 8.0}] \
+                  [expr {[um [$box xMax]] - 8.0}] [expr {[um [$box yMax]] - 8.0}]] \
+            -layer $layer -adjustment 1.0
+    }
 }
 pin_access
 foreach master $memory_masters { $master setType CORE }
@@ -85,30 +89,3 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 write_db $build_dir/5_1_global_route.odb
-
-# =============================================================================
-# Detailed route
-# =============================================================================
-detailed_route \
-    -output_drc      $reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
-
-# A net that still breaks the ratio on its routed wires gets a diode, and the
-# router runs again.
-if {[check_antennas -report_file $reports/5_route_antennas.rpt]} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    check_placement -verbose
-    global_connect
-    detailed_route \
-        -output_drc      $reports/5_route_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose         1
-    check_antennas -report_file $reports/5_route_antennas.rpt
-}
-global_connect
-
-write_db  $build_dir/5_route.odb
-write_def $build_dir/5_route.def

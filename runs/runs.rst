@@ -118,6 +118,36 @@ decided something has its own record, named after the run.
      - 13,213 router markers after three passes
      - 1.180
      - 67,232
+   * - place_07
+     - 24ace0f
+     - Placement and checks, read bus split by bank pair, bank lanes
+     - +0.294
+     - 0
+     - −0.678
+     - not routed
+     - not routed
+     - 1.069
+     - 63,619
+   * - cts_02
+     - 24ace0f
+     - Clock trees, SRAM clock taps, setup and hold repair
+     - +0.187
+     - 0
+     - +0.035 (fast)
+     - not routed
+     - not routed
+     - 1.192
+     - 67,272
+   * - route_03
+     - 24ace0f
+     - Repair at global route, antennas, fill; detailed route stopped in its ninth pass
+     - −0.035 at global route
+     - −0.035 at global route
+     - +0.040 (fast)
+     - 0
+     - 422 router markers after eight passes
+     - not read
+     - not read
 
 2 Picture
 =========
