@@ -24,21 +24,23 @@ foreach adjustment $route_adjust {
 # The global router merges a block's obstructions into its outline and then
 # closes Metal5 over it as well, although the memory abstracts leave Metal5
 # free. For the global route alone the memories are typed as core cells,
-# which the router reads shape by shape, and Metal2 and Metal4 over them are
-# closed by region short of the pin edges. Their obstructions leave Metal2 in
-# slivers and Metal4 in gaps between the supply pins, which the detailed
-# router could not use (run route_03: 323 Metal4 shorts left after eight
-# passes). They are typed back as blocks right after.
+# which the router reads shape by shape. Their obstructions leave Metal2 in
+# slivers and Metal4 in gaps between the upright supply pins, which the
+# detailed router could not use, so both layers are closed by region: Metal2
+# short of the edges, where the pins are, and Metal4 over the whole memory,
+# since its supply pins start at the pin edge (runs route_03 and route_04:
+# Metal4 shorts left within 8 um of the pin edges). The memories are typed
+# back as blocks right after.
 set memory_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     if {$master ni $memory_masters} { lappend memory_masters $master }
     set box [$inst getBBox]
-    foreach layer {Metal2 Metal4} {
+    foreach {layer inset} {Metal2 8.0 Metal4 0.0} {
         set_global_routing_region_adjustment \
-            [list [expr {[um [$box xMin]] + 8.0}] [expr {[um [$box yMin]] + 8.0}] \
-                  [expr {[um [$box xMax]] - 8.0}] [expr {[um [$box yMax]] - 8.0}]] \
+            [list [expr {[um [$box xMin]] + $inset}] [expr {[um [$box yMin]] + $inset}] \
+                  [expr {[um [$box xMax]] - $inset}] [expr {[um [$box yMax]] - $inset}]] \
             -layer $layer -adjustment 1.0
     }
 }

@@ -148,10 +148,21 @@ decided something has its own record, named after the run.
      - 422 router markers after eight passes
      - not read
      - not read
+   * - route_04
+     - b7e7725
+     - Global route with Metal4 closed over the memories, repair, antennas, fill, detailed route capped at eight passes, antenna round, finish and GDS
+     - +0.043 at global route; −3.668 extracted (signoff_01)
+     - 0 at global route; see signoff_01
+     - +0.040 (fast) at global route; met extracted
+     - 0
+     - 382 router markers
+     - 1.196
+     - 67,493
 
 2 Picture
 =========
 
-The picture of the latest placed run, ``place.png``, shows the SRAMs in grey,
-the cells coloured by unit (gates take the unit of the nearest named
-register), the spare clusters in black and the pins in red.
+The picture of the latest placed run, ``place.png`` (place_07), shows the
+SRAMs in grey, the cells coloured by unit (gates take the unit of the
+nearest named register), the spare clusters in black and the pins in red.
+``route.png`` is the routed layout of run route_04, drawn from its GDS.
