@@ -151,11 +151,21 @@ decided something has its own record, named after the run.
    * - route_04
      - b7e7725
      - Global route with Metal4 closed over the memories, repair, antennas, fill, detailed route capped at eight passes, antenna round, finish and GDS
-     - +0.043 at global route; −3.668 extracted (signoff_01)
-     - 0 at global route; see signoff_01
-     - +0.040 (fast) at global route; met extracted
+     - +0.043 at global route
+     - 0 at global route
+     - +0.040 (fast) at global route
      - 0
      - 382 router markers
+     - 1.196
+     - 67,493
+   * - signoff_01
+     - b7e7725, RTL 24ace0f
+     - Whole sign-off run on the route_04 database, both modes, extracted parasitics
+     - −3.668
+     - −718.6
+     - met
+     - 0
+     - 183 rule violations and 80 shorts (routing check)
      - 1.196
      - 67,493
 

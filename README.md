@@ -10,48 +10,62 @@ symbol to the LDPC decoder through an asynchronous FIFO. It is built in IHP
 SG13G2 at 140 MHz (`clk_core`) with the decoder side at 125 MHz (`clk_dec`),
 as one flat level with 10 SRAM macros and one forward-backward unit.
 
-![Placed layout, run place_06](runs/place.png)
+![Routed layout, run route_04](runs/route.png)
 
-The picture is the placed design of run place_06 (SRAMs grey, cells coloured
-by unit, spare clusters black, pins red). The die is 3,791.5 x 960.1 um.
+The picture is the routed layout of run route_04, drawn from its GDS (SRAMs
+labelled, the bank lanes in green beside the two bank columns). The die is
+3,810.2 x 960.1 um.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, model, constraints and the
-flow through placement pass CI. The clock trees are built and meet setup and
-hold at both corners (run cts_01). Global routing reaches zero overflow only
-with lowered layer adjustments, and detailed routing was stopped after three
-passes with 13,213 router markers, mostly Metal2 shorts and spacing beside the
-bank columns (runs route_01 and route_02). There is therefore no routed
-database or GDS yet, and no whole `signoff run` has been made: routed timing,
-IR drop, DRC, LVS and antennas are open. The RTL is not frozen.
+The design is **not signed off**. The RTL is frozen at commit 24ace0f, whose
+`rtl/` the flow took to a routed database and GDS in run route_04 (flow of
+commit b7e7725). Later RTL changes need a reason from a report, a review or a
+failing test, given in the commit message.
+
+A whole `signoff run signoff/demod.toml` was started on that database, in
+both modes at the slow, typical and fast corners (run signoff_01), and every check but
+DRC finished. Every check that failed stands in `signoff/pending` with its
+figure and cause. In short, the detailed route was capped at eight passes and left 382 router markers beside the
+memories' pin edges, and no timing repair runs after detailed routing yet, so
+the extracted loads of the long bank-column nets (up to 522 fF) break setup
+by up to 3.67 ns at the slow corner and the slew and capacitance limits.
 
 The following table gives each target of the hand-off sheet against the
 latest measured figure, with the run and commit that produced it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | WNS +0.289 ns placed with ideal clocks; +0.151 ns with the clock tree | place_06 and cts_01, flow 7909d1f, RTL 2d792cc |
-| clk_dec setup, slow corner | 8.0 ns, 0.25 ns uncertainty | met; worst +0.76 ns placed (the scan input of chain 7) | place_06 |
-| Hold, slow and fast | no violation | +0.087 ns slow, +0.037 ns fast, with the clock tree | cts_01 |
-| SRAM clock ahead of the registers | about 0.7 ns at slow | 0.76 to 0.83 ns at slow, 0.32 to 0.41 ns at fast; 3 delay cells at SRAM inputs | cts_01 |
-| Clock insertion delay and spread | registers on port paths near the mean | clk_core 2.873 ns, spread 0.418 ns; clk_dec 0.867 ns, spread 0.004 ns (slow) | cts_01 |
-| Decoding rate, both channels | at least 40 Msym/s | 50.35 Msym/s (saturated workload) | bench run `test=workload`, 9781571 |
-| Starting utilisation | 46% | 46% at the floorplan; 52.8% placed, 56.1% with the tree | place_06, cts_01 |
-| Placed instances | about 33,000 (planned) | 63,476 placed, 66,864 with the tree, FB_UNITS = 1 | place_06, cts_01 |
-| SRAM macros | 10 to 14 by FB_UNITS | 10 (FB_UNITS = 1) | place_06 |
-| Spare cells | at least 2% of instances, every point within 60 um of each type | 662 clusters, 4,634 cells, 7.3%; farthest point 55.3 um | place_06 |
-| Scan | full scan, 8 chains | 7 chains of 1,224 flops on clk_core, 1 of 53 on clk_dec; shift simulation passes on the placed and tree netlists | place_06, own check `scan-shift` |
-| Routing | no overflow, no DRC | global route 0 overflow; detailed route stopped with 13,213 markers | route_02 |
-| Static IR drop | 3% per rail | not measured (no routed database) | |
-| DRC, LVS, antennas | clean | not run (no GDS) | |
-| RTL line and branch coverage | 90% | 100% lines, 98.9% branches | signoff --only coverage, 9781571 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff --only mutants, 9781571 |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | WNS −3.668 ns, 811 endpoints, with extracted parasitics; +0.043 ns on global-route parasitics | signoff_01 on route_04, b7e7725 |
+| Recovery, slow corner | no violation | −0.203 ns, 32 endpoints (core reset release to spare flops) | signoff_01 |
+| Hold, slow and fast | no violation | met in both modes at both corners | signoff_01 |
+| SRAM clock ahead of the registers | about 0.7 ns at slow | 0.823 to 0.901 ns | own check `floorplan-figures` on route_04 |
+| Clock insertion delay and skew, slow | registers on port paths near the mean | clk_core 2.943 ns, skew 0.300 ns; clk_dec 1.094 ns, skew 0.026 ns | own check on route_04 |
+| Decoding rate, both channels | at least 40 Msym/s | 50.35 Msym/s (saturated workload) | bench run `test=workload`, signoff_01 |
+| Starting and final utilisation | 46% at the start | 46.0% at the floorplan, 56.4% routed | own check on route_04 |
+| Placed instances | 33,000 planned | 63,619 placed, 67,493 routed (fill left out), FB_UNITS = 1 | place_07, route_04 |
+| SRAM macros | 10 to 14 by FB_UNITS | 10 (FB_UNITS = 1) | route_04 |
+| Spare cells | at least 2% of instances, every point within 60 um of each type | 669 clusters, 4,683 cells, 6.9%; farthest point 55.4 um | own check on route_04 |
+| Scan | full scan, 8 chains | 7 chains of 1,243 or 1,244 flops on clk_core, 1 of 53 on clk_dec; shift simulation passes on the final netlist | own check `scan-shift` on route_04 |
+| Routing | no overflow, no DRC | global route 0 overflow; 382 router markers after the capped detailed route | route_04 |
+| Antennas | clean | 4 nets over the ratio (worst 489 against 200) | signoff_01 |
+| Static IR drop | 3% per rail | passed, with ideal supplies on the TopMetal1 pins | signoff_01 |
+| DRC, LVS | clean | LVS 3 shorts; DRC not finished when this was committed | signoff_01 |
+| RTL line and branch coverage | 90% | 100% lines, 98.9% branches | signoff_01 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff_01 |
 
-Checks of the sign-off command run on the placed database (`-D
-final=3_place`, with the tie nets renamed as the flow now names them) passed:
-equivalence with the synthesised netlist, gate-level simulation of every bench
-run on both netlists, structure, size and crossings.
+Run signoff_01 passed lock, design, bench, size, structure, placement, grid,
+crossings, equivalence, macros, coverage, parasitics, corners, exceptions,
+constrained and sdc, gate-level simulation, mutants, power and IR drop. It
+failed slack, electrical, clocks, antenna, routing, LVS (3 shorts) and rtl
+(762 of 8,192 registers differ from the RTL over random cycles, not yet
+analysed, while gate-level simulation of every bench run passes on the same
+netlist). The kit's DRC decks were still running when this was committed, so
+the run has no verdict and wrote no `runs/signoff.csv`, and DRC is not yet
+known. The run and its diagnosis are recorded in `runs/signoff_01.rst`. The
+project's own checks (scan shift through every chain, the four-state reset
+check, utilisation, spares and clock figures) passed on the final netlist and
+database.
 
 The plan's size of about 33,000 placed instances was an estimate. Trial
 synthesis counted 52,368 cells for one unit and 81,742 for two, so one unit is
@@ -90,7 +104,8 @@ It runs the model's tests, `signoff run signoff/demod.toml --only
 lock,design,bench,coverage,mutants`, then the flow through placement with the
 project's own checks of the floorplan, scan, constraints and spare coverage,
 and `signoff run --early` on the placed database. `make place` builds through
-placement alone, `make cts` and `make route` continue from it, `make signoff`
-runs the whole flow to GDS and the whole sign-off, and `make own-checks` runs
+placement alone, `make cts` and `make route` continue from it (global route and
+detailed route are separate stages), `make signoff` runs the whole flow to
+GDS, the whole sign-off and the own checks, and `make own-checks` runs
 the project's own scan-shift, reset and floorplan checks. `make count`
 synthesises both unit counts. Results go to `build/`.
