@@ -39,10 +39,12 @@ DETAIL_IN   := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(CORNERS)
 EXTRACT_IN  := $(BUILD)/5_2_detail_route.odb flow/extract.tcl flow/parasitics.tcl $(CORNERS)
 POST_IN     := $(BUILD)/5_2_detail_route.odb $(BUILD)/5_3_extracted_slow.spef $(BUILD)/5_3_extracted_fast.spef \
                flow/post_route.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
-# Rev A0 is finished from the repair round after detailed routing
-# (ROUTED = 5_2_detail_route skips it). Rev A1 is finished by the ECO on the
-# rev A0 database, not routed itself.
-ROUTED      ?= 5_route
+REPAIR_IN   := $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef \
+               flow/repair_round.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+# Rev A0 is finished from the second repair round after detailed routing
+# (ROUTED = 5_route skips the second, 5_2_detail_route both). Rev A1 is
+# finished by the ECO on the rev A0 database, not routed itself.
+ROUTED      ?= 5_4_repair
 export ROUTED
 ifeq ($(REV),a1)
 FINISH_FROM := build/a0/6_final.odb
@@ -60,7 +62,7 @@ MODES       := func shift
 digest = mkdir -p $(LOGS) && { sha256sum $(1); echo "FB_UNITS=$(FB_UNITS)"; } | sha256sum > $@.new && \
          if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place picture cts route extract post-route finish route-picture views signoff signoff-a0 signoff-a1 count \
+.PHONY: all synth floorplan place picture cts route extract post-route repair-round finish route-picture views signoff signoff-a0 signoff-a1 count \
         model-test bench test ci check-targets check-spares check-constraints early clean FORCE \
         a1-sources a1-bench eco a1-xor a1-xor-negative a1-spares
 
@@ -77,6 +79,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_detail_route.odb
 extract: $(BUILD)/5_3_extracted_slow.spef
 post-route: $(BUILD)/5_route.odb
+repair-round: $(BUILD)/5_4_repair.odb
 finish: $(BUILD)/6_final.gds
 route-picture: $(BUILD)/6_final.png
 
@@ -96,6 +99,8 @@ $(BUILD)/.extract.digest: $(BUILD)/5_2_detail_route.odb FORCE
 	@$(call digest,$(EXTRACT_IN))
 $(BUILD)/.post.digest: $(BUILD)/5_3_extracted_slow.spef FORCE
 	@$(call digest,$(POST_IN))
+$(BUILD)/.repair.digest: $(BUILD)/5_route.odb FORCE
+	@$(call digest,$(REPAIR_IN))
 $(BUILD)/.finish.digest: $(FINISH_FROM) FORCE
 	@$(call digest,$(FINISH_IN))
 
@@ -138,6 +143,11 @@ $(BUILD)/5_route.odb: $(BUILD)/.post.digest
 	$(OPENROAD) flow/post_route.tcl > $(LOGS)/5_3_post_route.log 2>&1 || { tail -20 $(LOGS)/5_3_post_route.log; exit 1; }
 	@cat $(BUILD)/reports/5_route_summary.txt
 	@grep "Number of violations\|^antenna rounds\|^nets to reroute" $(LOGS)/5_3_post_route.log | tail -3
+
+$(BUILD)/5_4_repair.odb: $(BUILD)/.repair.digest
+	$(OPENROAD) flow/repair_round.tcl > $(LOGS)/5_4_repair.log 2>&1 || { tail -20 $(LOGS)/5_4_repair.log; exit 1; }
+	@cat $(BUILD)/reports/5_4_repair_summary.txt
+	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^clock sinks" $(LOGS)/5_4_repair.log | tail -6
 
 # The final database, DEF and netlist come with the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/.finish.digest

@@ -1,0 +1,293 @@
+# -----------------------------------------------------------------------------
+# repair_round.tcl : second repair round on the extracted routed design
+# -----------------------------------------------------------------------------
+source flow/corners.tcl
+source flow/parasitics.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/5_route.odb
+source flow/clock_report.tcl
+source flow/hold_mend.tcl
+source flow/memories.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach adjustment $layer_adjust {
+    set_global_routing_layer_adjustment {*}$adjustment
+}
+
+# The first round's repairs see their own wires only here, in the
+# extraction of its result (EST-0027 in the first round).
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_route_$corner.spef
+}
+
+proc um {value} { return [expr {$value / double($::dbu)}] }
+proc sta_name {inst} { return [string map {\\ ""} [$inst getName]] }
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc inst_masters {} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Unchanged cells stay locked while new and resized ones are legalised.
+proc legalise_changed {masters_before} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+remove_fillers
+set pins_before    [net_pins]
+set masters_before [inst_masters]
+close_memory_regions
+route_with_open_memories global_route -start_incremental
+
+# =============================================================================
+# Clock sinks
+# =============================================================================
+# Sign-off holds the clock arrival of every register on a port within 0.5 ns
+# of the register mean, and every clock pin's transition to 150 ps at the
+# typical corner. Spare flops are the chains' ends at the scan ports and
+# were hung from the tree where it passed (run signoff_04: spare_96 0.578 ns
+# late on the mean, spare_588 170.6 ps on a 300 um branch). Each such sink
+# moves to a nearby tap of its tree that has room, nearest the mean, a
+# register on a port within the arrival limit of the mean and any other
+# within that limit of its present arrival. A sink over the slew limit with
+# no tap in reach gets a buffer of its own beside it (the clk_dec reset
+# synchroniser at the west edge hangs 1 mm from its tree).
+set arrival_limit 0.35
+set slew_limit    0.15
+set tap_radius   150.0
+set tap_fanout   8
+
+proc clock_arrival_of {pin_name} {
+    set vertex  [lindex [[sta::find_pin $pin_name] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    dict for {clock corners} $arrival {
+        return [list $clock [sta::time_sta_ui [dict get $corners slow]]]
+    }
+    return {}
+}
+
+set means [dict create]
+foreach clock {clk_core clk_dec} {
+    lassign [::clock_arrival::measure $clock] name pins clock_means
+    dict set means $clock [sta::time_sta_ui [dict get $clock_means slow]]
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set data_inputs {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk_|rst_|scan_en|test_mode)} $name]} continue
+    lappend data_inputs $port
+}
+set port_registers [dict create]
+foreach cell [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells] \
+                     [get_fanout -from $data_inputs -endpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+sta::worst_slack_cmd max
+puts "clock sinks: [dict size $port_registers] port registers"
+
+# The net that a clock net buffers, at a gate's output or the port, which a
+# moved sink must keep.
+proc tree_root {net} {
+    while {[set driver [driver_of $net]] ne ""} {
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+# Taps: clock nets driven by a buffer, with their root, the place of the
+# driver and the clock arrival at its output. A register moved onto a tap is
+# clocked at about that arrival.
+set taps [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [clock_arrival_of "[sta_name $inst]/X"] clock time
+    if {$clock eq ""} continue
+    lassign [$inst getLocation] x y
+    dict set taps $net [list $clock $time [um $x] [um $y] [tree_root $net]]
+}
+puts "clock sinks: [dict size $taps] taps"
+
+set moves {}
+dict for {net tap} $taps {
+    lassign $tap clock
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm Q] eq "NULL"} continue
+        set name [sta_name $inst]
+        lassign [clock_arrival_of $name/CLK] clock time
+        set offset [expr {$time - [dict get $means $clock]}]
+        set slew   [get_property [get_pins $name/CLK] slew_max_rise]
+        set late   [expr {[dict exists $port_registers $name] && abs($offset) > $arrival_limit}]
+        if {!$late && $slew <= $slew_limit} continue
+        lappend moves [list $iterm $clock $offset $slew]
+    }
+}
+
+set sink_buffers 0
+set file [open $reports/5_4_clock_sinks.txt w]
+puts $file [format "%-50s %-8s %8s %8s  %-40s %8s %8s" sink clock offset slew tap arrival distance]
+foreach move $moves {
+    lassign $move iterm clock offset slew
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    set root [tree_root [$iterm getNet]]
+    set mean [dict get $means $clock]
+    set port [dict exists $port_registers [sta_name $inst]]
+    set best ""
+    dict for {net tap} $taps {
+        lassign $tap tap_clock time tx ty tap_root
+        if {$tap_clock ne $clock || $tap_root ne $root || $net eq [$iterm getNet]} continue
+        if {[llength [$net getITerms]] > $tap_fanout} continue
+        set distance [expr {hypot($tx - $x, $ty - $y)}]
+        if {$distance > $tap_radius} continue
+        if {$port && abs($time - $mean) > $arrival_limit} continue
+        if {!$port && abs($time - $mean - $offset) > $arrival_limit} continue
+        set cost [expr {abs($time - $mean) + $distance / 1000.0}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $time $distance] }
+    }
+    if {$best eq "" && $slew > $slew_limit} {
+        set name [sta_name $inst]
+        incr sink_buffers
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/CLK] -location [list $x $y] \
+            -buffer_name clock_sink_buffer_$sink_buffers -net_name clock_sink_net_$sink_buffers
+        puts $file [format "%-50s %-8s %8.3f %8.3f  %-40s" [$inst getName] $clock $offset $slew "buffer at the sink"]
+        continue
+    }
+    if {$best eq ""} {
+        puts $file [format "%-50s %-8s %8.3f %8.3f  %-40s" [$inst getName] $clock $offset $slew "no tap with room"]
+        continue
+    }
+    lassign $best cost net time distance
+    $iterm disconnect
+    $iterm connect $net
+    puts $file [format "%-50s %-8s %8.3f %8.3f  %-40s %8.3f %8.1f" [$inst getName] $clock $offset $slew [$net getName] $time $distance]
+}
+close $file
+puts "clock sinks: [llength $moves] moved or listed"
+
+# =============================================================================
+# Repair
+# =============================================================================
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
+mend_hold sg13g2_dlygate4sd3_1 0.25 0.2
+legalise_changed $masters_before
+
+if {[check_antennas -report_file $reports/5_4_antennas_before.rpt]} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    legalise_changed $masters_before
+}
+
+set rerouted 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts "nets to reroute: $rerouted"
+route_with_open_memories global_route -end_incremental \
+    -congestion_report_file $reports/5_4_congestion.rpt
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+# As in the first round: Metal4 closed over the memories while routing, and
+# antenna rounds ahead of fill.
+set passes 8
+proc route_detail {} {
+    detailed_route \
+        -output_drc      $::reports/5_4_route_drc.rpt \
+        -droute_end_iter $::passes \
+        -verbose         1
+}
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set memory_blockages {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend memory_blockages \
+        [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+global_connect
+route_detail
+
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/5_4_antennas.rpt] && $antenna_rounds < 3} {
+    incr antenna_rounds
+    puts "antenna round $antenna_rounds"
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    global_connect
+    route_detail
+}
+puts "antenna rounds: $antenna_rounds"
+foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
+
+# =============================================================================
+# Fill
+# =============================================================================
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+write_db  $build_dir/5_4_repair.odb
+write_def $build_dir/5_4_repair.def
+
+# =============================================================================
+# Reports
+# =============================================================================
+extract_corners 5_4_repair
+report_slacks 5_4_repair
+report_check_types -max_slew -max_capacitance -violators > $reports/5_4_repair_electrical.rpt
