@@ -141,7 +141,7 @@ $(BUILD)/5_route.odb: $(BUILD)/.post.digest
 
 # The final database, DEF and netlist come with the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/.finish.digest
-	ECO_LOG=$(LOGS)/6_finish.log $(OPENROAD) $(FINISH_TCL) > $(LOGS)/6_finish.log 2>&1 \
+	$(OPENROAD) $(FINISH_TCL) > $(LOGS)/6_finish.log 2>&1 \
 	    || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 	$(KLAYOUT) -rd def_path=$(BUILD)/6_final.def -rd gds_path=$@ -rd top=demod -r flow/gds.py \
 	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }

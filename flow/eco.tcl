@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
 
-# The respin routes with two threads, which also pins the router's result.
-set eco_threads 2
+# The respin routes with four threads, which also pins the router's result.
+set eco_threads 4
 set_thread_count $eco_threads
 
 set ::clock_tree_built 1
@@ -654,44 +654,29 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # router's markers from 29 to 56 (trial on the previous rev A0 database), so
 # a touched net still over the ratio is listed for sign-off to judge.
 repair_antennas -jumper_only -iterations 1 -ratio_margin 30
-foreach master $memory_masters { $master setType BLOCK }
 
-# The cap on passes is that of the base's detailed route. The router stops
-# with DRT-1231 where wires of the base cover every access to a pin that it
-# must reach again (a trial met it on a base cell 30 um from any spare), so
-# the nets over that pin's cell lose their wires too and the route runs
-# again. The pin is read from this run's log, which ECO_LOG names.
-set passes 16
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {
-        detailed_route \
-            -output_drc      $reports/eco_route_drc.rpt \
-            -droute_end_iter $passes \
-            -verbose         1
-    } message]} break
-    if {$message ne "DRT-1231" || ![info exists ::env(ECO_LOG)] || $attempt == 3} { error $message }
-    set file [open $::env(ECO_LOG)]
-    set blocked {}
-    foreach {line name} [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $file]] {
-        if {$name ni $blocked} { lappend blocked $name }
-    }
-    close $file
-    set file [open $boxes_file w]
-    foreach name $blocked {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { error "eco: DRT-1231 on a pin that the log does not name" }
-        set box [$inst getBBox]
-        puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-    }
-    close $file
-    foreach name [exec python3 flow/routed_over.py $base_dir/6_final.def $boxes_file Metal1 Metal2] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        touch $net
-        puts "eco: wires of $name destroyed for a blocked pin"
-    }
+# The antenna repair leaves every net that it checks with wires drawn from
+# its global route, with stubs to the middle of a pin shape instead of an
+# access point. The detailed router takes them for routing, and where a stub
+# meets a pin in a neighbouring worker's box it stops with DRT-1231 (run
+# eco_03). They are destroyed, so the touched nets are routed from guides.
+set stubs 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr stubs
 }
+puts "eco: global-route wires of $stubs touched nets destroyed"
+foreach master $memory_masters { $master setType BLOCK }
+write_db $build_dir/eco_before_route.odb
+
+# The cap on passes is that of the base's detailed route.
+set passes 16
+detailed_route \
+    -output_drc      $reports/eco_route_drc.rpt \
+    -droute_end_iter $passes \
+    -verbose         1
 
 set violating {}
 foreach name [dict keys $touched] {
