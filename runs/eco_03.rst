@@ -114,8 +114,11 @@ sign-off to judge, as the script intends:
     eco: 2 touched nets over the antenna ratio: eco_read_2_0 net26407
 
 ``eco_read_2_0`` reaches a cumulative ratio of 296.97 on Metal3 and
-``net26407`` 201.71 on Metal4, against 200. Neither carries a jumper. The
-GDS XOR against rev A0 found no layer below Metal1 that differs:
+``net26407`` 201.71 on Metal4, against 200. The jumper round at global
+route gave no touched net a jumper, so destroying its wires removed no
+repair. On those wires ``eco_read_2_0`` was already over the ratio and
+``net26407`` was not. The GDS XOR against rev A0 found no layer below
+Metal1 that differs:
 
 ::
 
@@ -136,7 +139,6 @@ not written and not compared.
 6 Not Checked
 =============
 
-Timing of rev A1 was not read, and sign-off was not run. Whether the
-destroyed global-route wires carried any repair of the two violations that
-the global router found was not checked. The cause was read from the
-router's messages and its database, not traced in the router itself.
+Timing of rev A1 was not read, and sign-off was not run. The cause was
+read from the router's messages and its database, not traced in the router
+itself.
