@@ -608,10 +608,11 @@ close $file
 # =============================================================================
 # Routing
 # =============================================================================
-# The base routed freely over the spares' open outputs, and the detailed
-# router finds no access to a pin under another net's wire (DRT-1231 on the
-# trial), so nets of the base that pass over a used spare on Metal1 or
-# Metal2 are routed again as well. The base's DEF gives their wires.
+# The base routed freely over the spares' open outputs, so nets of the base
+# that pass over a used spare on Metal1 or Metal2 are routed again as well,
+# to leave the router every access to the spare's pins. A trial without
+# this routed clean too (run eco_03); it is kept for other bases. The base's
+# DEF gives their wires.
 set boxes_file $reports/eco_spare_boxes.txt
 set file [open $boxes_file w]
 foreach entry $chosen {
