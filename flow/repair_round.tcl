@@ -220,6 +220,36 @@ puts "clock sinks: [llength $moves] moved or listed"
 # Repair
 # =============================================================================
 repair_design -slew_margin 10 -cap_margin 10
+
+# Memory inputs
+# A data or address net that runs along a bank stack to two banks' pins
+# keeps a slow edge there that repair_design leaves (run post_02: 0.69 ns at
+# A_DIN[52] against the SRAM's 0.595 ns, 0.83 ns at an alpha memory's
+# A_ADDR[4]). Each such pin gets a buffer of its own just off its edge.
+set memory_slew_limit 0.5
+set memory_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins "[sta_name $inst]/[[$iterm getMTerm] getName]"]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $memory_slew_limit} continue
+        set box [$iterm getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+            set y [expr {[um [$macro yMin]] - 4.0}]
+        } else {
+            set y [expr {[um [$macro yMax]] + 4.0}]
+        }
+        incr memory_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+            -buffer_name memory_pin_buffer_$memory_buffers -net_name memory_pin_net_$memory_buffers
+        puts [format "memory pin: %-60s %6.3f ns" [get_full_name $pin] $slew]
+    }
+}
+puts "memory pins: $memory_buffers buffered"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
 mend_hold sg13g2_dlygate4sd3_1 0.25 0.2
