@@ -136,8 +136,11 @@ def run_epochs(name):
         second = cpm_beats(360, 403, lead_orphan=True)
         third = cpm_beats(620, 402)
         fourth = cpm_beats(300, 404)
+        # Channel 1 then builds a backlog, channel 0 stops with windows queued
+        # among it and starts again before the backlog has cleared
         return [Epoch(0, first[:-1], [600]), Epoch(0, second),
-                Epoch(1, third[:-1], [400]), Epoch(1, fourth)]
+                Epoch(1, third[:-1], [400]), Epoch(1, fourth),
+                clean_epoch(1, 1000, 405), clean_epoch(0, 304, 406), clean_epoch(0, 300, 407)]
     if name == "framing":
         # Slots 559 (channel 0) and 367 and 495 (channel 1) are left empty, each
         # the last slot of a window span. Both channels lose two symbols, so

@@ -67,6 +67,12 @@ module demod_tb;
   // this much room for the pipeline and the dispatch pick
   localparam real ORDER_SLACK_CYCLES = 30.0;
 
+  // With one unit every window leaves in the order in which it became ready,
+  // within this many cycles. First beats of two windows closer than the
+  // spacing show a second unit, whose port rule the strict order leaves out.
+  localparam real STRICT_SLACK_CYCLES  = 3.0;
+  localparam real ONE_UNIT_GAP_CYCLES  = 140.0;
+
   // One unit decodes a window in at most this many clk_core cycles
   localparam real UNIT_WINDOW_CYCLES = 180.0;
   localparam int  RATE_SKIP_WINDOWS  = 4;
@@ -644,7 +650,14 @@ module demod_tb;
   int          matched_epoch = 0;
   int          matched_window = 0;
   realtime     last_first_time [2] = '{0.0, 0.0};
+  realtime     last_window_first = 0.0;
   realtime     last_dec_reset = 0.0;
+
+  // Strict age order, judged over a section of a run
+  bit          strict_order = 1'b0;
+  bit          order_two_units = 1'b0;
+  int          order_misses = 0;
+  string       order_first_miss = "";
 
   // Core reset: beats in the LLR FIFO may still leave for a few clk_dec edges
   bit          core_drain = 1'b0;
@@ -917,16 +930,22 @@ module demod_tb;
   // Dispatch takes the oldest eligible window. A window of the other channel
   // that was ready well before this one, on a port that had been free as long,
   // must have left first. Windows ready before a decoder reset may have been
-  // cut, and epochs that may lose windows are left out.
+  // cut, and epochs that may lose windows are left out. In a strict section
+  // the port rule is dropped, and a miss is kept until the section is judged.
   task automatic check_order(input int c, input int e, input int w);
     realtime ready_this;
     realtime ready_other;
     realtime limit;
+    realtime strict_limit;
+    bit      port_free;
     int      o;
+    string   text;
     o = 1 - c;
     ready_this = window_ready_time(e, w);
     limit = ready_this - ORDER_SLACK_CYCLES * core_period;
-    if (ready_this < 0.0 || last_first_time[o] >= limit)
+    strict_limit = ready_this - STRICT_SLACK_CYCLES * core_period;
+    port_free = last_first_time[o] < limit;
+    if (ready_this < 0.0 || !(port_free || strict_order))
       return;
     for (int k = chan_lo[o]; k < chan_used[o]; k++) begin
       int other;
@@ -937,17 +956,44 @@ module demod_tb;
         if (!window_valid(other, v) || win_delivered[ep_gw[other] + v] || win_excused[ep_gw[other] + v])
           continue;
         ready_other = window_ready_time(other, v);
-        if (ready_other >= 0.0 && ready_other < limit && ready_other > last_dec_reset)
-          error($sformatf("channel %0d window %0d, ready at %0.1f ns, left after channel %0d window %0d, ready at %0.1f ns",
-                          o, v, ready_other, c, w, ready_this));
+        if (ready_other < 0.0 || ready_other <= last_dec_reset)
+          return;
+        text = $sformatf("channel %0d window %0d, ready at %0.1f ns, left after channel %0d window %0d, ready at %0.1f ns",
+                         o, v, ready_other, c, w, ready_this);
+        if (port_free && ready_other < limit) begin
+          error(text);
+        end else if (strict_order && ready_other < strict_limit) begin
+          if (order_misses == 0)
+            order_first_miss = text;
+          order_misses++;
+        end
         return;
       end
     end
   endtask
 
+  task automatic begin_strict_order();
+    strict_order = 1'b1;
+    order_two_units = 1'b0;
+    order_misses = 0;
+  endtask
+
+  task automatic judge_strict_order();
+    strict_order = 1'b0;
+    if (order_two_units)
+      note("two windows in flight at once, so the strict age order was not judged");
+    else if (order_misses > 0)
+      error($sformatf("%0d windows out of age order, first: %s", order_misses, order_first_miss));
+    else
+      note("every window left in age order");
+  endtask
+
   task automatic window_complete();
     bit found;
     match_window(win_chan, 64, 1'b0, found);
+    if (strict_order && win_first_time - last_window_first < ONE_UNIT_GAP_CYCLES * core_period)
+      order_two_units = 1'b1;
+    last_window_first = win_first_time;
     if (found) begin
       check_order(win_chan, matched_epoch, matched_window);
       last_first_time[win_chan] = win_first_time;
@@ -1877,7 +1923,26 @@ module demod_tb;
     start_epoch(1);
     play_all(0, PACE_FULL);
     play_all(1, PACE_FULL);
+    quiet_point("after the dropped windows");
+
+    // Channel 1 builds a backlog at the full rate. Channel 0 stops while its
+    // windows wait among channel 1's, and its new epoch becomes ready before
+    // the backlog has cleared, so the windows of both channels meet the unit
+    // in age order after the drops.
+    begin_strict_order();
+    restart_channel(1);
+    play_all(1, PACE_FULL);
+    core_cycles(300);
+    restart_channel(0);
+    play_all(0, PACE_FULL);
+    wait_played(0);
+    disable_channel(0);
+    enable(0);
+    core_cycles(192);
+    start_epoch(0);
+    play_all(0, PACE_FULL);
     quiet_point("at the end");
+    judge_strict_order();
   endtask
 
   // Start on idx 1, repeated idx, double sym marker, lost second sample, orphan
