@@ -134,10 +134,13 @@ The new section was run on two copies of the RTL outside the repository.
 6 Not run
 =========
 
-Gate-level simulation and every layout check were not run. The rev A1 bench
-was not run through the sign-off. Its patch to the testbench applies to the
-new testbench with line offsets only, and it reads the same disable vectors,
-so rev A1 carries the section without a change to its patches. On a local
-copy of the rev A1 sources, test=disable passed, and failed on the whole-loop
-fault as above. The strict order is not judged for FB_UNITS = 2, so that
-build has only the looser check of dispatch order.
+Gate-level simulation and every layout check were not run. The patch of
+rev A1 to the testbench applies to the new testbench with line offsets only,
+and rev A1 reads the same disable vectors, so it carries the section without
+a change to its patches. The same five checks on the rev A1 sources of this
+commit (``signoff/demod_a1.toml``) passed with 12 of 12 runs, 100% of lines,
+98.8% of branches, and 27 of 30 and 17 of 20 mutants, with the same six
+survivors as run a1_bench_01. On a local copy of the rev A1 sources,
+test=disable also failed on the whole-loop fault. The strict order is not
+judged for FB_UNITS = 2, so that build has only the looser check of dispatch
+order.
