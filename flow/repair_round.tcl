@@ -223,13 +223,12 @@ puts "clock sinks: [llength $moves] moved or listed"
 # =============================================================================
 # Repair
 # =============================================================================
-repair_design -slew_margin 10 -cap_margin 10
-
 # Memory inputs
 # A data or address net that runs along a bank stack to two banks' pins
 # keeps a slow edge there that repair_design leaves (run post_02: 0.69 ns at
 # A_DIN[52] against the SRAM's 0.595 ns, 0.83 ns at an alpha memory's
-# A_ADDR[4]). Each such pin gets a buffer of its own just off its edge.
+# A_ADDR[4]). Each such pin gets a buffer of its own just off its edge. The
+# pins are judged ahead of repair_design, whose new buffers have no wire yet.
 set memory_slew_limit 0.5
 set memory_buffers 0
 foreach inst [$block getInsts] {
@@ -254,6 +253,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts "memory pins: $memory_buffers buffered"
+
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 1000
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
 mend_hold sg13g2_dlygate4sd3_1 0.25 0.2
