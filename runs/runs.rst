@@ -350,6 +350,26 @@ own record, named after the run.
      - routing, DRC, LVS and antennas clean
      - 1.290
      - 73,655
+   * - eco_03
+     - 1d23538, on post_02
+     - Rev A1 ECO on the final database of post_02; the antenna repair's global-route wires destroyed ahead of the detailed route
+     - not read
+     - not read
+     - not read
+     - not reported (incremental)
+     - 0 router markers, 2 touched nets over the antenna ratio
+     - not read
+     - 190,898 with fill, as in the base
+   * - post_03
+     - 2a7788f, on post_02
+     - Second repair round: clock sinks moved, repair on the first round's extraction, reroute, one antenna round, fill
+     - −0.139 (flow's extraction); +0.019 at sign-off (timing only)
+     - −0.47 (flow's extraction)
+     - +0.066 at sign-off
+     - not reported (incremental)
+     - 0 router markers, 0 antenna nets
+     - not read
+     - not read
 
 2 Picture
 =========

@@ -127,9 +127,12 @@ project's own checks of the floorplan, scan, constraints and spare coverage,
 and `signoff run --early` on the placed database. `make place` builds through
 placement alone, `make cts` and `make route` continue from it (global route
 and detailed route are separate stages, `make extract` writes the SPEF of
-the detailed route at both corners, and `make post-route` repairs timing and
-antennas on it and routes again, which `make finish` then reads; `ROUTED =
-5_2_detail_route` finishes from the detailed route instead), `make signoff`
+the detailed route at both corners, `make post-route` repairs timing and
+antennas on it and routes again, and `make repair-round` repeats the repair
+on that round's extraction, with the clock sinks and memory inputs over
+their limits, which `make finish` then reads; `ROUTED = 5_route` finishes
+from the first round and `ROUTED = 5_2_detail_route` from the detailed
+route instead), `make signoff`
 runs `make signoff-a0` (the whole flow to GDS, the whole sign-off of rev A0,
 its hand-off views and the own checks) and then `make signoff-a1` (the ECO,
 the sign-off of rev A1, its views and the XOR's negative test), and
