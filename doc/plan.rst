@@ -1283,9 +1283,10 @@ data pins of the spare flops are rewired. The changes are listed below.
      - Function
      - Spares
    * - 1
-     - Symmetric clip, lower limit −L instead of −(L+1), at the end of
-       ``llr_merge`` in clk_core
-     - About 20 gates, from the field beside the clip
+     - Symmetric clip, lower limit −L instead of −(L+1), applied as the LLR
+       FIFO stores each word, in clk_core
+     - Ten flops for the two channels' limits, about 70 gates, from the
+       field beside the FIFO's write register
    * - 2
      - Spectral inversion bit per channel at ``INVERT`` (address 0x2), which
        inverts the channel's Q bits ahead of the matched filters from the
@@ -1301,9 +1302,18 @@ limits. Its GDS must XOR clean against rev A0 below Metal1.
 10.1 Rev A1 logic
 -----------------
 
-In ``llr_merge`` the clip compares each LLR with −L in place of −(L+1), so a
-value below −L leaves as −L. It acts on both LLRs of every beat, with L
-latched at the window's first beat as before.
+The clip of ``llr_merge`` is unchanged, and the FIFO stores −L in place of
+an LLR at −(L+1), so a value below −L leaves as −L. It acts on both LLRs of
+every beat, with the L that clipped them, latched at the window's first beat
+as before. ``llr_merge`` passes each channel's limit for the next beat to the
+FIFO, which registers both beside the word in its write register and
+corrects the word on its way from that register into the memory. On the
+write register's input the correction missed setup by 6.45 ns at the slow
+corner (run eco_04), because the clipped word arrives there late in the
+cycle, while the path from the write register to the memory has most of a
+cycle to spare. The ten limit flops take the core reset of the spare flops
+that hold them, and the word stored at the edge where that reset asserts is
+never published, as for the write register itself.
 
 ``INVERT`` is one flop per channel in ``cfg_regs``. Each spare flop is clocked
 from a leaf of the ungated clk_core tree, never from a clock gate, and its
@@ -1326,10 +1336,10 @@ section 4.1, states this rule at the ports with the outcome of each case.
 
 Design review R13 asked that an inversion write apply from the next symbol's
 first sample. Rev A1 does not do this. Holding the new value until the next
-``sym`` beat, or the old one for a pending second sample, needs a second flop
-per channel with an enable, which the spare budget of one flop per channel
-does not give. A write between the two samples of a symbol therefore mixes
-that one symbol, and the down-converter must send the packet between symbols.
+``sym`` beat, or the old one for a pending second sample, needs a second
+spare flop per channel and its enable logic, which rev A1 does not include.
+A write between the two samples of a symbol therefore mixes that one
+symbol, and the down-converter must send the packet between symbols.
 
 10.2 Rev A1 sources and checks
 ------------------------------

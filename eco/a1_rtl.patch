@@ -1,8 +1,7 @@
 diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
-index bb06a86..29c2866 100644
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -12,6 +12,7 @@ module cfg_regs (
+@@ -12,6 +12,7 @@
  
    output logic        enable,
    output logic [4:0]  clip_level,
@@ -10,7 +9,7 @@ index bb06a86..29c2866 100644
  
    input  logic        symbol_written,
    input  logic        symbol_discarded,
-@@ -32,6 +33,7 @@ module cfg_regs (
+@@ -32,6 +33,7 @@
  
    localparam logic [3:0] ADDR_CTRL              = 4'h0;
    localparam logic [3:0] ADDR_CLIP              = 4'h1;
@@ -18,7 +17,7 @@ index bb06a86..29c2866 100644
    localparam logic [3:0] ADDR_SYMBOLS           = 4'h4;
    localparam logic [3:0] ADDR_WINDOWS_DONE      = 4'h5;
    localparam logic [3:0] ADDR_WINDOWS_SKIPPED   = 4'h6;
-@@ -63,6 +65,7 @@ module cfg_regs (
+@@ -63,6 +65,7 @@
      case (packet_address)
        ADDR_CTRL:              read_value = {11'd0, enable};
        ADDR_CLIP:              read_value = {7'd0, clip_level};
@@ -26,11 +25,10 @@ index bb06a86..29c2866 100644
        ADDR_SYMBOLS:           read_value = symbols;
        ADDR_WINDOWS_DONE:      read_value = windows_done;
        ADDR_WINDOWS_SKIPPED:   read_value = windows_skipped_count;
-@@ -89,6 +92,23 @@ module cfg_regs (
-     end
+@@ -90,6 +93,23 @@
    end
  
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
 +  // Spectral inversion
 +  // ---------------------------------------------------------------------------
 +  // Held without an enable and on the ungated clock, so that a spare scan
@@ -47,14 +45,14 @@ index bb06a86..29c2866 100644
 +      invert <= invert_next;
 +  end
 +
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
    // Status counters
    // ---------------------------------------------------------------------------
+ 
 diff --git a/rtl/demod.sv b/rtl/demod.sv
-index c8c83fe..fa63445 100644
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
-@@ -129,6 +129,8 @@ module demod #(
+@@ -129,6 +129,8 @@
      logic [5:0]             sample_slot;
      logic signed [9:0]      sample_i;
      logic signed [9:0]      sample_q;
@@ -63,7 +61,7 @@ index c8c83fe..fa63445 100644
      logic                   rx_event_valid;
      logic                   rx_event_first;
      logic                   rx_event_write;
-@@ -175,6 +177,9 @@ module demod #(
+@@ -175,6 +177,9 @@
        .event_slot          (rx_event_slot)
      );
  
@@ -73,7 +71,7 @@ index c8c83fe..fa63445 100644
      // Sample path after the packet decoder
      clock_gate u_sample_gate (
        .clk         (clk_core),
-@@ -192,7 +197,7 @@ module demod #(
+@@ -192,7 +197,7 @@
        .sample_second   (sample_second),
        .sample_slot     (sample_slot),
        .sample_i        (sample_i),
@@ -82,7 +80,7 @@ index c8c83fe..fa63445 100644
        .event_in_valid  (rx_event_valid),
        .event_in        ({rx_event_first, rx_event_write, rx_event_gap, rx_event_stop, rx_event_slot}),
        .event_out_valid (event_valid),
-@@ -210,6 +215,7 @@ module demod #(
+@@ -210,6 +215,7 @@
        .packet_data      (packet_data),
        .enable           (enable),
        .clip_level       (clip_level[c]),
@@ -90,23 +88,99 @@ index c8c83fe..fa63445 100644
        .symbol_written   (symbol_written),
        .symbol_discarded (symbol_discarded),
        .framing_error    (framing_error),
+@@ -352,6 +358,7 @@
+ 
+   logic        fifo_write;
+   logic [14:0] fifo_word;
++  logic [1:0][4:0] fifo_limit;
+   logic        fifo_full;
+   logic        fifo_down;
+   logic        fifo_flush;
+@@ -382,6 +389,7 @@
+     .marker_value     (start_marker),
+     .fifo_write       (fifo_write),
+     .fifo_word        (fifo_word),
++    .fifo_limit       (fifo_limit),
+     .fifo_full        (fifo_full),
+     .fifo_down        (fifo_down),
+     .fifo_flush       (fifo_flush)
+@@ -392,6 +400,7 @@
+     .core_rst_n (core_rst_n),
+     .write      (fifo_write),
+     .write_word (fifo_word),
++    .write_limit (fifo_limit),
+     .full       (fifo_full),
+     .down       (fifo_down),
+     .flush      (fifo_flush),
+diff --git a/rtl/llr_fifo.sv b/rtl/llr_fifo.sv
+--- a/rtl/llr_fifo.sv
++++ b/rtl/llr_fifo.sv
+@@ -6,6 +6,7 @@
+   input  logic        core_rst_n,
+   input  logic        write,
+   input  logic [14:0] write_word,
++  input  logic [1:0][4:0] write_limit,
+   output logic        full,
+   output logic        down,
+   output logic        flush,
+@@ -118,9 +119,36 @@
+     end
+   end
+ 
++  // Symmetric clip of rev A1: an LLR of a beat at -(L+1) is stored as -L.
++  // The limits of the word's cycle are registered beside it, so that the
++  // correction sits after the write register, where the path has slack.
++  // Their reset is that of the spare flops that hold them. It can change a
++  // stored word only at the edge where core_rst_n asserts, which is not
++  // published, as above.
++  logic [1:0][4:0] stored_limit;
++  logic [4:0]      level;
++  logic [14:0]     store_word;
++
++  always_ff @(posedge clk_core or negedge core_rst_n) begin
++    if (!core_rst_n)
++      stored_limit <= '0;
++    else
++      stored_limit <= write_limit;
++  end
++
++  assign level = stored_limit[write_data[13]];
++
++  always_comb begin
++    store_word = write_data;
++    if (!write_data[14])
++      for (int k = 0; k < 2; k++)
++        if (write_data[6*k +: 6] == ~{1'b0, level})
++          store_word[6*k +: 6] = 6'(-{1'b0, level});
++  end
++
+   always_ff @(posedge clk_core) begin
+     if (push)
+-      memory[write_pointer[3:0]] <= write_data;
++      memory[write_pointer[3:0]] <= store_word;
+   end
+ 
+   // ---------------------------------------------------------------------------
 diff --git a/rtl/llr_merge.sv b/rtl/llr_merge.sv
-index 04e4988..3d8b3d7 100644
 --- a/rtl/llr_merge.sv
 +++ b/rtl/llr_merge.sv
-@@ -40,13 +40,13 @@ module llr_merge #(
-   // ---------------------------------------------------------------------------
-   // Clip
-   // ---------------------------------------------------------------------------
--  // Rev A0 limits each LLR to -(L+1) .. L.
-+  // Rev A1 limits each LLR to -L .. L.
+@@ -32,6 +32,7 @@
  
-   function automatic logic [5:0] clip(input logic signed [5:0] value, input logic [4:0] level);
-     logic signed [6:0] upper;
-     logic signed [6:0] lower;
-     upper = {2'b00, level};
--    lower = -upper - 7'sd1;
-+    lower = -upper;
-     if (7'(value) > upper)
-       return upper[5:0];
-     else if (7'(value) < lower)
+   output logic                  fifo_write,
+   output logic [14:0]           fifo_word,
++  output logic [1:0][4:0]       fifo_limit,
+   input  logic                  fifo_full,
+   input  logic                  fifo_down,
+   input  logic                  fifo_flush
+@@ -185,6 +186,11 @@
+   // ---------------------------------------------------------------------------
+ 
+   assign beat_limit = in_window ? limit : clip_level[beat_chan];
++
++  // Rev A1 limits each LLR to -L .. L. The FIFO stores -L in place of the
++  // -(L+1) of the clip below, by the limit of the word's channel.
++  assign fifo_limit[0] = in_window ? limit : clip_level[0];
++  assign fifo_limit[1] = in_window ? limit : clip_level[1];
+   assign fifo_write = send_response | send_marker | write_beat;
+ 
+   always_comb begin

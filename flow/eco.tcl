@@ -314,22 +314,85 @@ proc hold_net {name} {
 # =============================================================================
 # Change 1: symmetric LLR clip
 # =============================================================================
-# Rev A0 clips to -(L+1) .. L. A word taken into the FIFO's write register
-# therefore differs from rev A1 exactly when it is an LLR beat (bit 14 low)
-# and an LLR equals ~{0,L}, which is -(L+1); rev A1 writes -L there. The
-# patch sits on the D pins of write_data[11:0], where the base's D net is the
-# rev A0 word whenever take is high and the register's own Q otherwise.
-# Bit 13 is the beat's channel on a beat, and the level of an open window is
-# its latched copy, so L is the level that rev A0 clipped with. Both level
-# registers reset to 31 and so hold ~L, called M below. The levels come from
-# both channels' registers, so every tap is taken where its net comes
-# nearest to the write register, which keeps the new branches short.
+# Rev A0 clips to -(L+1) .. L, and rev A1 stores -L in the FIFO where an LLR
+# of a beat (bit 14 low) is -(L+1), which is ~{0,L}. The correction sits
+# between the write register and the memory, where the path has a cycle of
+# slack; on the register's D pins it missed setup by 6.45 ns (run eco_04).
+# Both channels' limits of the word's cycle are held in spare flops beside
+# the word, on the spares' own core reset. Both level registers reset to 31
+# and so hold their complement M = ~L.
 #
-#   M        = in_window ? ~limit : ~clip_level[word[13]]
-#   beat     = take & ~word[14]
-#   hit(k)   = beat & word[6k+5] & (word[6k+4:6k] == M)
-#   -L       = {1,M} + 1 = {~&M, M[4] ^ &M[3:0], M[3] ^ &M[2:0], M[2] ^ &M[1:0], M[1] ^ M[0], ~M[0]}
-#   word'    = hit(k) ? -L : word, for LLR k of the word
+#   stored(c) <= ~(in_window ? M_limit : M_clip(c))     every cycle
+#   L         = stored(word[13])
+#   hit(k)    = ~word[14] & word[6k+5] & (word[6k+4:6k] ^ L == 5'b11111)
+#   -L        = {|L, L[4] ^ |L[3:0], L[3] ^ |L[2:0], L[2] ^ |L[1:0], L[1] ^ L[0], L[0]}
+#
+# The memory reads each word bit through one inverter on the register's Q,
+# whose other loads are the register's own hold gates. Its memory loads move
+# to a mux of the inverted word and the inverted -L, so the base's buffers
+# under that inverter stay as they are.
+proc tap_only {signal name pin} {
+    set inst [register $name]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "eco: $name/$pin is not connected" }
+    lassign [center $inst] x y
+    dict set ::signals $signal [list [list $net] $x $y]
+}
+
+proc word_inverter {name} {
+    set inst [register $name]
+    set inverters {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend inverters [$iterm getInst]
+        }
+    }
+    if {[llength $inverters] != 1} { error "eco: $name/Q drives [llength $inverters] inverters, not one" }
+    return [lindex $inverters 0]
+}
+
+proc buffered_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        lappend cells [$inst getName]
+        if {[is_buffer $inst]} { lappend cells {*}[buffered_cells [[output_iterm $inst] getNet]] }
+    }
+    return $cells
+}
+
+# A buffer that also feeds the hold gates stays, and its memory loads move.
+proc memory_loads {net hold name} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] in $hold} {
+            if {[is_buffer $inst]} { lappend loads {*}[memory_loads [[output_iterm $inst] getNet] $hold $name] }
+            continue
+        }
+        if {[is_buffer $inst]} {
+            foreach cell [buffered_cells [[output_iterm $inst] getNet]] {
+                if {$cell in $hold} { error "eco: a buffer under the inverter of $name feeds its hold gates" }
+            }
+        }
+        lappend loads $iterm
+    }
+    return $loads
+}
+
+set inverted_diversions {}
+proc divert_inverted {name signal} {
+    set inverter [word_inverter $name]
+    set hold     [input_cone [register $name] 6]
+    set loads    [memory_loads [[output_iterm $inverter] getNet] $hold $name]
+    if {![llength $loads]} { error "eco: the inverter of $name has no memory load" }
+    lappend ::inverted_diversions [list $name $signal $loads]
+}
+
+
 set x 0.0
 set y 0.0
 for {set bit 0} {$bit <= 14} {incr bit} {
@@ -338,64 +401,77 @@ for {set bit 0} {$bit <= 14} {incr bit} {
     set y [expr {$y + $ry / 15.0}]
 }
 set site [list $x $y]
-tap take      u_fifo.write_pending D
-tap in_window u_merge.in_window    Q
-for {set bit 0} {$bit <= 14} {incr bit} {
-    tap word_$bit u_fifo.write_data\[$bit\] D
-}
+tap in_window u_merge.in_window Q
 for {set bit 0} {$bit < 5} {incr bit} {
     tap limit_$bit   u_merge.limit\[$bit\]                 Q complement
     tap clip_0_$bit  clip_level\[$bit\]                     Q complement
     tap clip_1_$bit  clip_level\[[expr {$bit + 5}]\]        Q complement
 }
+for {set bit 0} {$bit <= 14} {incr bit} {
+    tap_only word_$bit u_fifo.write_data\[$bit\] Q
+}
+for {set bit 0} {$bit < 12} {incr bit} {
+    set inverter [word_inverter u_fifo.write_data\[$bit\]]
+    lassign [center $inverter] ix iy
+    dict set signals word_n_$bit [list [list [[output_iterm $inverter] getNet]] $ix $iy]
+}
 
+# in_window reaches the ten level muxes through an inverter pair, for the
+# fanout limit. Channel 1's muxes take its complement with swapped inputs.
+#
 # output            cell   inputs
 set change_1 {
-    chan_level_0      mux2   {S word_13 A0 clip_0_0 A1 clip_1_0}
-    chan_level_1      mux2   {S word_13 A0 clip_0_1 A1 clip_1_1}
-    chan_level_2      mux2   {S word_13 A0 clip_0_2 A1 clip_1_2}
-    chan_level_3      mux2   {S word_13 A0 clip_0_3 A1 clip_1_3}
-    chan_level_4      mux2   {S word_13 A0 clip_0_4 A1 clip_1_4}
-    level_0           mux2   {S in_window A0 chan_level_0 A1 limit_0}
-    level_1           mux2   {S in_window A0 chan_level_1 A1 limit_1}
-    level_2           mux2   {S in_window A0 chan_level_2 A1 limit_2}
-    level_3           mux2   {S in_window A0 chan_level_3 A1 limit_3}
-    level_4           mux2   {S in_window A0 chan_level_4 A1 limit_4}
-
-    all_01_n          nand2  {A level_0 B level_1}
-    all_01            inv    {A all_01_n}
-    all_23_n          nand2  {A level_2 B level_3}
-    all_0123          nor2   {A all_01_n B all_23_n}
-    level_2_n         inv    {A level_2}
-    all_012           nor2   {A all_01_n B level_2_n}
-    negative_0        inv    {A level_0}
-    negative_1        xor2   {A level_1 B level_0}
-    negative_2        xor2   {A level_2 B all_01}
-    negative_3        xor2   {A level_3 B all_012}
-    negative_4        xor2   {A level_4 B all_0123}
-    negative_5        nand2  {A level_4 B all_0123}
-
-    word_14_n         inv    {A word_14}
-    not_beat          nand2  {A take B word_14_n}
+    in_window_n       inv    {A in_window}
+    in_window_copy    inv    {A in_window_n}
 }
+foreach channel {0 1} {
+    for {set bit 0} {$bit < 5} {incr bit} {
+        if {$channel == 0} {
+            set select [list S in_window_copy A0 clip_0_$bit A1 limit_$bit]
+        } else {
+            set select [list S in_window_n A0 limit_$bit A1 clip_1_$bit]
+        }
+        lappend change_1 \
+            level_${channel}_$bit   mux2  $select \
+            limit_${channel}_$bit   inv   [list A level_${channel}_$bit] \
+            stored_${channel}_$bit  flop  [list D limit_${channel}_$bit]
+    }
+}
+for {set bit 0} {$bit < 5} {incr bit} {
+    lappend change_1 level_$bit mux2 [list S word_13 A0 stored_0_$bit A1 stored_1_$bit]
+}
+lappend change_1 \
+    none_01           nor2   {A level_0 B level_1} \
+    any_01            inv    {A none_01} \
+    none_012          nor2   {A any_01 B level_2} \
+    any_012           inv    {A none_012} \
+    none_0123         nor2   {A any_012 B level_3} \
+    any_0123          inv    {A none_0123} \
+    none_01234        nor2   {A any_0123 B level_4} \
+    negative_n_0      inv    {A level_0} \
+    negative_n_1      xor2   {A level_1 B negative_n_0} \
+    negative_n_2      xor2   {A level_2 B none_01} \
+    negative_n_3      xor2   {A level_3 B none_012} \
+    negative_n_4      xor2   {A level_4 B none_0123}
 
 # Each LLR k of the word, bits 6k to 6k+5
 foreach k {0 1} {
     set base [expr {6 * $k}]
     for {set bit 0} {$bit < 5} {incr bit} {
-        lappend change_1 differs_${k}_$bit xor2 [list A word_[expr {$base + $bit}] B level_$bit]
+        lappend change_1 matches_${k}_$bit xor2 [list A word_[expr {$base + $bit}] B level_$bit]
     }
     lappend change_1 \
-        same_${k}_01      nor2   [list A differs_${k}_0 B differs_${k}_1] \
-        same_${k}_23      nor2   [list A differs_${k}_2 B differs_${k}_3] \
-        differs_${k}_0123 nand2  [list A same_${k}_01 B same_${k}_23] \
-        tail_$k           nor2   [list A differs_${k}_4 B not_beat] \
-        not_tail_$k       nand2  [list A tail_$k B word_[expr {$base + 5}]] \
-        hit_$k            nor2   [list A differs_${k}_0123 B not_tail_$k]
+        not_match_${k}_01 nand2  [list A matches_${k}_0 B matches_${k}_1] \
+        not_match_${k}_23 nand2  [list A matches_${k}_2 B matches_${k}_3] \
+        match_${k}_0123   nor2   [list A not_match_${k}_01 B not_match_${k}_23] \
+        not_tail_$k       nand2  [list A matches_${k}_4 B word_[expr {$base + 5}]] \
+        tail_$k           nor2   [list A word_14 B not_tail_$k] \
+        no_hit_$k         nand2  [list A match_${k}_0123 B tail_$k]
     for {set bit 0} {$bit < 6} {incr bit} {
         set word [expr {$base + $bit}]
-        lappend change_1 clipped_$word mux2 [list S hit_$k A0 word_$word A1 negative_$bit]
-        retarget u_fifo.write_data\[$word\] D clipped_$word
+        set negative [expr {$bit < 5 ? "negative_n_$bit" : "none_01234"}]
+        lappend change_1 stored_n_$word mux2 [list S no_hit_$k A0 $negative A1 word_n_$word]
+        divert_inverted u_fifo.write_data\[$word\] stored_n_$word
     }
 }
 
@@ -486,7 +562,7 @@ proc choose_spares {change table} {
             lassign $entry name pin signal
             if {$signal eq $output} { lappend points [center [register $name]] }
         }
-        foreach entry $::diversions {
+        foreach entry [concat $::diversions $::inverted_diversions] {
             lassign $entry name signal loads
             if {$signal ne $output} continue
             foreach iterm $loads { lappend points [center [$iterm getInst]] }
@@ -542,6 +618,16 @@ foreach entry $chosen {
 }
 
 foreach entry $diversions {
+    lassign $entry name signal loads
+    set net [lindex [dict get $signals $signal] 0 0]
+    foreach iterm $loads {
+        touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+foreach entry $inverted_diversions {
     lassign $entry name signal loads
     set net [lindex [dict get $signals $signal] 0 0]
     foreach iterm $loads {
