@@ -49,13 +49,11 @@ export ROUTED
 ifeq ($(REV),a1)
 FINISH_FROM := build/a0/6_final.odb
 FINISH_TCL  := flow/eco.tcl
-FINISH_MORE := build/a0/6_final.def flow/routed_over.py
 else
 FINISH_FROM := $(BUILD)/$(ROUTED).odb
 FINISH_TCL  := flow/finish.tcl
-FINISH_MORE :=
 endif
-FINISH_IN   := $(FINISH_FROM) $(FINISH_TCL) $(FINISH_MORE) flow/gds.py $(CORNERS)
+FINISH_IN   := $(FINISH_FROM) $(FINISH_TCL) flow/gds.py $(CORNERS)
 KLAYOUT     := klayout -zz
 MODES       := func shift
 

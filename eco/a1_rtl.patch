@@ -92,7 +92,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
  
    logic        fifo_write;
    logic [14:0] fifo_word;
-+  logic [1:0][4:0] fifo_limit;
++  logic [4:0]  fifo_limit;
    logic        fifo_full;
    logic        fifo_down;
    logic        fifo_flush;
@@ -119,39 +119,26 @@ diff --git a/rtl/llr_fifo.sv b/rtl/llr_fifo.sv
    input  logic        core_rst_n,
    input  logic        write,
    input  logic [14:0] write_word,
-+  input  logic [1:0][4:0] write_limit,
++  input  logic [4:0]  write_limit,
    output logic        full,
    output logic        down,
    output logic        flush,
-@@ -118,9 +119,36 @@
+@@ -118,9 +119,23 @@
      end
    end
  
-+  // Symmetric clip of rev A1: an LLR of a beat at -(L+1) is stored as -L.
-+  // The limits of the word's cycle are registered beside it, so that the
-+  // correction sits after the write register, where the path has slack.
-+  // Their reset is that of the spare flops that hold them. It can change a
-+  // stored word only at the edge where core_rst_n asserts, which is not
-+  // published, as above.
-+  logic [1:0][4:0] stored_limit;
-+  logic [4:0]      level;
-+  logic [14:0]     store_word;
-+
-+  always_ff @(posedge clk_core or negedge core_rst_n) begin
-+    if (!core_rst_n)
-+      stored_limit <= '0;
-+    else
-+      stored_limit <= write_limit;
-+  end
-+
-+  assign level = stored_limit[write_data[13]];
++  // Symmetric clip of rev A1: an LLR of a beat at -(L+1) is stored as -L,
++  // by the level that the merge clipped the word with, which write_limit
++  // gives while the word is stored. The correction sits after the write
++  // register, where the path has slack.
++  logic [14:0] store_word;
 +
 +  always_comb begin
 +    store_word = write_data;
 +    if (!write_data[14])
 +      for (int k = 0; k < 2; k++)
-+        if (write_data[6*k +: 6] == ~{1'b0, level})
-+          store_word[6*k +: 6] = 6'(-{1'b0, level});
++        if (write_data[6*k +: 6] == ~{1'b0, write_limit})
++          store_word[6*k +: 6] = 6'(-{1'b0, write_limit});
 +  end
 +
    always_ff @(posedge clk_core) begin
@@ -168,19 +155,20 @@ diff --git a/rtl/llr_merge.sv b/rtl/llr_merge.sv
  
    output logic                  fifo_write,
    output logic [14:0]           fifo_word,
-+  output logic [1:0][4:0]       fifo_limit,
++  output logic [4:0]            fifo_limit,
    input  logic                  fifo_full,
    input  logic                  fifo_down,
    input  logic                  fifo_flush
-@@ -185,6 +186,11 @@
+@@ -185,6 +186,12 @@
    // ---------------------------------------------------------------------------
  
    assign beat_limit = in_window ? limit : clip_level[beat_chan];
 +
-+  // Rev A1 limits each LLR to -L .. L. The FIFO stores -L in place of the
-+  // -(L+1) of the clip below, by the limit of the word's channel.
-+  assign fifo_limit[0] = in_window ? limit : clip_level[0];
-+  assign fifo_limit[1] = in_window ? limit : clip_level[1];
++  // Rev A1 limits each LLR to -L .. L, and the FIFO stores -L in place of
++  // the -(L+1) of the clip below. A beat taken at one edge was clipped with
++  // the level that limit holds after that edge: a window's first beat loads
++  // limit with it, and limit stays for the window's other beats.
++  assign fifo_limit = limit;
    assign fifo_write = send_response | send_marker | write_beat;
  
    always_comb begin

@@ -311,6 +311,10 @@ proc hold_net {name} {
     return [lindex $other 0]
 }
 
+# A gate with an anchor is taken from the spares nearest that point instead
+# of the mean place of its signals.
+set anchors [dict create]
+
 # =============================================================================
 # Change 1: symmetric LLR clip
 # =============================================================================
@@ -318,19 +322,18 @@ proc hold_net {name} {
 # of a beat (bit 14 low) is -(L+1), which is ~{0,L}. The correction sits
 # between the write register and the memory, where the path has a cycle of
 # slack; on the register's D pins it missed setup by 6.45 ns (run eco_04).
-# Both channels' limits of the word's cycle are held in spare flops beside
-# the word, on the spares' own core reset. Both level registers reset to 31
-# and so hold their complement M = ~L.
+# While a word is stored, the merge's limit register holds the level that
+# clipped it. It resets to 31 and so holds M = ~L, which reaches the patch
+# through an inverter pair beside each register, so that the merge's own
+# clip, which sets the write register's timing, sees one short load more.
 #
-#   stored(c) <= ~(in_window ? M_limit : M_clip(c))     every cycle
-#   L         = stored(word[13])
-#   hit(k)    = ~word[14] & word[6k+5] & (word[6k+4:6k] ^ L == 5'b11111)
-#   -L        = {|L, L[4] ^ |L[3:0], L[3] ^ |L[2:0], L[2] ^ |L[1:0], L[1] ^ L[0], L[0]}
+#   hit(k)    = ~word[14] & word[6k+5] & (word[6k+4:6k] == M)
+#   ~(-L)     = {&M, M[4] ^ ~&M[3:0], M[3] ^ ~&M[2:0], M[2] ^ ~&M[1:0], M[1] ^ ~M[0], M[0]}
 #
 # The memory reads each word bit through one inverter on the register's Q,
 # whose other loads are the register's own hold gates. Its memory loads move
-# to a mux of the inverted word and the inverted -L, so the base's buffers
-# under that inverter stay as they are.
+# to a mux of the inverted word and ~(-L), so the base's buffers under that
+# inverter stay as they are.
 proc tap_only {signal name pin} {
     set inst [register $name]
     set net [[$inst findITerm $pin] getNet]
@@ -392,20 +395,8 @@ proc divert_inverted {name signal} {
     lappend ::inverted_diversions [list $name $signal $loads]
 }
 
-
-set x 0.0
-set y 0.0
-for {set bit 0} {$bit <= 14} {incr bit} {
-    lassign [center [register u_fifo.write_data\[$bit\]]] rx ry
-    set x [expr {$x + $rx / 15.0}]
-    set y [expr {$y + $ry / 15.0}]
-}
-set site [list $x $y]
-tap in_window u_merge.in_window Q
 for {set bit 0} {$bit < 5} {incr bit} {
-    tap limit_$bit   u_merge.limit\[$bit\]                 Q complement
-    tap clip_0_$bit  clip_level\[$bit\]                     Q complement
-    tap clip_1_$bit  clip_level\[[expr {$bit + 5}]\]        Q complement
+    tap limit_$bit u_merge.limit\[$bit\] Q complement
 }
 for {set bit 0} {$bit <= 14} {incr bit} {
     tap_only word_$bit u_fifo.write_data\[$bit\] Q
@@ -416,66 +407,78 @@ for {set bit 0} {$bit < 12} {incr bit} {
     dict set signals word_n_$bit [list [list [[output_iterm $inverter] getNet]] $ix $iy]
 }
 
-# in_window reaches the ten level muxes through an inverter pair, for the
-# fanout limit. Channel 1's muxes take its complement with swapped inputs.
-#
-# output            cell   inputs
-set change_1 {
-    in_window_n       inv    {A in_window}
-    in_window_copy    inv    {A in_window_n}
-}
-foreach channel {0 1} {
-    for {set bit 0} {$bit < 5} {incr bit} {
-        if {$channel == 0} {
-            set select [list S in_window_copy A0 clip_0_$bit A1 limit_$bit]
-        } else {
-            set select [list S in_window_n A0 limit_$bit A1 clip_1_$bit]
-        }
-        lappend change_1 \
-            level_${channel}_$bit   mux2  $select \
-            limit_${channel}_$bit   inv   [list A level_${channel}_$bit] \
-            stored_${channel}_$bit  flop  [list D limit_${channel}_$bit]
+# The first inverter of each pair stands beside the limit register, and the
+# level logic at the middle of the memory's loads. Each LLR has its own copy
+# of ~(-L) and three copies of its hit, two muxes each: one spare gate for
+# both LLRs, or for three muxes, gave 1.1 to 1.25 ns edges across the
+# memory (run eco_07).
+set x 0.0
+set y 0.0
+set count 0
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
+    foreach iterm [memory_loads [[output_iterm [word_inverter u_fifo.write_data\[$bit\]]] getNet] \
+                       [input_cone [register u_fifo.write_data\[$bit\]] 6] u_fifo.write_data\[$bit\]] {
+        lassign [center [$iterm getInst]] lx ly
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+        incr count
     }
 }
+set middle [list [expr {$x / $count}] [expr {$y / $count}]]
+
+# output            cell   inputs
+set change_1 {}
 for {set bit 0} {$bit < 5} {incr bit} {
-    lappend change_1 level_$bit mux2 [list S word_13 A0 stored_0_$bit A1 stored_1_$bit]
+    dict set anchors level_n_$bit [center [register u_merge.limit\[$bit\]]]
+    dict set anchors level_$bit   $middle
+    lappend change_1 \
+        level_n_$bit      inv    [list A limit_$bit] \
+        level_$bit        inv    [list A level_n_$bit]
 }
 lappend change_1 \
-    none_01           nor2   {A level_0 B level_1} \
-    any_01            inv    {A none_01} \
-    none_012          nor2   {A any_01 B level_2} \
-    any_012           inv    {A none_012} \
-    none_0123         nor2   {A any_012 B level_3} \
-    any_0123          inv    {A none_0123} \
-    none_01234        nor2   {A any_0123 B level_4} \
-    negative_n_0      inv    {A level_0} \
-    negative_n_1      xor2   {A level_1 B negative_n_0} \
-    negative_n_2      xor2   {A level_2 B none_01} \
-    negative_n_3      xor2   {A level_3 B none_012} \
-    negative_n_4      xor2   {A level_4 B none_0123}
+    all_01_n          nand2  {A level_0 B level_1} \
+    all_01            inv    {A all_01_n} \
+    all_012_n         nand2  {A all_01 B level_2} \
+    all_012           inv    {A all_012_n} \
+    all_0123_n        nand2  {A all_012 B level_3} \
+    all_0123          inv    {A all_0123_n} \
+    all_01234_n       nand2  {A all_0123 B level_4}
+foreach output {all_01_n all_01 all_012_n all_012 all_0123_n all_0123 all_01234_n} {
+    dict set anchors $output $middle
+}
+foreach k {0 1} {
+    lappend change_1 \
+        level_n_0_$k      inv    {A level_0} \
+        negative_n_1_$k   xor2   [list A level_1 B level_n_0_$k] \
+        negative_n_2_$k   xor2   {A level_2 B all_01_n} \
+        negative_n_3_$k   xor2   {A level_3 B all_012_n} \
+        negative_n_4_$k   xor2   {A level_4 B all_0123_n} \
+        negative_n_5_$k   inv    {A all_01234_n}
+}
 
 # Each LLR k of the word, bits 6k to 6k+5
 foreach k {0 1} {
     set base [expr {6 * $k}]
     for {set bit 0} {$bit < 5} {incr bit} {
-        lappend change_1 matches_${k}_$bit xor2 [list A word_[expr {$base + $bit}] B level_$bit]
+        lappend change_1 differs_${k}_$bit xor2 [list A word_[expr {$base + $bit}] B level_$bit]
     }
     lappend change_1 \
-        not_match_${k}_01 nand2  [list A matches_${k}_0 B matches_${k}_1] \
-        not_match_${k}_23 nand2  [list A matches_${k}_2 B matches_${k}_3] \
-        match_${k}_0123   nor2   [list A not_match_${k}_01 B not_match_${k}_23] \
-        not_tail_$k       nand2  [list A matches_${k}_4 B word_[expr {$base + 5}]] \
-        tail_$k           nor2   [list A word_14 B not_tail_$k] \
-        no_hit_$k         nand2  [list A match_${k}_0123 B tail_$k]
+        same_${k}_01      nor2   [list A differs_${k}_0 B differs_${k}_1] \
+        same_${k}_23      nor2   [list A differs_${k}_2 B differs_${k}_3] \
+        differs_${k}_0123 nand2  [list A same_${k}_01 B same_${k}_23] \
+        tail_$k           nor2   [list A differs_${k}_4 B word_14] \
+        not_tail_$k       nand2  [list A tail_$k B word_[expr {$base + 5}]] \
+        hit_${k}_0        nor2   [list A differs_${k}_0123 B not_tail_$k] \
+        hit_${k}_1        nor2   [list A differs_${k}_0123 B not_tail_$k] \
+        hit_${k}_2        nor2   [list A differs_${k}_0123 B not_tail_$k]
     for {set bit 0} {$bit < 6} {incr bit} {
         set word [expr {$base + $bit}]
-        set negative [expr {$bit < 5 ? "negative_n_$bit" : "none_01234"}]
-        lappend change_1 stored_n_$word mux2 [list S no_hit_$k A0 $negative A1 word_n_$word]
+        set negative [expr {$bit == 0 ? "level_0" : "negative_n_${bit}_$k"}]
+        set hit hit_${k}_[expr {$bit / 2}]
+        lappend change_1 stored_n_$word mux2 [list S $hit A0 word_n_$word A1 $negative]
         divert_inverted u_fifo.write_data\[$word\] stored_n_$word
     }
 }
-
-set site {}
 
 # =============================================================================
 # Change 2: spectral inversion
@@ -491,6 +494,15 @@ set site {}
 # register takes a read of that address. The hold net is high while the
 # response register keeps its value. The invert bit reaches the ten XORs
 # through a pair of inverters, for the fanout limit.
+#
+# The flop and its write decode stand beside the sample register, and the
+# read-back beside the response register, up to 1.4 mm away: gates placed
+# between them drove long wires from the smallest spares and missed setup by
+# 2.86 ns (run eco_05). The invert bit and the address decode travel to the
+# read-back through chains of inverters, one for each 150 um: with 400 um
+# the spare inverter's input broke the antenna ratio (run eco_07: 445 on
+# Metal3). Tapping the address nets beside the configuration registers
+# instead overloaded them (run eco_06: 333 fF on packet_address[3]).
 foreach channel {0 1} {
     set rx g_channel\[$channel\]
     tap rx_valid_$channel    $rx.u_rx.in_valid           Q
@@ -521,12 +533,31 @@ foreach channel {0 1} {
         keep_invert_$c      nand2  [list A packet_2_$c B write_$c] \
         invert_next_$c      mux2   [list S keep_invert_$c A0 data_$c A1 invert_$c] \
         invert_$c           flop   [list D invert_next_$c] \
-        read_2_$c           nor2   [list A hold_$c B not_address_2_$c] \
-        not_read_invert_$c  nand2  [list A read_2_$c B invert_$c] \
-        response_n_$c       inv    [list A response_$c] \
-        response_next_$c    nand2  [list A not_read_invert_$c B response_n_$c] \
         invert_n_$c         inv    [list A invert_$c] \
         invert_copy_$c      inv    [list A invert_n_$c]
+
+    lassign [center [register g_channel\[$c\].sample_q\[0\]]] from_x from_y
+    lassign [center [register g_channel\[$c\].u_regs.response_data\[0\]]] to_x to_y
+    set relays [expr {max(1, int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / 150.0)) - 1)}]
+    if {$relays % 2 == 0} { incr relays }
+    foreach {chain source} [list invert invert_n_$c address not_address_2_$c] {
+        for {set relay 1} {$relay <= $relays + ($chain eq "address")} {incr relay} {
+            set fraction [expr {double($relay) / ($relays + 1)}]
+            dict set anchors ${chain}_relay_${c}_$relay \
+                [list [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+            lappend change_2 ${chain}_relay_${c}_$relay inv [list A $source]
+            set source ${chain}_relay_${c}_$relay
+        }
+        set far_$chain $source
+    }
+    foreach output [list read_2_$c not_read_invert_$c response_n_$c response_next_$c] {
+        dict set anchors $output [list $to_x $to_y]
+    }
+    lappend change_2 \
+        read_2_$c              nor2   [list A hold_$c B $far_address] \
+        not_read_invert_$c     nand2  [list A read_2_$c B $far_invert] \
+        response_n_$c          inv    [list A response_$c] \
+        response_next_$c       nand2  [list A not_read_invert_$c B response_n_$c]
     for {set bit 0} {$bit < 10} {incr bit} {
         set source [expr {$bit < 4 ? "invert_$c" : "invert_copy_$c"}]
         lappend change_2 filter_q_${c}_$bit xor2 [list A sample_q_${c}_$bit B $source]
@@ -574,6 +605,7 @@ proc choose_spares {change table} {
             set x [expr {$x + [lindex $point 0] / [llength $points]}]
             set y [expr {$y + [lindex $point 1] / [llength $points]}]
         }
+        if {[dict exists $::anchors $output]} { lassign [dict get $::anchors $output] x y }
         lassign [take_nearest $kind $x $y] inst sx sy
 
         set out [output_iterm $inst]
@@ -694,27 +726,9 @@ close $file
 # =============================================================================
 # Routing
 # =============================================================================
-# The base routed freely over the spares' open outputs, so nets of the base
-# that pass over a used spare on Metal1 or Metal2 are routed again as well,
-# to leave the router every access to the spare's pins. A trial without
-# this routed clean too (run eco_03); it is kept for other bases. The base's
-# DEF gives their wires.
-set boxes_file $reports/eco_spare_boxes.txt
-set file [open $boxes_file w]
-foreach entry $chosen {
-    set box [[lindex $entry 0] getBBox]
-    puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-close $file
-set cleared 0
-foreach name [exec python3 flow/routed_over.py $base_dir/6_final.def $boxes_file Metal1 Metal2] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched $name]} continue
-    touch $net
-    incr cleared
-}
-puts "eco: $cleared nets of the base pass over the used spares"
-
+# Only the touched nets are routed again. Rerouting the base's nets over the
+# used spares as well (runs eco_03 to eco_07) was not needed for pin access
+# and moved a clk_dec tree net over the antenna ratio (run eco_07).
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
