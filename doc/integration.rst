@@ -81,7 +81,7 @@ so the chip needs no relation between them. In shift mode both pins run at
 
 The clock insertion delays of rev A0, taken as the mean clock arrival at the
 registers, from which the port budgets count, are given below (run
-signoff_04, extracted parasitics). The chip's clock tree must balance the
+signoff_06, extracted parasitics). The chip's clock tree must balance the
 block's registers against its own by these amounts.
 
 .. list-table::
@@ -93,13 +93,13 @@ block's registers against its own by these amounts.
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, −40 °C)
    * - ``clk_core``
-     - 3.233 ns
-     - 2.086 ns
-     - 1.450 ns
+     - 3.239 ns
+     - 2.090 ns
+     - 1.453 ns
    * - ``clk_dec``
-     - 1.594 ns
-     - 1.019 ns
-     - 0.702 ns
+     - 1.597 ns
+     - 1.021 ns
+     - 0.703 ns
 
 3.2 Resets
 ----------
@@ -182,7 +182,7 @@ The same strap fed only at the block's north and south edges would drop
 0.9 mA on average and up to 3.5 mA over the hottest area, and its TopVia2
 array belongs to the chip's share. Sign-off measures the drop with the
 workload's activity against the block's 3%. On rev A0 it measured 0.24%
-(2.9 mV) on VSS and 0.19% on VDD at 151 mW (run signoff_04), so the block uses
+(2.9 mV) on VSS and 0.19% on VDD at 151 mW (run signoff_06), so the block uses
 less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 
 5 Scan

@@ -1,6 +1,6 @@
-==========================================================
-Runs eco_05 and eco_06: Rev A1 ECO Behind the Write Register
-==========================================================
+==============================================================
+Runs eco_05 to eco_07: Rev A1 ECO Behind the Write Register
+==============================================================
 
 1 Runs
 ======
@@ -75,11 +75,37 @@ The merge's ``limit`` register holds, at the edge where a word enters the
 memory, exactly the level that clipped it: a window's first beat loads it
 with the clip level it was clipped with, and it stays for the window's
 other beats. The correction therefore reads ``limit`` directly, beside the
-FIFO, and needs no flops and no clip level (commit of run eco_07). The
-address decode of the write joins the invert bit in a chain of inverters to
-the response register, so that the address nets keep their loads.
+FIFO, and needs no flops and no clip level. The address decode of the write
+joins the invert bit in a chain of inverters to the response register, so
+that the address nets keep their loads. Run eco_07 took both, with the
+patch and mapping of commit 8bff5b2 except for the three changes below, on
+the same database.
 
-4 Not Checked
+4 Run eco_07
+============
+
+Run eco_07 used 119 spares, routed to no marker, passed equivalence and met
+setup and hold at every corner (39 of 39 slack items). Three classes were
+left:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 22 pins over; worst spare_123_mux2_1/A1 1.246 ns (at most 1)
+    fail nets: 3 nets break an antenna rule: eco_invert_n_0 on Metal3 at spare_509_inv_1/A
+         (ratio 445.04, at most 200.00), eco_not_address_2_0 on Metal3 at spare_508_inv_1/A
+         (ratio 379.46), clknet_4_11_0_clk_dec on Metal3 at u_fifo.spare_word[7]$_DFFE_PP_/CLK (ratio 215.98)
+
+Fifteen of the slew pins were the SRAM inputs of the post_03 database, which
+post_04 buffers. The other seven were ECO nets: one spare xor2 making a bit
+of ~(-L) for both LLRs' muxes 450 µm apart (1.25 ns), and the hit nets of
+three muxes each (1.08 ns). The antenna nets were the first 400 µm segment
+of each inverter chain of channel 0, and a clk_dec tree net that was routed
+again only because it crossed a used spare. Commit 8bff5b2 places the level
+logic at the middle of the memory's loads, gives each LLR its own ~(-L) and
+three hits of two muxes, shortens the chains' segments to 150 µm, and
+reroutes only the touched nets.
+
+5 Not Checked
 =============
 
 DRC, LVS, IR drop, power and the function checks were not run on these

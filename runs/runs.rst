@@ -370,6 +370,76 @@ own record, named after the run.
      - 0 router markers, 0 antenna nets
      - not read
      - not read
+   * - eco_04
+     - 9b5f6c0, on post_03
+     - Rev A1 ECO, clip correction on the FIFO write register's D pins
+     - −6.454 at sign-off (timing only)
+     - not read
+     - not read
+     - not reported (incremental)
+     - 0 router markers, 1 touched net over the antenna ratio
+     - not read
+     - 190,888 with fill, as in the base
+   * - eco_05
+     - 45c7609, on post_03
+     - Rev A1 ECO, correction behind the write register with ten limit flops
+     - −2.859 at sign-off (timing only)
+     - not read
+     - not read
+     - not reported (incremental)
+     - 0 router markers, 7 antenna nets, 44 slew pins
+     - not read
+     - as in the base
+   * - eco_06
+     - 45c7609 with uncommitted mapping changes, on post_03
+     - Rev A1 ECO, read-back anchored at the response register
+     - −0.086 at sign-off (timing only)
+     - not read
+     - not read
+     - not reported (incremental)
+     - 0 router markers, 7 antenna nets, 51 slew pins
+     - not read
+     - as in the base
+   * - eco_07
+     - close to 8bff5b2, on post_03
+     - Rev A1 ECO, correction by the merge's limit register, inverter chains
+     - met at sign-off (timing only)
+     - 0
+     - met
+     - not reported (incremental)
+     - 0 router markers, 3 antenna nets, 22 slew pins (15 of the base's SRAM inputs)
+     - not read
+     - 190,888 with fill, as in the base
+   * - post_04
+     - a6e3c6e, on post_02
+     - Second repair round with clock sinks and SRAM inputs buffered; release
+     - −0.138 (flow's extraction); +0.019 at sign-off
+     - −0.47 (flow's extraction)
+     - +0.069 at sign-off
+     - not reported (incremental)
+     - 0 router markers, 0 antenna nets
+     - 1.291
+     - 73,916 (sign-off's count)
+   * - signoff_05
+     - a6e3c6e
+     - Whole sign-off of post_04, both modes; fails only on three pending rows with nothing left to cover
+     - +0.019
+     - 0
+     - +0.069
+     - 0
+     - routing, DRC, LVS and antennas clean
+     - 1.291
+     - 73,916
+   * - signoff_06
+     - ac833fd (release flow)
+     - Whole sign-off of post_04, both modes: SIGNOFF PASS
+     - +0.019
+     - 0
+     - +0.069
+     - 0
+     - routing, DRC, LVS and antennas clean
+     - 1.291
+     - 73,916
 
 2 Picture
 =========
@@ -377,5 +447,5 @@ own record, named after the run.
 The picture of the latest placed run, ``place.png`` (route_11), shows the
 SRAMs in grey, the cells coloured by unit (gates take the unit of the
 nearest named register), the spare clusters in black and the pins in red.
-``route.png`` is the routed layout of rev A0 after the repair round of run
-post_02 on route_11, drawn from its GDS.
+``route.png`` is the routed layout of rev A0 after the second repair round of
+run post_04, drawn from its GDS.

@@ -2,16 +2,16 @@ name,figure,value
 demod-a0,bench_msym_per_s,50.34
 demod-a0,bench_nominal_end_ns,45230
 demod-a0,bench_nominal_start_ns,243
-demod-a0,cell_area_um2,1.2902e+06
+demod-a0,cell_area_um2,1.29131e+06
 demod-a0,core_area_um2,3.69953e+06
 demod-a0,die_area_um2,3.736e+06
 demod-a0,excepted_endpoints,2812
 demod-a0,exceptions,28
-demod-a0,hold_slack_ns,0.069243
+demod-a0,hold_slack_ns,0.068549
 demod-a0,max_delays_ns,39
 demod-a0,period_ns,7.142
-demod-a0,power_mw,151.158
-demod-a0,setup_slack_ns,-0.056597
+demod-a0,power_mw,151.235
+demod-a0,setup_slack_ns,0.019352
 demod-a0,synth_cells,114650
 demod-a0,timed_endpoints,41650
-demod-a0,wire_length_um,4.65197e+06
+demod-a0,wire_length_um,4.65336e+06

@@ -10,71 +10,69 @@ symbol to the LDPC decoder through an asynchronous FIFO. It is built in IHP
 SG13G2 at 140 MHz (`clk_core`) with the decoder side at 125 MHz (`clk_dec`),
 as one flat level with 10 SRAM macros and one forward-backward unit.
 
-![Routed layout of rev A0, run post_02](runs/route.png)
+![Routed layout of rev A0, run post_04](runs/route.png)
 
-The picture is the routed layout of rev A0 from run post_02 (the repair round
-on run route_11), drawn from its GDS. The die is 3,845.76 x 971.46 um, the
-outline fixed at RTL freeze.
+The picture is the routed layout of rev A0 from run post_04 (the second
+repair round on runs route_11 and post_02), drawn from its GDS. The die is
+3,845.76 x 971.46 um, the outline fixed at RTL freeze.
 
 ## Status
 
-Rev A0 is **not signed off**, and rev A1 has **no routed database**.
+Rev A0 is **signed off**: `make signoff-a0 SIGNOFF_FLAGS=--record` on a
+checkout of commit ac833fd gave SIGNOFF PASS (run signoff_06). Its build is
+the flow of that commit, whose stages up to the detailed route are those of
+commit 6dbc81e (run route_11), followed by the repair round after detailed
+routing (run post_02) and the second repair round (run post_04). Later
+commits change only rev A1's patch and ECO, documents, run records and the
+pending list, so make finds every rev A0 stage of that build current.
 
-The flow of the release is that of commit 83ecb50: its stages up to the
-detailed route are those of commit 6dbc81e (run route_11), followed by the
-repair round after detailed routing (run post_02). Later commits change only
-documents, run records and the pending list, so make finds every stage of
-that build current. `make signoff-a0 SIGNOFF_FLAGS=--record` on the build
-ran the whole sign-off in both modes at the slow, typical and fast corners
-(run signoff_04), wrote the hand-off views and ran the own
-checks. Every check that failed stands in `signoff/pending` with its figure
-and cause. Routing, DRC, LVS, antennas, hold and every port budget are closed.
-Setup misses by 0.057 ns on two endpoints of the ACS loop, 27 pins are over
-their slew limit at the slow corner (one SRAM address pin also at typical),
-and the stock clock tree leaves three spare flops at the chain ends late
-(port register skew 0.577 ns against 0.5 ns, clock pin slew 170.6 ps against
-150 ps at typical).
-
-Rev A1's RTL change, specification, model and bench are done, and its bench
-passes. Its ECO maps both changes onto spare cells and passed the equivalence
-check on a floorplan of the present RTL, but on the final databases of runs
-route_11 and post_02 its detailed route stopped in pin access (DRT-1231 on a
-base cell's pin, run eco_02). So
-rev A1 was not signed off, and its GDS XOR against rev A0 and its list of
-spares used were not produced. Rev A1 applies an INVERT write from the
-channel's next sample, not from the next symbol as design review R13 asks:
-holding the write until a symbol boundary needs a second spare flop per
-channel, and the patch uses one (Claystone-DMD Demodulator: Specification,
-section 10.1).
+Rev A1 is **not signed off**. Its RTL change, specification, model and bench
+are done, and its bench passes (12 runs, 27 of 30 mutants, run
+a1_bench_01 and the later bench checks of the patch). Its ECO maps both
+changes onto spare cells of the rev A0 database, routes to no marker, keeps
+every instance as in rev A0 and passes the equivalence check against the
+patched RTL. The symmetric clip is applied as the LLR FIFO stores each word,
+by the merge's limit register: on the FIFO's write register it missed setup
+by 6.45 ns (run eco_04). On the database of run post_03 the ECO met setup
+and hold at every corner, and left 7 ECO pins over the slew limit and 3 nets
+over the antenna ratio (run eco_07). Rev A1 applies an INVERT write from the
+channel's next sample, not from the next symbol as design review R13 asks
+(Claystone-DMD Demodulator: Specification, section 10.1).
 
 The following table gives each target of the hand-off sheet against the
-latest measured figure, with the run that produced it. Runs signoff_04,
-post_02 and route_11 ran on the release commit's flow, as stated above.
+latest measured figure, with the run that produced it. Runs signoff_06,
+post_04, post_02 and route_11 ran on the release commit's flow, as stated
+above.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | WNS −0.057 ns, 2 endpoints, TNS −0.096 ns, extracted parasitics | signoff_04 |
-| Hold, recovery, removal | no violation | met at every corner in both modes | signoff_04 |
-| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | signoff_04 |
-| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 170.6 ps at 3 spare-flop pins; clk_core port registers 0.577 ns | signoff_04 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 27 slew misses at slow, 1 at typical; capacitance and fanout met | signoff_04 |
-| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s (saturated workload) | bench run `test=workload`, signoff_04 |
-| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | signoff_04 |
-| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,655 instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | signoff_04 (size), own check on post_02 |
-| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.33%; every row point within 54.4 um of each type on the final database | own check on post_02 |
-| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift` on post_02 |
-| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers | route_11, post_02 |
-| Antennas | clean | clean | signoff_04 |
-| Static IR drop | 3% per rail | 0.24% (2.9 mV) on VSS, 0.19% on VDD, ideal supplies on the TopMetal1 pins | signoff_04 |
-| DRC, LVS | clean | DRC clean (862 rules); LVS clean | signoff_04 |
-| Power | none given | 151.2 mW at the workload's activity | signoff_04 |
-| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | signoff_04 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff_04 |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.019 ns, extracted parasitics | signoff_06 |
+| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.069 ns (fast) | signoff_06 |
+| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | signoff_06 |
+| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 135.3 ps worst; port registers within 0.456 ns (clk_core) and 0.482 ns (clk_dec) | signoff_06 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.977 ns against 1.0 ns at slow | signoff_06 |
+| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s (saturated workload) | bench run `test=workload`, signoff_06 |
+| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | signoff_06 |
+| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,721 instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | signoff_06 (size), own check on post_04 |
+| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.32%; every row point within 54.4 um of each type on the final database | own check on post_04 |
+| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift` on post_04 |
+| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers | route_11, post_02, post_04 |
+| Antennas | clean | clean | signoff_06 |
+| Static IR drop | 3% per rail | 0.24% (2.9 mV) on VSS, 0.19% on VDD, ideal supplies on the TopMetal1 pins | signoff_06 |
+| DRC, LVS | clean | DRC clean (862 rules); LVS clean | signoff_06 |
+| Power | none given | 151.2 mW at the workload's activity | signoff_06 |
+| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | signoff_06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; mutant 7 shown unreachable (bench_02) | signoff_06, bench_02 |
 | Rev A1 | signed off, XOR clean below Metal1 | bench passes (12 runs, 27 of 30 mutants); no routed database | a1_bench_01, eco_02 |
 
 The own checks on the final netlist and database are the scan shift through
 every chain, the four-state reset check, the FIFO reset check, the floorplan
-figures and the spare coverage. All passed on run post_02's final netlist and database except the floorplan figures, which hold both clock trees to the specification's targets (section 7.3): the stock tree gives clk_core 3.785 ns of insertion and 0.658 ns of spread, and clk_dec 1.920 ns and 0.951 ns, estimated from placement, so 7 of its items fail.
+figures and the spare coverage. All passed on run post_04's final netlist
+and database (run signoff_05) except the floorplan figures, which hold both
+clock trees to the specification's targets (section 7.3): the stock tree
+gives clk_core 3.785 ns of insertion and 0.661 ns of spread, and clk_dec
+1.924 ns and 1.204 ns, estimated from placement, so 7 of its items fail.
+This check is the project's own, and sign-off's clock checks pass.
 
 The clock tree is the stock one. The own clk_core tree (`make cts
 CTS_TCL=flow/cts_own.tcl`: a trunk from the west pin, an H-tree and gated
