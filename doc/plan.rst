@@ -1285,8 +1285,8 @@ data pins of the spare flops are rewired. The changes are listed below.
    * - 1
      - Symmetric clip, lower limit −L instead of −(L+1), applied as the LLR
        FIFO stores each word, in clk_core
-     - Ten flops for the two channels' limits, about 70 gates, from the
-       field beside the FIFO's write register
+     - About 70 gates and inverters, from the field beside the FIFO's
+       write register
    * - 2
      - Spectral inversion bit per channel at ``INVERT`` (address 0x2), which
        inverts the channel's Q bits ahead of the matched filters from the
@@ -1305,15 +1305,14 @@ limits. Its GDS must XOR clean against rev A0 below Metal1.
 The clip of ``llr_merge`` is unchanged, and the FIFO stores −L in place of
 an LLR at −(L+1), so a value below −L leaves as −L. It acts on both LLRs of
 every beat, with the L that clipped them, latched at the window's first beat
-as before. ``llr_merge`` passes each channel's limit for the next beat to the
-FIFO, which registers both beside the word in its write register and
-corrects the word on its way from that register into the memory. On the
-write register's input the correction missed setup by 6.45 ns at the slow
-corner (run eco_04), because the clipped word arrives there late in the
-cycle, while the path from the write register to the memory has most of a
-cycle to spare. The ten limit flops take the core reset of the spare flops
-that hold them, and the word stored at the edge where that reset asserts is
-never published, as for the write register itself.
+as before. The FIFO reads L from the merge's ``limit`` register as it moves
+the word from its write register into the memory. At that edge ``limit``
+holds exactly the level that clipped the word, because a window's first
+beat loads ``limit`` with the clip level it was clipped with and the
+window's other beats use ``limit`` unchanged. On the write register's input
+the correction missed setup by 6.45 ns at the slow corner (run eco_04),
+because the clipped word arrives there late in the cycle, while the path
+from the write register to the memory has most of a cycle to spare.
 
 ``INVERT`` is one flop per channel in ``cfg_regs``. Each spare flop is clocked
 from a leaf of the ungated clk_core tree, never from a clock gate, and its

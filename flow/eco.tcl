@@ -407,53 +407,38 @@ for {set bit 0} {$bit < 12} {incr bit} {
     dict set signals word_n_$bit [list [list [[output_iterm $inverter] getNet]] $ix $iy]
 }
 
-# The first inverter of each pair stands beside the limit register, and the
-# level logic at the middle of the memory's loads. Each LLR has its own copy
-# of ~(-L) and three copies of its hit, two muxes each: one spare gate for
-# both LLRs, or for three muxes, gave 1.1 to 1.25 ns edges across the
-# memory (run eco_07).
-set x 0.0
-set y 0.0
-set count 0
-foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
-    foreach iterm [memory_loads [[output_iterm [word_inverter u_fifo.write_data\[$bit\]]] getNet] \
-                       [input_cone [register u_fifo.write_data\[$bit\]] 6] u_fifo.write_data\[$bit\]] {
-        lassign [center [$iterm getInst]] lx ly
-        set x [expr {$x + $lx}]
-        set y [expr {$y + $ly}]
-        incr count
-    }
-}
-set middle [list [expr {$x / $count}] [expr {$y / $count}]]
-
+# Both inverters of each pair stand beside the limit register, and each LLR
+# has three copies of its hit, two muxes each: one spare gate for three
+# muxes gave a 1.1 ns edge across the memory (run eco_07), and the level
+# logic at the middle of the memory's loads a setup miss of 0.26 ns through
+# its chain to -L (run eco_08).
 # output            cell   inputs
 set change_1 {}
 for {set bit 0} {$bit < 5} {incr bit} {
     dict set anchors level_n_$bit [center [register u_merge.limit\[$bit\]]]
-    dict set anchors level_$bit   $middle
+    dict set anchors level_$bit   [center [register u_merge.limit\[$bit\]]]
     lappend change_1 \
         level_n_$bit      inv    [list A limit_$bit] \
         level_$bit        inv    [list A level_n_$bit]
 }
-lappend change_1 \
-    all_01_n          nand2  {A level_0 B level_1} \
-    all_01            inv    {A all_01_n} \
-    all_012_n         nand2  {A all_01 B level_2} \
-    all_012           inv    {A all_012_n} \
-    all_0123_n        nand2  {A all_012 B level_3} \
-    all_0123          inv    {A all_0123_n} \
-    all_01234_n       nand2  {A all_0123 B level_4}
-foreach output {all_01_n all_01 all_012_n all_012 all_0123_n all_0123 all_01234_n} {
-    dict set anchors $output $middle
-}
+
+# Where an LLR hits, it is -(L+1), so -L is the LLR plus one, made from the
+# word's own bits beside the memory: ~(w + 1) = {w5 ^ ~&w[4:0], ..., w1 ^ ~w0, w0}.
 foreach k {0 1} {
+    set base [expr {6 * $k}]
     lappend change_1 \
-        level_n_0_$k      inv    {A level_0} \
-        negative_n_1_$k   xor2   [list A level_1 B level_n_0_$k] \
-        negative_n_2_$k   xor2   {A level_2 B all_01_n} \
-        negative_n_3_$k   xor2   {A level_3 B all_012_n} \
-        negative_n_4_$k   xor2   {A level_4 B all_0123_n} \
-        negative_n_5_$k   inv    {A all_01234_n}
+        carry_n_${k}_1    nand2  [list A word_$base B word_[expr {$base + 1}]] \
+        carry_${k}_1      inv    [list A carry_n_${k}_1] \
+        carry_n_${k}_2    nand2  [list A carry_${k}_1 B word_[expr {$base + 2}]] \
+        carry_${k}_2      inv    [list A carry_n_${k}_2] \
+        carry_n_${k}_3    nand2  [list A carry_${k}_2 B word_[expr {$base + 3}]] \
+        carry_${k}_3      inv    [list A carry_n_${k}_3] \
+        carry_n_${k}_4    nand2  [list A carry_${k}_3 B word_[expr {$base + 4}]] \
+        negative_n_1_$k   xor2   [list A word_[expr {$base + 1}] B word_n_$base] \
+        negative_n_2_$k   xor2   [list A word_[expr {$base + 2}] B carry_n_${k}_1] \
+        negative_n_3_$k   xor2   [list A word_[expr {$base + 3}] B carry_n_${k}_2] \
+        negative_n_4_$k   xor2   [list A word_[expr {$base + 4}] B carry_n_${k}_3] \
+        negative_n_5_$k   xor2   [list A word_[expr {$base + 5}] B carry_n_${k}_4]
 }
 
 # Each LLR k of the word, bits 6k to 6k+5
@@ -473,7 +458,7 @@ foreach k {0 1} {
         hit_${k}_2        nor2   [list A differs_${k}_0123 B not_tail_$k]
     for {set bit 0} {$bit < 6} {incr bit} {
         set word [expr {$base + $bit}]
-        set negative [expr {$bit == 0 ? "level_0" : "negative_n_${bit}_$k"}]
+        set negative [expr {$bit == 0 ? "word_$word" : "negative_n_${bit}_$k"}]
         set hit hit_${k}_[expr {$bit / 2}]
         lappend change_1 stored_n_$word mux2 [list S $hit A0 word_n_$word A1 $negative]
         divert_inverted u_fifo.write_data\[$word\] stored_n_$word

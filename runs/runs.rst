@@ -440,6 +440,36 @@ own record, named after the run.
      - routing, DRC, LVS and antennas clean
      - 1.291
      - 73,916
+   * - eco_08
+     - 8bff5b2, on post_04
+     - Rev A1 ECO on the signed-off rev A0 database: 135 spares, GDS XOR clean
+     - −0.256 at sign-off
+     - −4.26
+     - +0.069
+     - not reported (incremental)
+     - 0 router markers; 3 antenna nets and 3 slew pins at sign-off
+     - 1.291
+     - 190,918 with fill, as in the base
+   * - signoff_07
+     - 8bff5b2
+     - Whole sign-off of rev A1 (eco_08): 27 passed, antenna, slack and electrical failed
+     - −0.256
+     - −4.26
+     - +0.069
+     - 0
+     - routing, DRC and LVS clean; 3 antenna nets
+     - 1.291
+     - 73,916 placed in the base
+   * - eco_09
+     - next commit after 8bff5b2, on post_04
+     - Rev A1 ECO trial, -L from the word's own bits; equivalence, antenna and timing only
+     - +0.019 at sign-off
+     - 0
+     - +0.069
+     - not reported (incremental)
+     - 0 router markers; 2 antenna nets and 3 slew pins
+     - not read
+     - 190,918 with fill, as in the base
 
 2 Picture
 =========

@@ -27,17 +27,22 @@ commits change only rev A1's patch and ECO, documents, run records and the
 pending list, so make finds every rev A0 stage of that build current.
 
 Rev A1 is **not signed off**. Its RTL change, specification, model and bench
-are done, and its bench passes (12 runs, 27 of 30 mutants, run
-a1_bench_01 and the later bench checks of the patch). Its ECO maps both
-changes onto spare cells of the rev A0 database, routes to no marker, keeps
-every instance as in rev A0 and passes the equivalence check against the
-patched RTL. The symmetric clip is applied as the LLR FIFO stores each word,
-by the merge's limit register: on the FIFO's write register it missed setup
-by 6.45 ns (run eco_04). On the database of run post_03 the ECO met setup
-and hold at every corner, and left 7 ECO pins over the slew limit and 3 nets
-over the antenna ratio (run eco_07). Rev A1 applies an INVERT write from the
-channel's next sample, not from the next symbol as design review R13 asks
-(Claystone-DMD Demodulator: Specification, section 10.1).
+are done, and its bench passes (12 runs, 27 of 30 mutants). Its ECO maps both
+changes onto 135 spare cells of the signed-off rev A0 database, routes to no
+marker, keeps every instance as in rev A0, passes the equivalence check
+against the patched RTL, and its GDS XORs clean against rev A0 below Metal1
+(run eco_08). The symmetric clip is applied as the LLR FIFO stores each word,
+by the merge's limit register, since on the FIFO's write register it missed
+setup by 6.45 ns (run eco_04). The whole sign-off of rev A1 on commit
+8bff5b2 (run signoff_07) passed 27 checks, DRC, LVS, the bench and the
+mutants among them, and failed setup by 0.256 ns on 24 endpoints through
+the spare chain that makes −L, 3 pins over the slew limit and 3 nets over
+the antenna ratio, all on ECO nets. A trial of the next commit's ECO
+(run eco_09, equivalence, antenna and timing only) met setup with +0.019 ns
+and left 3 slew pins (1.14 ns on the hit nets) and 2 antenna nets (the first
+segment of channel 0's inverter chains). Rev A1 applies an INVERT write from
+the channel's next sample, not from the next symbol as design review R13
+asks (Claystone-DMD Demodulator: Specification, section 10.1).
 
 The following table gives each target of the hand-off sheet against the
 latest measured figure, with the run that produced it. Runs signoff_06,
@@ -63,12 +68,12 @@ above.
 | Power | none given | 151.2 mW at the workload's activity | signoff_06 |
 | RTL line and branch coverage | 90% | 100% lines, 98.7% branches | signoff_06 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; mutant 7 shown unreachable (bench_02) | signoff_06, bench_02 |
-| Rev A1 | signed off, XOR clean below Metal1 | bench passes (12 runs, 27 of 30 mutants); no routed database | a1_bench_01, eco_02 |
+| Rev A1 | signed off, XOR clean below Metal1 | XOR clean, equivalence, bench, DRC and LVS pass; setup −0.256 ns on 24 endpoints, 3 slew pins and 3 antenna nets on ECO nets (trial eco_09: setup met, 3 slew pins, 2 antenna nets) | eco_08, signoff_07, eco_09 |
 
 The own checks on the final netlist and database are the scan shift through
 every chain, the four-state reset check, the FIFO reset check, the floorplan
 figures and the spare coverage. All passed on run post_04's final netlist
-and database (run signoff_05) except the floorplan figures, which hold both
+and database (runs signoff_05 and signoff_06) except the floorplan figures, which hold both
 clock trees to the specification's targets (section 7.3): the stock tree
 gives clk_core 3.785 ns of insertion and 0.661 ns of spread, and clk_dec
 1.924 ns and 1.204 ns, estimated from placement, so 7 of its items fail.
