@@ -312,8 +312,11 @@ proc hold_net {name} {
 }
 
 # A gate with an anchor is taken from the spares nearest that point instead
-# of the mean place of its signals.
-set anchors [dict create]
+# of the mean place of its signals. A gate placed by its readers takes the
+# mean place of the chosen gates that read it.
+set anchors     [dict create]
+set by_readers  [dict create]
+set chain_links [dict create]
 
 # =============================================================================
 # Change 1: symmetric LLR clip
@@ -407,11 +410,10 @@ for {set bit 0} {$bit < 12} {incr bit} {
     dict set signals word_n_$bit [list [list [[output_iterm $inverter] getNet]] $ix $iy]
 }
 
-# Both inverters of each pair stand beside the limit register, and each LLR
-# has three copies of its hit, two muxes each: one spare gate for three
-# muxes gave a 1.1 ns edge across the memory (run eco_07), and the level
-# logic at the middle of the memory's loads a setup miss of 0.26 ns through
-# its chain to -L (run eco_08).
+# Both inverters of each pair stand beside the limit register, and each mux
+# has a hit gate of its own beside it. The level logic at the middle of the
+# memory's loads missed setup by 0.26 ns through its chain to -L (run
+# eco_08).
 # output            cell   inputs
 set change_1 {}
 for {set bit 0} {$bit < 5} {incr bit} {
@@ -450,18 +452,62 @@ foreach k {0 1} {
     lappend change_1 \
         same_${k}_01      nor2   [list A differs_${k}_0 B differs_${k}_1] \
         same_${k}_23      nor2   [list A differs_${k}_2 B differs_${k}_3] \
-        differs_${k}_0123 nand2  [list A same_${k}_01 B same_${k}_23] \
-        tail_$k           nor2   [list A differs_${k}_4 B word_14] \
-        not_tail_$k       nand2  [list A tail_$k B word_[expr {$base + 5}]] \
-        hit_${k}_0        nor2   [list A differs_${k}_0123 B not_tail_$k] \
-        hit_${k}_1        nor2   [list A differs_${k}_0123 B not_tail_$k] \
-        hit_${k}_2        nor2   [list A differs_${k}_0123 B not_tail_$k]
+        tail_$k           nor2   [list A differs_${k}_4 B word_14]
     for {set bit 0} {$bit < 6} {incr bit} {
         set word [expr {$base + $bit}]
         set negative [expr {$bit == 0 ? "word_$word" : "negative_n_${bit}_$k"}]
-        set hit hit_${k}_[expr {$bit / 2}]
-        lappend change_1 stored_n_$word mux2 [list S $hit A0 word_n_$word A1 $negative]
+        lappend change_1 stored_n_$word mux2 [list S hit_${k}_$bit A0 word_n_$word A1 $negative]
         divert_inverted u_fifo.write_data\[$word\] stored_n_$word
+    }
+
+    # The match and the tail are made beside the word's register and carried
+    # to each group of three hits, split by the place of their muxes' memory
+    # loads from west to east, through an even chain of inverters, one for
+    # each 110 um. Fed directly, the long wire fell to the weakest spare: a
+    # hit nor2 for two muxes gave a 1.14 ns edge (run eco_09), a nand2 for
+    # six hits 1.05 ns and the nor2 before it 0.94 ns (run eco_10).
+    lappend change_1 \
+        differs_${k}_0123 nand2  [list A same_${k}_01 B same_${k}_23] \
+        not_tail_$k       nand2  [list A tail_$k B word_[expr {$base + 5}]]
+    lassign [center [register u_fifo.write_data\[[expr {$base + 5}]\]]] word_x word_y
+    set order {}
+    for {set bit 0} {$bit < 6} {incr bit} {
+        set loads [lindex $inverted_diversions end-[expr {5 - $bit}] 2]
+        set load_x 0.0
+        set load_y 0.0
+        foreach iterm $loads {
+            lassign [center [$iterm getInst]] x y
+            set load_x [expr {$load_x + $x / [llength $loads]}]
+            set load_y [expr {$load_y + $y / [llength $loads]}]
+        }
+        lappend order [list $bit $load_x $load_y]
+    }
+    set order [lsort -real -index 1 $order]
+    foreach group {0 1} {
+        set members [lrange $order [expr {3 * $group}] [expr {3 * $group + 2}]]
+        set group_x 0.0
+        set group_y 0.0
+        foreach entry $members {
+            set group_x [expr {$group_x + [lindex $entry 1] / 3.0}]
+            set group_y [expr {$group_y + [lindex $entry 2] / 3.0}]
+        }
+        set count [expr {max(2, int(ceil(hypot($group_x - $word_x, $group_y - $word_y) / 110.0)) - 1)}]
+        if {$count % 2} { incr count }
+        foreach signal [list differs_${k}_0123 not_tail_$k] {
+            set source $signal
+            for {set relay 1} {$relay <= $count} {incr relay} {
+                set link ${signal}_${group}_$relay
+                dict set chain_links $link [list $source $group_x $group_y [expr {$count - $relay + 1}]]
+                lappend change_1 $link inv [list A $source]
+                set source $link
+            }
+            set far_$signal $source
+        }
+        foreach entry $members {
+            set bit [lindex $entry 0]
+            dict set by_readers hit_${k}_$bit 1
+            lappend change_1 hit_${k}_$bit nor2 [list A [set far_differs_${k}_0123] B [set far_not_tail_$k]]
+        }
     }
 }
 
@@ -484,10 +530,13 @@ foreach k {0 1} {
 # read-back beside the response register, up to 1.4 mm away: gates placed
 # between them drove long wires from the smallest spares and missed setup by
 # 2.86 ns (run eco_05). The invert bit and the address decode travel to the
-# read-back through chains of inverters, one for each 150 um: with 400 um
-# the spare inverter's input broke the antenna ratio (run eco_07: 445 on
-# Metal3). Tapping the address nets beside the configuration registers
-# instead overloaded them (run eco_06: 333 fF on packet_address[3]).
+# read-back through chains of inverters, one for each 110 um, spaced from
+# the place of the gate that starts the chain: with 400 um the spare
+# inverter's input broke the antenna ratio (run eco_07: 445 on Metal3), and
+# with 150 um spaced from the sample register the first link, 320 um from
+# its source, still did (run eco_09: 323). Tapping the address nets beside
+# the configuration registers instead overloaded them (run eco_06: 333 fF on
+# packet_address[3]).
 foreach channel {0 1} {
     set rx g_channel\[$channel\]
     tap rx_valid_$channel    $rx.u_rx.in_valid           Q
@@ -523,13 +572,12 @@ foreach channel {0 1} {
 
     lassign [center [register g_channel\[$c\].sample_q\[0\]]] from_x from_y
     lassign [center [register g_channel\[$c\].u_regs.response_data\[0\]]] to_x to_y
-    set relays [expr {max(1, int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / 150.0)) - 1)}]
+    set relays [expr {max(1, int(ceil(hypot($to_x - $from_x, $to_y - $from_y) / 110.0)) - 1)}]
     if {$relays % 2 == 0} { incr relays }
     foreach {chain source} [list invert invert_n_$c address not_address_2_$c] {
-        for {set relay 1} {$relay <= $relays + ($chain eq "address")} {incr relay} {
-            set fraction [expr {double($relay) / ($relays + 1)}]
-            dict set anchors ${chain}_relay_${c}_$relay \
-                [list [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+        set count [expr {$relays + ($chain eq "address")}]
+        for {set relay 1} {$relay <= $count} {incr relay} {
+            dict set chain_links ${chain}_relay_${c}_$relay [list $source $to_x $to_y [expr {$count - $relay + 1}]]
             lappend change_2 ${chain}_relay_${c}_$relay inv [list A $source]
             set source ${chain}_relay_${c}_$relay
         }
@@ -583,14 +631,39 @@ proc choose_spares {change table} {
             if {$signal ne $output} continue
             foreach iterm $loads { lappend points [center [$iterm getInst]] }
         }
-        if {![llength $points]} { error "eco: $output has no known input or load" }
+        if {![llength $points] && ![dict exists $::by_readers $output]} { error "eco: $output has no known input or load" }
         set x 0.0
         set y 0.0
         foreach point $points {
             set x [expr {$x + [lindex $point 0] / [llength $points]}]
             set y [expr {$y + [lindex $point 1] / [llength $points]}]
         }
+        if {[dict exists $::by_readers $output]} {
+            set readers {}
+            foreach entry $::chosen {
+                lassign $entry reader reader_pins
+                foreach {pin signal} $reader_pins {
+                    if {$signal eq $output} { lappend readers [center $reader] }
+                }
+            }
+            if {![llength $readers]} { error "eco: $output is placed by its readers, and none is chosen" }
+            set x 0.0
+            set y 0.0
+            foreach point $readers {
+                set x [expr {$x + [lindex $point 0] / [llength $readers]}]
+                set y [expr {$y + [lindex $point 1] / [llength $readers]}]
+            }
+        }
         if {[dict exists $::anchors $output]} { lassign [dict get $::anchors $output] x y }
+
+        # A chain link stands an equal share of the way from the gate before it
+        # to the chain's end.
+        if {[dict exists $::chain_links $output]} {
+            lassign [dict get $::chain_links $output] source to_x to_y remaining
+            lassign [lrange [dict get $::signals $source] 1 2] from_x from_y
+            set x [expr {$from_x + ($to_x - $from_x) / ($remaining + 1.0)}]
+            set y [expr {$from_y + ($to_y - $from_y) / ($remaining + 1.0)}]
+        }
         lassign [take_nearest $kind $x $y] inst sx sy
 
         set out [output_iterm $inst]
