@@ -135,11 +135,10 @@ to Claystone-DMD Demodulator: Specification unless another document is named.
      - A clip write in mid-window clips one window at two levels, and an
        inversion write between a symbol's samples conjugates half a symbol.
      - Minor
-     - L latched at each window's first beat, range 1 to 31. The inversion
-       is not held to the next symbol in rev A1, because that needs a second
-       flop per channel that the spare cells do not give. A write applies
-       from the next sample beat, and a write between a symbol's samples
-       mixes that symbol (section 10.1, and Ports and Registers, section 4.1).
+     - L latched at each window's first beat, range 1 to 31. In rev A1 a
+       second spare flop per channel holds the inversion of a symbol's first
+       sample for its second, so that a write applies from the next symbol
+       (section 10.1, and Ports and Registers, section 4.1).
      - Bench: clip write in mid-window. Rev A1 test=respin: ``INVERT``
        written between symbols and between a symbol's samples, against the
        model.

@@ -374,11 +374,12 @@ bits 11 to 1 read 0, and only the core reset clears it. A disable and an
 enable leave it as it is, and packets still write it while the channel is
 disabled.
 
-The setting is taken per sample beat, not per symbol. A write takes effect
-from the channel's first sample beat after the packet's beat, even when that
-sample comes at the next rising clk_core edge, and no sample beat before the
-packet's beat is affected. The outcome of a write that meets samples of the
-same channel is given below.
+The setting is taken per symbol. A symbol's first sample takes the value
+held when it reaches the matched filters, and its second sample takes the
+same value as the first. A write therefore takes effect from the first
+sample of the next symbol, and no sample beat before the packet's beat is
+affected. The outcome of a write that meets samples of the same channel is
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -390,11 +391,8 @@ same channel is given below.
      - Both samples of the next symbol and every later one take the new
        value. This is the place the down-converter must choose.
    * - Between the two samples of a symbol
-     - The first sample keeps the old value and the second takes the new
-       one. The symbol is formed, written and counted as usual, with no
-       framing error, but its matched-filter outputs mix the two values. The
-       LLRs of windows that hold its slot then differ around that symbol from
-       those of either value.
+     - Both samples of that symbol keep the old value, and the next symbol
+       takes the new one. The symbol is formed, written and counted as usual.
    * - While the channel is disabled
      - The new value applies from the first sample of the next epoch.
    * - At the first 3 rising clk_core edges after ``rst_core_n`` rises
@@ -490,7 +488,7 @@ do not show, the table says which outcomes are allowed.
    * - ``ENABLE`` written with the value it holds
      - No effect.
    * - ``INVERT`` write between the two samples of a symbol (rev A1)
-     - The second sample takes the new value and the first keeps the old one
+     - Both samples keep the old value, and the next symbol takes the new one
        (section 4.1).
    * - Windows of both channels ready in one cycle
      - Channel 0's window is dispatched and delivered first.

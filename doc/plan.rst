@@ -1290,10 +1290,10 @@ data pins of the spare flops are rewired. The changes are listed below.
    * - 2
      - Spectral inversion bit per channel at ``INVERT`` (address 0x2), which
        inverts the channel's Q bits ahead of the matched filters from the
-       channel's next sample beat after the write
-     - Per channel, 10 ``xor2``, a ``mux2`` and a few gates for the address
-       decode and the read-back, and one flop, from the field beside each
-       input register
+       channel's next symbol after the write
+     - Per channel, 10 ``xor2``, three ``mux2`` and a few gates for the
+       address decode and the read-back, and two flops, from the field
+       beside each input register
 
 Each change is a patch to a copy of the RTL, the rev A1 netlist is proved
 equivalent to the patched RTL, and rev A1 is signed off against the same
@@ -1321,24 +1321,28 @@ the most flops. Its D pin is the only pin that the ECO can rewire, so the regist
 without an enable, and its next state is the packet's data bit 0 when a write
 to address 0x2 is decoded and its own output otherwise. That multiplexer is
 the spare ``mux2``. The read multiplexer returns the flop at bit 0 of address
-0x2. In ``demod`` each bit of the sample's Q passes through an ``xor2`` with
-the flop's output between the sample register of ``ddc_rx`` and the first
-register of ``mf_bank``, which both run on the channel's gated sample clock.
+0x2.
+
+In ``demod`` each bit of the sample's Q passes through an ``xor2`` between the
+sample register of ``ddc_rx`` and the first register of ``mf_bank``, which
+both run on the channel's gated sample clock. The XOR takes ``INVERT`` for a
+symbol's first sample and a second spare flop, ``invert_held``, for its second.
+``invert_held`` loads ``INVERT`` at every clk_core edge while the sample
+register holds a first sample (``sample_valid`` high, ``sample_second`` low),
+through a second spare ``mux2``, and a third selects between the two by
+``sample_second``. The first sample leaves the sample register at the same
+gated edge at which ``mf_bank`` takes it, so ``invert_held`` ends up with
+exactly the value that the first sample was inverted with.
 
 The timing follows from these registers. A packet beat that the input
-register takes at edge k writes ``INVERT`` at edge k + 1. A sample taken at
-edge j reaches the sample register at edge j + 1 and the first register of
-``mf_bank`` at edge j + 2, through the XOR with the value that ``INVERT`` holds
-after edge j + 1. The sample is therefore inverted exactly when j > k, and a
-channel's sample cannot share edge k with its packet. Ports and Registers,
-section 4.1, states this rule at the ports with the outcome of each case.
-
-Design review R13 asked that an inversion write apply from the next symbol's
-first sample. Rev A1 does not do this. Holding the new value until the next
-``sym`` beat, or the old one for a pending second sample, needs a second
-spare flop per channel and its enable logic, which rev A1 does not include.
-A write between the two samples of a symbol therefore mixes that one
-symbol, and the down-converter must send the packet between symbols.
+register takes at edge k writes ``INVERT`` at edge k + 1. A first sample
+taken at edge j reaches the sample register at edge j + 1 and is inverted
+with the value that ``INVERT`` holds after edge j + 1, that is, exactly when
+j > k. Its second sample takes the same value, whenever it comes, so a
+write applies from the first symbol whose first sample follows the packet
+(design review R13). A channel's sample cannot share edge k with its packet.
+Ports and Registers, section 4.1, states this rule at the ports with the
+outcome of each case.
 
 10.2 Rev A1 sources and checks
 ------------------------------
@@ -1376,7 +1380,7 @@ following parts.
   between symbols and sets it between the samples of a symbol, while channel
   0 runs plain.
 
-The windows are compared with the model, which applies the same per-sample
+The windows are compared with the model, which applies the same per-symbol
 rule to the packets in the vectors. The reset runs add an access to
 ``INVERT`` in the first cycle after each reset ends. After ``rst_core_n``
 rises, channel 1 writes 1 at the first edge, which the dead time ignores, and

@@ -25,10 +25,11 @@ diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        ADDR_SYMBOLS:           read_value = symbols;
        ADDR_WINDOWS_DONE:      read_value = windows_done;
        ADDR_WINDOWS_SKIPPED:   read_value = windows_skipped_count;
-@@ -90,6 +93,23 @@
+@@ -89,6 +92,23 @@
+     end
    end
  
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
 +  // Spectral inversion
 +  // ---------------------------------------------------------------------------
 +  // Held without an enable and on the ungated clock, so that a spare scan
@@ -45,33 +46,44 @@ diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 +      invert <= invert_next;
 +  end
 +
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
    // Status counters
    // ---------------------------------------------------------------------------
- 
 diff --git a/rtl/demod.sv b/rtl/demod.sv
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
-@@ -129,6 +129,8 @@
+@@ -129,6 +129,10 @@
      logic [5:0]             sample_slot;
      logic signed [9:0]      sample_i;
      logic signed [9:0]      sample_q;
 +    logic                   invert;
++    logic                   invert_held;
++    logic                   invert_used;
 +    logic signed [9:0]      filter_q;
      logic                   rx_event_valid;
      logic                   rx_event_first;
      logic                   rx_event_write;
-@@ -175,6 +177,9 @@
+@@ -175,6 +179,19 @@
        .event_slot          (rx_event_slot)
      );
  
-+    // Conjugate by the one's complement of Q
-+    assign filter_q = sample_q ^ {10{invert}};
++    // Conjugate by the one's complement of Q. A symbol's second sample takes
++    // the inversion of its first, so that a write between them applies from
++    // the next symbol.
++    always_ff @(posedge clk_core or negedge core_rst_n) begin
++      if (!core_rst_n)
++        invert_held <= 1'b0;
++      else if (sample_valid & ~sample_second)
++        invert_held <= invert;
++    end
++
++    assign invert_used = sample_second ? invert_held : invert;
++    assign filter_q    = sample_q ^ {10{invert_used}};
 +
      // Sample path after the packet decoder
      clock_gate u_sample_gate (
        .clk         (clk_core),
-@@ -192,7 +197,7 @@
+@@ -192,7 +209,7 @@
        .sample_second   (sample_second),
        .sample_slot     (sample_slot),
        .sample_i        (sample_i),
@@ -80,7 +92,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
        .event_in_valid  (rx_event_valid),
        .event_in        ({rx_event_first, rx_event_write, rx_event_gap, rx_event_stop, rx_event_slot}),
        .event_out_valid (event_valid),
-@@ -210,6 +215,7 @@
+@@ -210,6 +227,7 @@
        .packet_data      (packet_data),
        .enable           (enable),
        .clip_level       (clip_level[c]),
@@ -88,7 +100,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
        .symbol_written   (symbol_written),
        .symbol_discarded (symbol_discarded),
        .framing_error    (framing_error),
-@@ -352,6 +358,7 @@
+@@ -352,6 +370,7 @@
  
    logic        fifo_write;
    logic [14:0] fifo_word;
@@ -96,7 +108,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
    logic        fifo_full;
    logic        fifo_down;
    logic        fifo_flush;
-@@ -382,6 +389,7 @@
+@@ -382,6 +401,7 @@
      .marker_value     (start_marker),
      .fifo_write       (fifo_write),
      .fifo_word        (fifo_word),
@@ -104,7 +116,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
      .fifo_full        (fifo_full),
      .fifo_down        (fifo_down),
      .fifo_flush       (fifo_flush)
-@@ -392,6 +400,7 @@
+@@ -392,6 +412,7 @@
      .core_rst_n (core_rst_n),
      .write      (fifo_write),
      .write_word (fifo_word),
