@@ -396,8 +396,9 @@ def run_channel(beats, discarded=(), stats=None, rev="a0", invert=0):
     beats is the channel's sequence of input beats from a channel start
     (anything with fields type, i, q, sym, idx in that order, such as Beat).
     Packets (type 1) are passed over, except in rev a1 a write of INVERT,
-    which inverts Q of every later sample beat while set. invert is its value
-    at the start. discarded lists the slots whose symbol was discarded because
+    which inverts Q of every later symbol while set. A symbol's second sample
+    takes the inversion of its first, so that a write between them applies
+    from the next symbol. invert is the value at the start. discarded lists the slots whose symbol was discarded because
     the buffer was full. A new epoch (enable or core reset) is a new call. A
     lost second sample of the epoch's first symbol leaves no empty slot, and
     the next symbol starts the count again.
@@ -435,8 +436,6 @@ def run_channel(beats, discarded=(), stats=None, rev="a0", invert=0):
             if written is not None:
                 invert = written
             continue
-        if invert:
-            q = conjugate_q(q)
         if sym:
             if pending is not None:
                 result.framing_errors += 1
@@ -446,10 +445,14 @@ def run_channel(beats, discarded=(), stats=None, rev="a0", invert=0):
                     leave_empty(pending[0])
             first_of_epoch = count is None
             started = True
-            pending = (take_slot(idx), (i, q))
+            if invert:
+                q = conjugate_q(q)
+            pending = (take_slot(idx), (i, q), invert)
         elif pending is not None:
-            slot, first = pending
+            slot, first, inverted = pending
             pending = None
+            if inverted:
+                q = conjugate_q(q)
 
             # Pair break: the first sample was de-tilted for the wrong pair
             if idx != (slot >> 1) % 2:

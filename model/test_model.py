@@ -378,31 +378,57 @@ def test_high_side_lo_decodes_when_inverted():
     assert same_windows(m.run_channel(beats, rev="a1", invert=1), inverted)
 
 
-@pytest.mark.parametrize("position", [200, 201, 202, 203])
-def test_inversion_starts_at_the_next_sample_beat(position):
-    """A write between beats position - 1 and position inverts from beat position on,
-    whether it falls between symbols (even) or between a symbol's samples (odd)."""
+def next_symbol_beat(position):
+    return position + position % 2
+
+
+@pytest.mark.parametrize("position", [1, 200, 201, 202, 203])
+def test_inversion_starts_at_the_next_symbol(position):
+    """A write ahead of beat position inverts from the first symbol that starts at
+    or after it, whether it falls between symbols (even) or between a symbol's
+    samples (odd)."""
     beats = m.sample_beats(m.modulate(random_symbols(500, seed=43), seed=43, ebn0_db=9.0))
     packet_set = [invert_packet(1)]
     packet_clear = [invert_packet(0)]
     played = beats[:position] + packet_set + beats[position:600] + packet_clear + beats[600:]
-    expected = m.run_channel(conjugated(beats, position, 600))
+    expected = m.run_channel(conjugated(beats, next_symbol_beat(position), 600))
     result = m.run_channel(played, rev="a1")
+    assert result.words == expected.words
     assert same_windows(result, expected)
     assert result.framing_errors == 0 and result.symbols_written == 500
 
 
-def test_write_between_samples_mixes_one_symbol():
+def test_write_between_samples_keeps_the_symbol():
     symbols = random_symbols(640, seed=44)
     samples = m.modulate(symbols, seed=44, ebn0_db=12.0)
-    samples[150:, :, 1] = -samples[150:, :, 1]
+    samples[151:401, :, 1] = -samples[151:401, :, 1]
     beats = m.sample_beats(samples)
-    between_symbols = m.run_channel(beats[:300] + [invert_packet(1)] + beats[300:], rev="a1")
-    between_samples = m.run_channel(beats[:301] + [invert_packet(1)] + beats[301:], rev="a1")
-    assert m.bit_errors(symbols, between_symbols.windows)[0] == 0
-    z_good = m.front_end(np.array(conjugated(beats, 300)[300:302]).reshape(1, 2, 5)[:, :, 1:3], [150])
-    z_mixed = m.front_end(np.array(conjugated(beats, 301)[300:302]).reshape(1, 2, 5)[:, :, 1:3], [150])
-    assert not np.array_equal(z_good, z_mixed)
-    differs = [w for w in between_symbols.windows
-               if not np.array_equal(between_symbols.windows[w], between_samples.windows[w])]
-    assert differs and all(64 * w <= 150 < 64 * w + m.SPAN for w in differs)
+    played = beats[:301] + [invert_packet(1)] + beats[301:801] + [invert_packet(0)] + beats[801:]
+    result = m.run_channel(played, rev="a1")
+    plain = m.run_channel(beats)
+    inverted = m.run_channel(conjugated(beats, 0))
+
+    # Both samples of symbols 150 and 400 keep the value held at their first
+    assert result.words[150] == plain.words[150] != inverted.words[150]
+    assert result.words[151] == inverted.words[151] != plain.words[151]
+    assert result.words[400] == inverted.words[400] != plain.words[400]
+    assert result.words[401] == plain.words[401] != inverted.words[401]
+
+    expected = m.run_channel(conjugated(beats, 302, 802))
+    assert result.words == expected.words
+    assert same_windows(result, expected)
+    assert m.bit_errors(symbols, result.windows) == (0, 128 * len(result.windows))
+
+
+def test_write_beside_framing_faults():
+    """Symbol 100 loses its second sample after a set, and a clear falls between
+    the samples of symbol 200, which an orphan follows."""
+    beats = m.sample_beats(m.modulate(random_symbols(400, seed=45), seed=45, ebn0_db=9.0))
+    played = (beats[:201] + [invert_packet(1)] + beats[202:401] + [invert_packet(0)]
+              + beats[401:402] + [beats[401]] + beats[402:])
+    result = m.run_channel(played, rev="a1")
+    expected = m.run_channel(conjugated(without_packets(played), 201, 401))
+    assert result.words == expected.words
+    assert same_windows(result, expected)
+    assert 100 not in result.words and 200 in result.words
+    assert result.framing_errors == 2 and result.symbols_written == 399
