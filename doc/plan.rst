@@ -1381,13 +1381,16 @@ following parts.
   0 runs plain.
 
 The windows are compared with the model, which applies the same per-symbol
-rule to the packets in the vectors. The reset runs add an access to
-``INVERT`` in the first cycle after each reset ends. After ``rst_core_n``
-rises, channel 1 writes 1 at the first edge, which the dead time ignores, and
-a read at the 4th edge must return 0. After ``rst_dec_n`` rises, channel 1
-writes 1 at the first edge, a read at the 11th edge must return 1, and a
-write of 0 at the 12th edge clears it before the channel's next sample. The
-results are in the run record of a1_bench_01.
+rule to the packets in the vectors. Both inverted epochs arrive conjugated
+over exactly the symbols that ``INVERT`` covers, so the model decodes them
+without a bit error, and a write between a symbol's samples that took effect
+from the next sample would change the windows that hold that symbol. The
+reset runs add an access to ``INVERT`` in the first cycle after each reset
+ends. After ``rst_core_n`` rises, channel 1 writes 1 at the first edge, which
+the dead time ignores, and a read at the 4th edge must return 0. After
+``rst_dec_n`` rises, channel 1 writes 1 at the first edge, a read at the 11th
+edge must return 1, and a write of 0 at the 12th edge clears it before the
+channel's next sample. The results are in the run record of a1_bench_01.
 
 8.7 Slew and wire-length limits
 -------------------------------

@@ -39,6 +39,10 @@ class Epoch:
         return flags
 
 
+def cpm_symbols(count, seed):
+    return np.random.default_rng(seed).integers(0, 4, count)
+
+
 def cpm_beats(count, seed, first_slot=0, amplitude=model.AMPLITUDE, ebn0_db=9.0, edits=None, lead_orphan=False):
     """Input beats of count random symbols, with framing faults at chosen symbols.
 
@@ -47,8 +51,7 @@ def cpm_beats(count, seed, first_slot=0, amplitude=model.AMPLITUDE, ebn0_db=9.0,
     'double_sym' (sym also set on the second sample), 'orphan' (an extra
     second sample follows the symbol).
     """
-    rng = np.random.default_rng(seed)
-    symbols = rng.integers(0, 4, count)
+    symbols = cpm_symbols(count, seed)
     samples = model.modulate(symbols, first_slot, amplitude=amplitude, ebn0_db=ebn0_db, seed=seed + 1)
     edits = edits or {}
     beats = []
@@ -182,6 +185,8 @@ def run_epochs(name):
 # of symbols 451 and 560, while channel 1 runs plain. Last, channel 1 sets it
 # ahead of its first beat, clears it ahead of symbol 200 and sets it between
 # the samples of symbol 350, at the full sample rate, while channel 0 runs plain.
+# A write between samples applies from the next symbol, so the down-converter's
+# conjugated stretches start and end there and decode without a bit error.
 CLIP_LEVELS = ([level for level in range(1, 17)], [level for level in range(17, 32)])
 
 
@@ -195,13 +200,16 @@ def respin_epochs():
             assert result.windows[w].min() < -level and result.windows[w].max() >= level
         epochs.append(Epoch(channel, beats, clean=True))
 
-    first = with_inversion(cpm_beats(700, 1211), {300: 1, 660: 0, 903: 1, 1121: 0}, [(150, 330), (451, 560)])
+    first = with_inversion(cpm_beats(700, 1211), {300: 1, 660: 0, 903: 1, 1121: 0}, [(150, 330), (452, 561)])
     plain = cpm_beats(700, 1212)
     epochs += [Epoch(0, first, [501]), Epoch(1, plain, [500])]
-    assert not np.array_equal(model.run_channel(first, rev="a1").windows[3], model.run_channel(first).windows[3])
+    result = model.run_channel(first, rev="a1")
+    assert not np.array_equal(result.windows[3], model.run_channel(first).windows[3])
+    assert model.bit_errors(cpm_symbols(700, 1211), result.windows)[0] == 0
 
     second = with_inversion(cpm_beats(500, 1213), {0: 1, 400: 0, 701: 1}, [(0, 200), (351, 500)])
     epochs += [Epoch(0, cpm_beats(500, 1214)), Epoch(1, second, [401])]
+    assert model.bit_errors(cpm_symbols(500, 1213), model.run_channel(second, rev="a1").windows)[0] == 0
     return epochs
 
 

@@ -41,3 +41,30 @@ def test_with_inversion_places_packets():
     assert len(placed) == 22
     assert placed[0] == v.invert_packet(1) and placed[6] == v.invert_packet(0)
     assert placed[1].q == min(-beats[0].q, m.INPUT_MAX) and placed[7] == beats[5]
+
+
+def per_sample_result(beats):
+    """The epoch with each write applied from the next sample beat, by hand."""
+    samples = []
+    invert = 0
+    for beat in beats:
+        if beat.type:
+            invert = m.invert_write(beat)
+            continue
+        samples.append(beat._replace(q=-beat.q - 1) if invert else beat)
+    return m.run_channel(samples)
+
+
+def test_respin_writes_between_samples_are_seen():
+    inverted = [epoch for epoch in v.run_epochs("respin") if any(beat.type for beat in epoch.beats)]
+    assert [epoch.channel for epoch in inverted] == [0, 1]
+    for epoch in inverted:
+        beats = epoch.beats
+        between = [n for n in range(1, len(beats) - 1)
+                   if beats[n].type and beats[n - 1].sym and not beats[n + 1].type and not beats[n + 1].sym]
+        assert between
+        a1 = m.run_channel(beats, rev="a1")
+        by_sample = per_sample_result(beats)
+        changed = [w for w in a1.windows if not np.array_equal(a1.windows[w], by_sample.windows[w])]
+        slots = [sum(1 for beat in beats[:n] if not beat.type) // 2 for n in between]
+        assert all(any(64 * w <= slot < 64 * w + m.SPAN for w in changed) for slot in slots)
