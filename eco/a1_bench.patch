@@ -1,5 +1,5 @@
 diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
-index b02017b..d591ddc 100644
+index e4d4e83..64fede7 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
 @@ -16,7 +16,7 @@ module demod_tb;
@@ -11,7 +11,7 @@ index b02017b..d591ddc 100644
  
    localparam logic [3:0] REG_CTRL      = 4'h0;
    localparam logic [3:0] REG_CLIP      = 4'h1;
-@@ -356,6 +356,10 @@ module demod_tb;
+@@ -362,6 +362,10 @@ module demod_tb;
    // ---------------------------------------------------------------------------
    int shadow_ctrl [2];
    int shadow_clip [2];
@@ -22,7 +22,7 @@ index b02017b..d591ddc 100644
  
    realtime clip_time  [2][CLIP_HISTORY];
    int      clip_value [2][CLIP_HISTORY];
-@@ -389,6 +393,7 @@ module demod_tb;
+@@ -395,6 +399,7 @@ module demod_tb;
      for (int c = 0; c < 2; c++) begin
        shadow_ctrl[c] = 0;
        shadow_clip[c] = 31;
@@ -30,7 +30,7 @@ index b02017b..d591ddc 100644
        clip_record(c, 31);
        closed_formed[c] = 0;
        closed_framing[c] = 0;
-@@ -474,6 +479,7 @@ module demod_tb;
+@@ -480,6 +485,7 @@ module demod_tb;
      case (address)
        REG_CTRL: return 12'(shadow_ctrl[c]);
        REG_CLIP: return 12'(shadow_clip[c]);
@@ -38,7 +38,7 @@ index b02017b..d591ddc 100644
        default:  return 12'h000;
      endcase
    endfunction
-@@ -492,6 +498,8 @@ module demod_tb;
+@@ -498,6 +504,8 @@ module demod_tb;
              shadow_clip[c] = int'(b.q[4:0]);
              clip_record(c, shadow_clip[c]);
            end
@@ -47,7 +47,7 @@ index b02017b..d591ddc 100644
          default: ;
        endcase
      end else begin
-@@ -558,9 +566,18 @@ module demod_tb;
+@@ -564,9 +572,18 @@ module demod_tb;
        return;
      end
  
@@ -67,7 +67,7 @@ index b02017b..d591ddc 100644
        b.is_sample = 1'b1;
        b.idx = word[21];
        b.sym = word[20];
-@@ -882,6 +899,13 @@ module demod_tb;
+@@ -895,6 +912,13 @@ module demod_tb;
        win_excused[ep_gw[e] + w] = 1'b1;
      else
        win_delivered[ep_gw[e] + w] = 1'b1;
@@ -81,7 +81,7 @@ index b02017b..d591ddc 100644
      matched_epoch = e;
      matched_window = w;
    endtask
-@@ -1378,6 +1402,7 @@ module demod_tb;
+@@ -1424,6 +1448,7 @@ module demod_tb;
  
      expect_reg(c, REG_CTRL, shadow_ctrl[c], "CTRL");
      expect_reg(c, REG_CLIP, shadow_clip[c], "CLIP");
@@ -89,7 +89,7 @@ index b02017b..d591ddc 100644
      read_reg(c, REG_SYMBOLS, symbols);
      read_reg(c, REG_DISCARDED, discarded);
      if (discard_unknown[c]) begin
-@@ -1478,7 +1503,7 @@ module demod_tb;
+@@ -1524,7 +1549,7 @@ module demod_tb;
      script_beat[0][4] = packet(1'b0, REG_CLIP, 0);
      script_length[0] = 5;
  
@@ -98,7 +98,7 @@ index b02017b..d591ddc 100644
      b.ignored = 1'b1;
      script_beat[1][0] = b;
      b = packet(1'b1, REG_CLIP, 9);
-@@ -1489,13 +1514,14 @@ module demod_tb;
+@@ -1535,13 +1560,14 @@ module demod_tb;
      b.sym = 1'b1;
      b.ignored = 1'b1;
      script_beat[1][2] = b;
@@ -115,7 +115,7 @@ index b02017b..d591ddc 100644
    task automatic arm_dec_script(input realtime release_time);
      beat_t b;
      b = packet(1'b0, REG_CTRL, 0);
-@@ -1504,10 +1530,12 @@ module demod_tb;
+@@ -1550,10 +1576,12 @@ module demod_tb;
      script_length[0] = 1;
      b = '0;
      b.idle = 1'b1;
@@ -131,7 +131,7 @@ index b02017b..d591ddc 100644
      arm_script(release_time);
    endtask
  
-@@ -1686,7 +1714,7 @@ module demod_tb;
+@@ -1732,7 +1760,7 @@ module demod_tb;
      wait_window_beat(0, 20);
      post_write(0, REG_CLIP, 3);
      wait_window_beat(1, 20);
@@ -140,7 +140,7 @@ index b02017b..d591ddc 100644
      core_cycles(1500);
      wait_window_beat(0, 40);
      post_write(0, REG_CLIP, 6, 1'b1);
-@@ -1823,7 +1851,7 @@ module demod_tb;
+@@ -1869,7 +1897,7 @@ module demod_tb;
      first_discard = 0;
      overflow_epoch(0, -1, first_discard);
      overflow_epoch(0, 74, first_discard);
@@ -149,7 +149,7 @@ index b02017b..d591ddc 100644
      overflow_epoch(1, 5, first_discard);
  
      // The full rule counts every slot, so the first discarded slot does not
-@@ -2219,6 +2247,69 @@ module demod_tb;
+@@ -2284,6 +2312,69 @@ module demod_tb;
                        c, first_discard, stall_slot));
    endtask
  
@@ -211,7 +211,7 @@ index b02017b..d591ddc 100644
 +    play_part(1, PACE_FULL);
 +    quiet_point("with channel 1 inverted from its first sample");
 +    play_all(1, PACE_FULL);
-+    quiet_point("with channel 1 inverted from the middle of a symbol");
++    quiet_point("with channel 1 inverted from the symbol after a mid-symbol write");
 +    post_write(1, REG_INVERT, 0);
 +    expect_reg(1, REG_INVERT, 0, "INVERT");
 +  endtask
@@ -219,7 +219,7 @@ index b02017b..d591ddc 100644
    // Decoder stalled for 3.6 ms at 20 Msym/s on both channels, first by
    // llr_ready and then by rst_dec_n. The filler in the middle is discarded
    // whole, so that any window read after the stall from overwritten slots
-@@ -2350,6 +2441,8 @@ module demod_tb;
+@@ -2415,6 +2506,8 @@ module demod_tb;
        run_hazards();
      else if (test_name == "long_stall")
        run_long_stall();
