@@ -1390,7 +1390,7 @@ ends. After ``rst_core_n`` rises, channel 1 writes 1 at the first edge, which
 the dead time ignores, and a read at the 4th edge must return 0. After
 ``rst_dec_n`` rises, channel 1 writes 1 at the first edge, a read at the 11th
 edge must return 1, and a write of 0 at the 12th edge clears it before the
-channel's next sample. The results are in the run record of a1_bench_01.
+channel's next sample. The results are in the run record of a1_bench_02.
 
 8.7 Slew and wire-length limits
 -------------------------------

@@ -40,9 +40,12 @@ the spare chain that makes −L, 3 pins over the slew limit and 3 nets over
 the antenna ratio, all on ECO nets. A trial of the next commit's ECO
 (run eco_09, equivalence, antenna and timing only) met setup with +0.019 ns
 and left 3 slew pins (1.14 ns on the hit nets) and 2 antenna nets (the first
-segment of channel 0's inverter chains). Rev A1 applies an INVERT write from
-the channel's next sample, not from the next symbol as design review R13
-asks (Claystone-DMD Demodulator: Specification, section 10.1).
+segment of channel 0's inverter chains). The rev A1 RTL patch now applies an
+INVERT write from the channel's next symbol, as design review R13 asks
+(Claystone-DMD Demodulator: Specification, section 10.1), and the rev A1 bench
+passes on it with 12 of 12 runs and 27 of 30 mutants (run a1_bench_02). Runs
+eco_08, signoff_07 and eco_09 mapped the earlier patch, which applied a write
+from the next sample beat with one flop per channel.
 
 The following table gives each target of the hand-off sheet against the
 latest measured figure, with the run that produced it. Runs signoff_06,
