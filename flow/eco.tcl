@@ -515,16 +515,20 @@ foreach k {0 1} {
 # Change 2: spectral inversion
 # =============================================================================
 # Each channel's invert bit is a spare flop, written at address 2 and read
-# back in bit 0. Its reset (0), clock and scan chain are the spare's own.
+# back in bit 0, and a second spare flop holds the inversion of a symbol's
+# first sample for its second. Their reset (0), clock and scan chain are the
+# spares' own.
 #
 #   invert'     = (packet_valid & write & address == 2) ? data[0] : invert
+#   held'       = (sample_valid & ~sample_second) ? invert : held
 #   response[0] = D_old | (~hold & address == 2 & invert)
-#   filter_q    = sample_q ^ {10{invert}}, ahead of the matched filter
+#   filter_q    = sample_q ^ {10{sample_second ? held : invert}}
 #
+# Both muxes read sample_second through one inverter, since its register
+# has room for one more load only (run eco_11: 9 on channel 0).
 # The base reads 0 at address 2, so its response bit is 0 whenever the
 # register takes a read of that address. The hold net is high while the
-# response register keeps its value. The invert bit reaches the ten XORs
-# through a pair of inverters, for the fanout limit.
+# response register keeps its value.
 #
 # The flop and its write decode stand beside the sample register, and the
 # read-back beside the response register, up to 1.4 mm away: gates placed
@@ -543,6 +547,8 @@ foreach channel {0 1} {
     tap rx_type_$channel     $rx.u_rx.in_type            Q
     tap write_$channel       $rx.packet_write            Q
     tap data_$channel        $rx.packet_data\[0\]        Q
+    tap sample_valid_$channel  $rx.sample_valid          Q
+    tap sample_second_$channel $rx.sample_second         Q
     for {set bit 0} {$bit < 4} {incr bit} {
         tap address_${channel}_$bit $rx.packet_address\[$bit\] Q
     }
@@ -568,7 +574,11 @@ foreach channel {0 1} {
         invert_next_$c      mux2   [list S keep_invert_$c A0 data_$c A1 invert_$c] \
         invert_$c           flop   [list D invert_next_$c] \
         invert_n_$c         inv    [list A invert_$c] \
-        invert_copy_$c      inv    [list A invert_n_$c]
+        second_n_$c         inv    [list A sample_second_$c] \
+        keep_held_$c        nand2  [list A sample_valid_$c B second_n_$c] \
+        held_next_$c        mux2   [list S keep_held_$c A0 invert_$c A1 invert_held_$c] \
+        invert_held_$c      flop   [list D held_next_$c] \
+        invert_used_$c      mux2   [list S second_n_$c A0 invert_held_$c A1 invert_$c]
 
     lassign [center [register g_channel\[$c\].sample_q\[0\]]] from_x from_y
     lassign [center [register g_channel\[$c\].u_regs.response_data\[0\]]] to_x to_y
@@ -591,9 +601,62 @@ foreach channel {0 1} {
         not_read_invert_$c     nand2  [list A read_2_$c B $far_invert] \
         response_n_$c          inv    [list A response_$c] \
         response_next_$c       nand2  [list A not_read_invert_$c B response_n_$c]
+    # The sample registers of a channel can stand in two groups several
+    # hundred um apart (run eco_09: 770 um on channel 1), where one inverter
+    # for six XORs across both gave a 0.98 ns edge. The registers are split
+    # at the widest gap over 150 um, a group of more than six is halved, and
+    # each group gets an even chain from the inversion in use, one inverter
+    # for each 110 um, ending beside it.
+    set places {}
     for {set bit 0} {$bit < 10} {incr bit} {
-        set source [expr {$bit < 4 ? "invert_$c" : "invert_copy_$c"}]
-        lappend change_2 filter_q_${c}_$bit xor2 [list A sample_q_${c}_$bit B $source]
+        lappend places [list $bit {*}[center [register g_channel\[$c\].sample_q\[$bit\]]]]
+    }
+    set places [lsort -real -index 1 $places]
+    set widest 0.0
+    set cut 0
+    for {set index 1} {$index < 10} {incr index} {
+        set gap [expr {[lindex $places $index 1] - [lindex $places [expr {$index - 1}] 1]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    set groups [list $places]
+    if {$widest > 150.0} {
+        set groups [list [lrange $places 0 [expr {$cut - 1}]] [lrange $places $cut end]]
+    }
+    set halved {}
+    foreach group $groups {
+        if {[llength $group] > 6} {
+            set half [expr {[llength $group] / 2}]
+            lappend halved [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+        } else {
+            lappend halved $group
+        }
+    }
+    lassign [center [register g_channel\[$c\].sample_second]] second_x second_y
+    set number 0
+    foreach group $halved {
+        set group_x 0.0
+        set group_y 0.0
+        foreach place $group {
+            set group_x [expr {$group_x + [lindex $place 1] / [llength $group]}]
+            set group_y [expr {$group_y + [lindex $place 2] / [llength $group]}]
+        }
+        set count [expr {max(2, int(ceil(hypot($group_x - $second_x, $group_y - $second_y) / 110.0)) - 1)}]
+        if {$count % 2} { incr count }
+        set source invert_used_$c
+        for {set relay 1} {$relay <= $count} {incr relay} {
+            set link filter_relay_${c}_${number}_$relay
+            dict set chain_links $link [list $source $group_x $group_y [expr {$count - $relay + 1}]]
+            lappend change_2 $link inv [list A $source]
+            set source $link
+        }
+        foreach place $group {
+            set bit [lindex $place 0]
+            lappend change_2 filter_q_${c}_$bit xor2 [list A sample_q_${c}_$bit B $source]
+        }
+        incr number
     }
     retarget g_channel\[$c\].u_regs.response_data\[0\] D response_next_$c
     for {set bit 0} {$bit < 10} {incr bit} {
