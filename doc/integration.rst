@@ -212,8 +212,8 @@ masks below Metal1 are therefore reused, and the chip's TopMetal2 is not
 touched. Rev A1 makes the lower LLR limit −L instead of −(L+1), which the
 decoder must accept, and adds a spectral-inversion bit per channel at register
 address 0x2, written through the same packets as the other registers. A write
-applies from the channel's next sample, so the down-converter must send it
-between two symbols (Ports and Registers, section 4.1). The spare cells that
+applies from the channel's next symbol, and a write between the two samples of
+a symbol leaves that symbol as it was (Ports and Registers, section 4.1). The spare cells that
 carry these changes are placed in rev A0 and are described in the
 specification, section 10. The new register is as follows.
 

@@ -1285,15 +1285,16 @@ data pins of the spare flops are rewired. The changes are listed below.
    * - 1
      - Symmetric clip, lower limit −L instead of −(L+1), applied as the LLR
        FIFO stores each word, in clk_core
-     - About 70 gates and inverters, from the field beside the FIFO's
-       write register
+     - 94 gates and inverters in run eco_13, from the field beside the
+       FIFO's write register
    * - 2
      - Spectral inversion bit per channel at ``INVERT`` (address 0x2), which
        inverts the channel's Q bits ahead of the matched filters from the
        channel's next symbol after the write
-     - Per channel, 10 ``xor2``, three ``mux2`` and a few gates for the
-       address decode and the read-back, and two flops, from the field
-       beside each input register
+     - Per channel, 10 ``xor2``, three ``mux2``, the gates of the address
+       decode and the read-back, the inverter chains, and two flops, from
+       the field beside each input register (102 cells for both channels in
+       run eco_13)
 
 Each change is a patch to a copy of the RTL, the rev A1 netlist is proved
 equivalent to the patched RTL, and rev A1 is signed off against the same

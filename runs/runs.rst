@@ -470,6 +470,56 @@ own record, named after the run.
      - 0 router markers; 2 antenna nets and 3 slew pins
      - not read
      - 190,918 with fill, as in the base
+   * - eco_10
+     - 8358d1e with the ECO script in work, on post_04
+     - Rev A1 ECO trial, a hit gate for each mux, chain links spaced from their source; equivalence, antenna and timing only
+     - +0.019 at sign-off
+     - 0
+     - +0.069
+     - not reported (incremental)
+     - 0 router markers; 14 slew pins
+     - not read
+     - 190,918 with fill, as in the base
+   * - eco_11
+     - d51cd4c with the ECO script in work, on post_04
+     - Rev A1 ECO trial with the R13 patch; equivalence, antenna and timing only
+     - +0.019 at sign-off
+     - 0
+     - +0.039
+     - not reported (incremental)
+     - 0 router markers; 7 slew pins, 1 fanout pin
+     - not read
+     - 190,918 with fill, as in the base
+   * - eco_12
+     - b3ed8ee, on post_04
+     - Rev A1 ECO trial, match and tail carried to the hits through inverter chains; equivalence, antenna and timing only
+     - +0.019 at sign-off
+     - 0
+     - +0.069
+     - not reported (incremental)
+     - 0 router markers; none over a limit
+     - not read
+     - 190,918 with fill, as in the base
+   * - eco_13
+     - a3fd4b1, on post_04
+     - Rev A1 ECO with the R13 patch and grouped filter XORs; trial of equivalence, antenna and timing
+     - +0.019 at sign-off
+     - 0
+     - +0.041
+     - not reported (incremental)
+     - 0 router markers; none over a limit
+     - not read
+     - 190,918 with fill, as in the base
+   * - signoff_08
+     - a3fd4b1
+     - Whole sign-off of rev A1 (eco_13): SIGNOFF PASS, 30 passed
+     - +0.019
+     - 0
+     - +0.041
+     - 0
+     - routing, DRC, LVS and antennas clean
+     - 1.291
+     - 73,916 placed in the base
 
 2 Picture
 =========

@@ -23,11 +23,11 @@ demod-a1,core_area_um2,3.69953e+06
 demod-a1,die_area_um2,3.736e+06
 demod-a1,excepted_endpoints,2812
 demod-a1,exceptions,28
-demod-a1,hold_slack_ns,0.068771
+demod-a1,hold_slack_ns,0.040845
 demod-a1,max_delays_ns,39
 demod-a1,period_ns,7.142
-demod-a1,power_mw,151.302
-demod-a1,setup_slack_ns,-0.255742
-demod-a1,synth_cells,115431
+demod-a1,power_mw,151.317
+demod-a1,setup_slack_ns,0.018956
+demod-a1,synth_cells,114985
 demod-a1,timed_endpoints,41650
-demod-a1,wire_length_um,4.67966e+06
+demod-a1,wire_length_um,4.68251e+06

@@ -23,29 +23,28 @@ checkout of commit ac833fd gave SIGNOFF PASS (run signoff_06). Its build is
 the flow of that commit, whose stages up to the detailed route are those of
 commit 6dbc81e (run route_11), followed by the repair round after detailed
 routing (run post_02) and the second repair round (run post_04). Later
-commits change only rev A1's patch and ECO, documents, run records and the
-pending list, so make finds every rev A0 stage of that build current.
+commits change only rev A1's patches, model rule, vectors and ECO, documents,
+run records and the pending list, so make finds every rev A0 stage of that
+build current.
 
-Rev A1 is **not signed off**. Its RTL change, specification, model and bench
-are done, and its bench passes (12 runs, 27 of 30 mutants). Its ECO maps both
-changes onto 135 spare cells of the signed-off rev A0 database, routes to no
-marker, keeps every instance as in rev A0, passes the equivalence check
-against the patched RTL, and its GDS XORs clean against rev A0 below Metal1
-(run eco_08). The symmetric clip is applied as the LLR FIFO stores each word,
-by the merge's limit register, since on the FIFO's write register it missed
-setup by 6.45 ns (run eco_04). The whole sign-off of rev A1 on commit
-8bff5b2 (run signoff_07) passed 27 checks, DRC, LVS, the bench and the
-mutants among them, and failed setup by 0.256 ns on 24 endpoints through
-the spare chain that makes −L, 3 pins over the slew limit and 3 nets over
-the antenna ratio, all on ECO nets. A trial of the next commit's ECO
-(run eco_09, equivalence, antenna and timing only) met setup with +0.019 ns
-and left 3 slew pins (1.14 ns on the hit nets) and 2 antenna nets (the first
-segment of channel 0's inverter chains). The rev A1 RTL patch now applies an
-INVERT write from the channel's next symbol, as design review R13 asks
-(Claystone-DMD Demodulator: Specification, section 10.1), and the rev A1 bench
-passes on it with 12 of 12 runs and 27 of 30 mutants (run a1_bench_02). Runs
-eco_08, signoff_07 and eco_09 mapped the earlier patch, which applied a write
-from the next sample beat with one flop per channel.
+Rev A1 is **signed off**: `make signoff-a1 SIGNOFF_FLAGS=--record` on a
+checkout of commit a3fd4b1, with the final rev A0 database of run post_04 as
+its base, gave SIGNOFF PASS demod-a1 with 30 checks passed (run signoff_08).
+Its ECO (run eco_13) maps both changes onto 196 spare cells, routes to no
+marker, keeps every instance of rev A0 in place and reroutes 590 nets, and
+its GDS XORs clean against rev A0 below Metal1. Equivalence with the patched
+RTL holds for all 8,683 registers and 16 outputs, setup is met with
++0.019 ns and hold with +0.041 ns, and the worst slew on an ECO net is
+0.859 ns against 1.0 ns. The symmetric clip is applied as the LLR FIFO
+stores each word, by the merge's limit register, since on the FIFO's write
+register it missed setup by 6.45 ns (run eco_04). An INVERT write applies
+from the channel's next symbol, as design review R13 asks, with a second
+spare flop per channel that holds the inversion of a symbol's first sample
+for its second (Claystone-DMD Demodulator: Specification, section 10.1). The
+rev A1 bench passes on it with 12 of 12 runs and 27 of 30 mutants (runs
+a1_bench_02 and signoff_08). The slew and antenna misses of the earlier
+trials were long wires driven by the smallest spares, and are now carried by
+inverter chains one link every 110 µm (runs eco_10 to eco_13).
 
 The following table gives each target of the hand-off sheet against the
 latest measured figure, with the run that produced it. Runs signoff_06,
@@ -71,7 +70,7 @@ above.
 | Power | none given | 151.2 mW at the workload's activity | signoff_06 |
 | RTL line and branch coverage | 90% | 100% lines, 98.7% branches | signoff_06 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; mutant 7 shown unreachable (bench_02) | signoff_06, bench_02 |
-| Rev A1 | signed off, XOR clean below Metal1 | XOR clean, equivalence, bench, DRC and LVS pass; setup −0.256 ns on 24 endpoints, 3 slew pins and 3 antenna nets on ECO nets (trial eco_09: setup met, 3 slew pins, 2 antenna nets) | eco_08, signoff_07, eco_09 |
+| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 30 checks; XOR clean below Metal1, 196 spares, 0 cells added, moved or resized; setup +0.019 ns, hold +0.041 ns | eco_13, signoff_08 |
 
 The own checks on the final netlist and database are the scan shift through
 every chain, the four-state reset check, the FIFO reset check, the floorplan
