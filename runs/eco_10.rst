@@ -127,6 +127,18 @@ checks passed (rebuilt, levels, faults and record not applicable):
      - 0.24% / 0.19%, 151.3 mW
      - 0.24% / 0.19%, 151.3 mW
 
+The XOR of eco_13's GDS against rev A0 below Metal1 (``make a1-xor``) read:
+
+::
+
+    XOR of build/a1/6_final.gds against build/a0/6_final.gds, cell demod, below Metal1
+       1/0   Activ.drawing            yes   yes        0        0.000  clean
+       5/0   GatPoly.drawing          yes   yes        0        0.000  clean
+       6/0   Cont.drawing             yes   yes        0        0.000  clean
+      ...    (10 layers, every one clean)
+    GDS XOR PASS: 10 layers compared, none differs
+    spares_used: 196 spares in eco/a1_spares.txt
+
 The same make target wrote rev A1's hand-off views, and the XOR of a copy of
 the rev A1 GDS with one cell moved failed on 4 of 10 layers, as it must.
 
