@@ -73,10 +73,13 @@ Equivalence and the antenna check passed in all four. Each ECO routed to no
 marker in five passes (eco_13: 951, 258, 256, 4, 0), kept every one of the
 190,918 instances as in rev A0, and its GDS XORed clean below Metal1. In
 eco_13 the worst slew on an ECO net is 0.859 ns (``eco_negative_n_1_1``,
-limit 1.0 ns), read from the trial's slow-corner parasitics. Its worst hold
-is a removal check on the reset pin of an unused spare flop
-(``spare_374_sdfrbpq_1``, +0.041 ns), not an ECO net. Why it moved from
-+0.069 ns was not found.
+limit 1.0 ns), read from the trial's slow-corner parasitics. Its worst hold,
++0.041 ns at the fast corner, is a new ECO path: channel 0's
+``sample_valid`` through the held inversion's nand2 and mux into the D pin of
+the spare flop ``spare_502_sdfrbpq_1``. The launching register is clocked
+from the gated sample clock at 1.204 ns and the spare flop from the ungated
+clk_core tree at 1.525 ns, so 0.32 ns of skew takes most of the path's
+0.29 ns of delay.
 
 3 Sign-off
 ==========
