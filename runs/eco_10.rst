@@ -78,8 +78,9 @@ limit 1.0 ns), read from the trial's slow-corner parasitics. Its worst hold,
 ``sample_valid`` through the held inversion's nand2 and mux into the D pin of
 the spare flop ``spare_502_sdfrbpq_1``. The launching register is clocked
 from the gated sample clock at 1.204 ns and the spare flop from the ungated
-clk_core tree at 1.525 ns, so 0.32 ns of skew takes most of the path's
-0.29 ns of delay.
+clk_core tree at 1.525 ns. The capture edge is thus 0.32 ns later than the
+launch, against 0.29 ns of path delay, and the flop's negative hold time
+(−0.10 ns) with the clock uncertainty leaves +0.041 ns.
 
 3 Sign-off
 ==========
