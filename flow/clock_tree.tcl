@@ -765,32 +765,54 @@ set twin_count 0
 # can move them far in a crowded pin channel. They are legalised before
 # their arrival is measured.
 proc legalise_clock {} {
-    join_fences
+    clear_fences
     detailed_placement
     estimate_parasitics -placement
 }
 
-# Clock buffers and gates inside an exclusive region join its group.
-proc join_fences {} {
-    set fences {}
+# Clock buffers and gates are kept out of the exclusive ACS regions. Joined
+# to a region's group, 235 of them raised its fill from 0.65 to 0.72, and the
+# legalisation after the tree moved 853 of the loop's cells by more than 5 um
+# (up to 123 um). State 10's metric paths then lost 0.6 ns at global route
+# (run route_13), where the stock tree, whose buffers legalisation pushes out
+# of the region, moved none. A cell inside a region goes just past its
+# nearest edge, before it is legalised and its arrival measured.
+proc fence_boxes {} {
+    set boxes {}
     foreach region [$::block getRegions] {
         foreach box [$region getBoundaries] {
-            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$::block findGroup [$region getName]]]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set joined 0
+    return $boxes
+}
+
+proc clear_fences {} {
+    set clearance [dbu 2.0]
+    set cleared 0
     foreach inst [$::block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master ni $::tree_buffers && ![string match *lgcp* $master]} continue
+        set master [$inst getMaster]
+        if {[$master getName] ni $::tree_buffers && ![string match *lgcp* [$master getName]]} continue
         if {[$inst getGroup] ne "NULL"} continue
         lassign [$inst getLocation] x y
-        foreach fence $fences {
-            lassign $fence x0 y0 x1 y1 group
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                $group addInst $inst
-                incr joined
-            }
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        set cx [expr {$x + $width / 2}]
+        set cy [expr {$y + $height / 2}]
+        foreach box [fence_boxes] {
+            lassign $box x0 y0 x1 y1
+            if {$cx < $x0 || $cx >= $x1 || $cy < $y0 || $cy >= $y1} continue
+            set moves [list \
+                [list [expr {$cx - $x0}] [expr {$x0 - $width - $clearance}] $y] \
+                [list [expr {$x1 - $cx}] [expr {$x1 + $clearance}] $y] \
+                [list [expr {$cy - $y0}] $x [expr {$y0 - $height - $clearance}]] \
+                [list [expr {$y1 - $cy}] $x [expr {$y1 + $clearance}]]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance nx ny
+            $inst setLocation $nx $ny
+            $inst setPlacementStatus PLACED
+            incr cleared
+            break
         }
     }
-    puts "clock cells joined to fence groups: $joined"
+    puts "clock cells moved out of fences: $cleared"
 }

@@ -148,7 +148,7 @@ foreach net [$block getNets] {
     if {[regexp {^clock_(trunk|htree)_} [$net getName]]} { assign_ndr -ndr clock_trunk -net [$net getName] }
 }
 
-join_fences
+clear_fences
 detailed_placement
 
 # =============================================================================
@@ -171,6 +171,9 @@ clock_tree_synthesis \
     -apply_ndr                    none \
     -repair_clock_nets
 split_wide_nets
+
+# The local trees' buffers leave the ACS regions before any leaf is measured.
+legalise_clock
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_leaves "after the local trees"
@@ -266,9 +269,7 @@ retune_taps $memory_taps
 legalise_clock
 pad_taps $memory_taps $leaf_pad_delay
 
-# Tree buffers inside an ACS region join its group, or legalisation moves
-# them out of the exclusive region, away from their registers.
-join_fences
+clear_fences
 global_connect
 detailed_placement
 
