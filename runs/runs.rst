@@ -470,6 +470,16 @@ own record, named after the run.
      - 0 router markers; 2 antenna nets and 3 slew pins
      - not read
      - 190,918 with fill, as in the base
+   * - route_13
+     - b3857ed (own tree on the release placement)
+     - Own clk_core tree kept out of the ACS fence, tree and global route
+     - −0.131 after the tree; −0.527 at global route after repair
+     - −0.454 after the tree; −4.09 at global route
+     - +0.033 (fast) after the tree; +0.071 (fast) at global route
+     - 0
+     - not routed
+     - 1.272 after the tree
+     - 72,759 after the tree
 
 2 Picture
 =========
