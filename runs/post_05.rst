@@ -9,9 +9,12 @@ The global route of run route_13 (own tree kept out of the ACS fence,
 commit b3857ed) went on through ``make route``, the extraction and ``make
 post-route`` with ``CTS_TCL=flow/cts_own.tcl``, on four threads. The
 detailed route took 56 minutes and the extraction and repair round after
-it 62 minutes, 25 of them in two antenna rounds. The second repair round (``make
-repair-round``), finish and sign-off were not run, because they could not
-end within the time set for this run.
+it 62 minutes, 25 of them in two antenna rounds. The second repair round
+(``make repair-round``) was started and stopped after 20 minutes, in the
+third pass of its reroute, because it could not end within the time set for
+this run. It had listed no clock sink to move, buffered 37 memory inputs and
+sent 625 nets to the router (2,303 and 978 markers after two passes).
+Finish and sign-off were not run.
 
 2 Results
 =========

@@ -482,7 +482,7 @@ own record, named after the run.
      - 72,759 after the tree
    * - post_05
      - b3857ed, on route_13
-     - Detailed route of the own tree, extraction and the first repair round; second round, finish and sign-off not run
+     - Detailed route of the own tree, extraction and the first repair round; second round stopped in its reroute, finish and sign-off not run
      - −0.610 extracted after the detailed route; −0.514 after the round
      - −9.56; −4.47 after the round
      - −0.087 (fast) after the round
