@@ -520,6 +520,26 @@ own record, named after the run.
      - routing, DRC, LVS and antennas clean
      - 1.291
      - 73,916 placed in the base
+   * - route_13
+     - b3857ed (own tree on the release placement)
+     - Own clk_core tree kept out of the ACS fence, tree and global route
+     - −0.131 after the tree; −0.527 at global route after repair
+     - −0.454 after the tree; −4.09 at global route
+     - +0.033 (fast) after the tree; +0.071 (fast) at global route
+     - 0
+     - not routed
+     - 1.272 after the tree
+     - 72,759 after the tree
+   * - post_05
+     - b3857ed, on route_13
+     - Detailed route of the own tree, extraction and the first repair round; second round stopped in its reroute, finish and sign-off not run
+     - −0.610 extracted after the detailed route; −0.514 after the round
+     - −9.56; −4.47 after the round
+     - −0.087 (fast) after the round
+     - 0 at global route
+     - 5 router markers after the detailed route, 24 after the round; 0 antenna nets
+     - not read
+     - not read
 
 2 Picture
 =========
