@@ -83,12 +83,16 @@ This check is the project's own, and sign-off's clock checks pass.
 
 The clock tree is the stock one. The own clk_core tree (`make cts
 CTS_TCL=flow/cts_own.tcl`: a trunk from the west pin, an H-tree and gated
-H-trees) took the insertion delay from 3.88 to 2.51 ns and the register
-spread from 0.62 to 0.30 ns on the same placement, and met hold after each
-repair, but read setup 0.26 ns worse after global routing (run route_12), so
-it waits for a routed run. Its targets are in the specification, section 7.3,
-and the own floorplan-figures check holds the tree to them, so it fails on
-the stock tree.
+H-trees) takes the insertion delay from 3.88 to 2.54 ns and the register
+spread from 0.62 to 0.30 ns on the same placement. Its first routed run lost
+setup to tree cells that joined the ACS fence and displaced 853 of the
+loop's cells; kept out of the fence, it reads −0.527 ns after global-route
+repair against the stock tree's −0.369 ns (run route_13), and after the
+detailed route and the first repair round −0.514 ns with hold −0.087 ns
+and 24 router markers, against the stock tree's −0.217 ns (run post_05). It
+has not reached a final database. Its targets are in the specification,
+section 7.3, and the own floorplan-figures check holds the tree to them, so
+it fails on the stock tree.
 
 Two of the locked limits misstate the hand-off sheet: `cells` = 66,000 is
 twice the planned 33,000 instances, and the port budgets are locked for mode
