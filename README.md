@@ -46,9 +46,19 @@ a1_bench_02 and signoff_08). The slew and antenna misses of the earlier
 trials were long wires driven by the smallest spares, and are now carried by
 inverter chains one link every 110 µm (runs eco_10 to eco_13).
 
+Release 1.0 is not made. Each revision was signed off on a build whose
+stages ran at different commits with unchanged inputs, and `make signoff`
+from a clean checkout, which rebuilds both revisions from committed files,
+has not run to its end: a run on commit 814c409 was stopped in its detailed
+route. That run also showed that placement is not bit-exact between runs
+(2 of 68,566 instances mirrored differently from the build of record). The
+design is signed off only when such a run gives SIGNOFF PASS for both
+revisions and the own checks pass, and the own floorplan-figures check
+still fails on the stock tree.
+
 The following table gives each target of the hand-off sheet against the
 latest measured figure, with the run that produced it. Runs signoff_06,
-post_04, post_02 and route_11 ran on the release commit's flow, as stated
+post_04, post_02 and route_11 ran on the rev A0 sign-off commit's flow, as stated
 above.
 
 | Target | Required | Measured | Run |
