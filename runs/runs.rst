@@ -540,6 +540,16 @@ own record, named after the run.
      - 5 router markers after the detailed route, 24 after the round; 0 antenna nets
      - not read
      - not read
+   * - route_14
+     - 55d35f4 (not on main), on route_13's tree
+     - Own clk_core tree, global route with repair buffers joined to the ACS fence
+     - +0.028 at global route after repair
+     - 0 at global route
+     - +0.071 (fast) at global route
+     - 0
+     - not routed
+     - not read
+     - not read
 
 2 Picture
 =========

@@ -49,8 +49,8 @@ inverter chains one link every 110 µm (runs eco_10 to eco_13).
 Release 1.0 is not made. Each revision was signed off on a build whose
 stages ran at different commits with unchanged inputs, and `make signoff`
 from a clean checkout, which rebuilds both revisions from committed files,
-has not run to its end: a run on commit 814c409 was stopped in its detailed
-route. That run also showed that placement is not bit-exact between runs
+has not run to its end: a run on commit 814c409 completed the detailed
+route and was stopped in the repair round after it. That run also showed that placement is not bit-exact between runs
 (2 of 68,566 instances mirrored differently from the build of record). The
 design is signed off only when such a run gives SIGNOFF PASS for both
 revisions and the own checks pass, and the own floorplan-figures check
@@ -100,7 +100,12 @@ loop's cells; kept out of the fence, it reads −0.527 ns after global-route
 repair against the stock tree's −0.369 ns (run route_13), and after the
 detailed route and the first repair round −0.514 ns with hold −0.087 ns
 and 24 router markers, against the stock tree's −0.217 ns (run post_05). It
-has not reached a final database. Its targets are in the specification,
+has not reached a final database. Repair buffers on nets inside the fence
+joined no group and were legalised up to 160 µm outside it; with them joined
+to the fence before each legalisation of the global-route stage, the own
+tree meets setup there with +0.028 ns (run route_14, a route script kept off
+the main flow until a routed run, since the signed-off builds used that of
+commit ac833fd). Its targets are in the specification,
 section 7.3, and the own floorplan-figures check holds the tree to them, so
 it fails on the stock tree.
 
