@@ -50,7 +50,7 @@ Release 1.0 is not made. Each revision was signed off on a build whose
 stages ran at different commits with unchanged inputs, and `make signoff`
 from a clean checkout, which rebuilds both revisions from committed files,
 has not run to its end: a run on commit 814c409 completed the detailed
-route and was stopped in the repair round after it. That run also showed that placement is not bit-exact between runs
+route and the first repair round, and was stopped in the second. That run also showed that placement is not bit-exact between runs
 (2 of 68,566 instances mirrored differently from the build of record). The
 design is signed off only when such a run gives SIGNOFF PASS for both
 revisions and the own checks pass, and the own floorplan-figures check
