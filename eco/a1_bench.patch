@@ -1,5 +1,5 @@
 diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
-index e4d4e83..64fede7 100644
+index e4d4e83..a463305 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
 @@ -16,7 +16,7 @@ module demod_tb;
@@ -149,7 +149,7 @@ index e4d4e83..64fede7 100644
      overflow_epoch(1, 5, first_discard);
  
      // The full rule counts every slot, so the first discarded slot does not
-@@ -2284,6 +2312,69 @@ module demod_tb;
+@@ -2284,6 +2312,82 @@ module demod_tb;
                        c, first_discard, stall_slot));
    endtask
  
@@ -171,6 +171,8 @@ index e4d4e83..64fede7 100644
 +  // and 17 to 31 on channel 1, each written once the window before has left.
 +  // Then INVERT set and cleared by packets among one channel's samples, between
 +  // symbols and between the two samples of a symbol, while the other runs plain.
++  // Last, channel 0 loses a second sample and meets orphans while inverted, and
++  // writes INVERT ahead of an orphan and after a lone first sample.
 +  task automatic run_respin();
 +    enable(0);
 +    enable(1);
@@ -214,12 +216,23 @@ index e4d4e83..64fede7 100644
 +    quiet_point("with channel 1 inverted from the symbol after a mid-symbol write");
 +    post_write(1, REG_INVERT, 0);
 +    expect_reg(1, REG_INVERT, 0, "INVERT");
++
++    restart_channel(0);
++    restart_channel(1);
++    play_part(0, PACE_FULL);
++    play_part(1, PACE_NOMINAL);
++    quiet_point("with channel 0 inverted past a lost second sample");
++    play_all(0, PACE_FULL);
++    play_all(1, PACE_NOMINAL);
++    quiet_point("after the orphans and the writes beside framing faults");
++    post_write(0, REG_INVERT, 0);
++    expect_reg(0, REG_INVERT, 0, "INVERT");
 +  endtask
 +
    // Decoder stalled for 3.6 ms at 20 Msym/s on both channels, first by
    // llr_ready and then by rst_dec_n. The filler in the middle is discarded
    // whole, so that any window read after the stall from overwritten slots
-@@ -2415,6 +2506,8 @@ module demod_tb;
+@@ -2415,6 +2519,8 @@ module demod_tb;
        run_hazards();
      else if (test_name == "long_stall")
        run_long_stall();

@@ -43,17 +43,24 @@ def cpm_symbols(count, seed):
     return np.random.default_rng(seed).integers(0, 4, count)
 
 
-def cpm_beats(count, seed, first_slot=0, amplitude=model.AMPLITUDE, ebn0_db=9.0, edits=None, lead_orphan=False):
+def cpm_beats(count, seed, first_slot=0, amplitude=model.AMPLITUDE, ebn0_db=9.0, edits=None, lead_orphan=False,
+              packets=None, conjugated=()):
     """Input beats of count random symbols, with framing faults at chosen symbols.
 
     edits maps a symbol number to one of: 'lost_symbol' (both beats left out,
     so the next index repeats), 'lost_second' (second sample left out),
     'double_sym' (sym also set on the second sample), 'orphan' (an extra
-    second sample follows the symbol).
+    second sample follows the symbol). packets maps (symbol, sample) to an
+    INVERT value, written ahead of that sample of the symbol (0 first, 1
+    second), or after the first when the second is lost. The symbols in the
+    ranges of conjugated arrive with Q negated.
     """
     symbols = cpm_symbols(count, seed)
     samples = model.modulate(symbols, first_slot, amplitude=amplitude, ebn0_db=ebn0_db, seed=seed + 1)
+    for first, last in conjugated:
+        samples[first:last, :, 1] = np.minimum(-samples[first:last, :, 1], model.INPUT_MAX)
     edits = edits or {}
+    packets = packets or {}
     beats = []
     if lead_orphan:
         beats.append(model.Beat(0, int(samples[0, 1, 0]), int(samples[0, 1, 1]), 0, 0))
@@ -62,9 +69,13 @@ def cpm_beats(count, seed, first_slot=0, amplitude=model.AMPLITUDE, ebn0_db=9.0,
         first = model.Beat(0, int(pair[0, 0]), int(pair[0, 1]), 1, number % 2)
         second = model.Beat(0, int(pair[1, 0]), int(pair[1, 1]), 0, (number >> 1) % 2)
         kind = edits.get(j)
+        if (j, 0) in packets:
+            beats.append(invert_packet(packets[j, 0]))
         if kind == "lost_symbol":
             continue
         beats.append(first)
+        if (j, 1) in packets:
+            beats.append(invert_packet(packets[j, 1]))
         if kind == "lost_second":
             continue
         if kind == "double_sym":
@@ -187,6 +198,11 @@ def run_epochs(name):
 # the samples of symbol 350, at the full sample rate, while channel 0 runs plain.
 # A write between samples applies from the next symbol, so the down-converter's
 # conjugated stretches start and end there and decode without a bit error.
+# Then channel 0 sets INVERT between the samples of symbol 99, loses the second
+# sample of symbol 250 and gets an orphan after symbol 400 while inverted,
+# clears it between the samples of symbol 460, which an orphan follows, and
+# sets it after the lone first sample of symbol 520. Channel 1 runs plain
+# alongside.
 CLIP_LEVELS = ([level for level in range(1, 17)], [level for level in range(17, 32)])
 
 
@@ -210,7 +226,31 @@ def respin_epochs():
     second = with_inversion(cpm_beats(500, 1213), {0: 1, 400: 0, 701: 1}, [(0, 200), (351, 500)])
     epochs += [Epoch(0, cpm_beats(500, 1214)), Epoch(1, second, [401])]
     assert model.bit_errors(cpm_symbols(500, 1213), model.run_channel(second, rev="a1").windows)[0] == 0
+
+    faulted = cpm_beats(FAULTED_SYMBOLS, 1215, ebn0_db=12.0, edits=FAULTED_EDITS, packets=FAULTED_WRITES,
+                        conjugated=FAULTED_INVERTED)
+    plain = cpm_beats(FAULTED_SYMBOLS, 1216, ebn0_db=12.0)
+    epochs += [Epoch(0, faulted, [symbol_start(faulted, 300)]), Epoch(1, plain, [600])]
+    result = model.run_channel(faulted, rev="a1")
+    skipped = {w for w, llr in result.windows.items() if isinstance(llr, str)}
+    assert skipped == FAULTED_SKIPPED and result.framing_errors == len(FAULTED_EDITS)
+    assert model.bit_errors(cpm_symbols(FAULTED_SYMBOLS, 1215), result.windows)[0] == 0
     return epochs
+
+
+def symbol_start(beats, symbol):
+    """Position of the first sample of a symbol, counted by sym beats."""
+    starts = [n for n, beat in enumerate(beats) if not beat.type and beat.sym]
+    return starts[symbol]
+
+
+# Framing faults and writes of channel 0's last rev A1 epoch. The lost second
+# samples skip the windows whose span holds slot 250 or 520.
+FAULTED_SYMBOLS  = 760
+FAULTED_EDITS    = {250: "lost_second", 400: "orphan", 460: "orphan", 520: "lost_second"}
+FAULTED_WRITES   = {(99, 1): 1, (460, 1): 0, (520, 1): 1}
+FAULTED_INVERTED = [(100, 461), (521, FAULTED_SYMBOLS)]
+FAULTED_SKIPPED  = {3, 7, 8}
 
 
 RUNS = ["traffic", "backpressure", "overflow", "disable", "framing", "saturate",
