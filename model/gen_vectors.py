@@ -170,11 +170,12 @@ def run_epochs(name):
     if name == "saturate":
         return [Epoch(0, full_scale_beats(560, 601)), Epoch(1, full_scale_beats(560, 602))]
     if name in ("reset_core", "reset_dec"):
+        # Back-to-back pulses cut rounds 4 to 7 of reset_core and rounds 1
+        # and 2 of reset_dec, and the last round of each decodes after them
         seed = 700 if name == "reset_core" else 800
-        count = 260 if name == "reset_core" else 1200
-        rounds = 5 if name == "reset_core" else 1
+        counts = [260] * 9 if name == "reset_core" else [1200, 260, 260, 260]
         epochs = []
-        for r in range(rounds):
+        for r, count in enumerate(counts):
             epochs.append(Epoch(0, cpm_beats(count, seed + 10 * r, lead_orphan=True)))
             epochs.append(Epoch(1, cpm_beats(count, seed + 10 * r + 1, lead_orphan=True)))
         return epochs

@@ -1508,8 +1508,10 @@ module demod_tb;
     end
   endtask
 
-  // Dead-time script: the first three edges after rst_core_n rises must be ignored
-  task automatic arm_core_script(input realtime release_time);
+  // Dead-time script: the first three edges after rst_core_n rises must be ignored.
+  // When rst_dec_n rises with it, a read before the 11th edge may be dropped,
+  // so each channel's last beat, its read, moves to that edge.
+  task automatic arm_core_script(input realtime release_time, input bit dec_too = 1'b0);
     beat_t b;
     b = packet(1'b1, REG_CLIP, 7);
     b.ignored = 1'b1;
@@ -1537,6 +1539,15 @@ module demod_tb;
     script_beat[1][2] = b;
     script_beat[1][3] = packet(1'b0, REG_CLIP, 0);
     script_length[1] = 4;
+    if (dec_too)
+      for (int c = 0; c < 2; c++) begin
+        b = '0;
+        b.idle = 1'b1;
+        script_beat[c][DEC_READ_EDGE - 1] = script_beat[c][script_length[c] - 1];
+        for (int k = script_length[c] - 1; k < DEC_READ_EDGE - 1; k++)
+          script_beat[c][k] = b;
+        script_length[c] = DEC_READ_EDGE;
+      end
     arm_script(release_time);
   endtask
 
@@ -1566,6 +1577,16 @@ module demod_tb;
     end
   endtask
 
+  task automatic wait_trigger(input int trigger);
+    if (trigger == TRIGGER_STALL) begin
+      wait_window_beat(-1, 8);
+      ready_mode = READY_STALL;
+      @(stall_event);
+    end else begin
+      @(beat30_event);
+    end
+  endtask
+
   // Pulse one reset pin, triggered at beat 30 of a window or on a stalled beat.
   // A short pulse lies between two clk_dec edges and ends at least one clk_core
   // edge after the trigger, so that the dead-time script is armed in time. A
@@ -1578,14 +1599,7 @@ module demod_tb;
     real     phase;
     bit      placed;
 
-    if (trigger == TRIGGER_STALL) begin
-      wait_window_beat(-1, 8);
-      ready_mode = READY_STALL;
-      @(stall_event);
-    end else begin
-      @(beat30_event);
-    end
-
+    wait_trigger(trigger);
     placed = 1'b0;
     while (!placed) begin
       now = $realtime;
@@ -1649,6 +1663,129 @@ module demod_tb;
     else
       rst_dec_n = 1'b1;
     dec_hold_edges = test_mode ? 0 : core ? 2 : DEC_HOLD_EDGES + 1;
+    ready_mode = READY_ALWAYS;
+    llr_ready = 1'b1;
+    while (core_drain)
+      @(posedge clk_dec);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-to-back resets
+  // ---------------------------------------------------------------------------
+  function automatic real edge_distance(input realtime t, input realtime last_edge, input real period);
+    real phase;
+    phase = t - last_edge;
+    while (phase < 0.0)
+      phase += period;
+    while (phase >= period)
+      phase -= period;
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  // A pin edge is kept 0.4 ns away from every rising edge of both clocks, so
+  // that no run depends on the order of events within one time step
+  function automatic realtime clear_of_edges(input realtime t);
+    while (edge_distance(t, last_core_edge, core_period) < 0.4 || edge_distance(t, last_dec_edge, dec_period) < 0.4)
+      t += 0.5;
+    return t;
+  endfunction
+
+  // The count-th rising edge after time t
+  function automatic realtime edge_after(input realtime t, input realtime last_edge, input real period, input int count);
+    realtime next_edge;
+    next_edge = last_edge;
+    while (next_edge <= t)
+      next_edge += period;
+    return next_edge + (count - 1) * period;
+  endfunction
+
+  task automatic pins_low(input bit core, input bit dec);
+    reset_events++;
+    if (core) begin
+      rst_core_n = 1'b0;
+      core_reset_state();
+    end
+    if (dec) begin
+      rst_dec_n = 1'b0;
+      dec_reset_state();
+    end
+  endtask
+
+  task automatic pins_high(input bit core, input bit dec);
+    if (core)
+      rst_core_n = 1'b1;
+    if (dec)
+      rst_dec_n = 1'b1;
+    dec_hold_edges = dec ? DEC_HOLD_EDGES + 1 : 2;
+  endtask
+
+  // Writes at every clk_core edge between two core pulses. Those at the first
+  // three edges after the release are ignored, and the later ones are taken
+  // and then undone by the second pulse.
+  task automatic arm_gap_script(input realtime release_time, input int edges);
+    beat_t b;
+    for (int k = 0; k < edges; k++) begin
+      b = packet(1'b1, REG_CTRL, 1);
+      b.ignored = k < 3;
+      script_beat[0][k] = b;
+      b = k % 2 == 0 ? packet(1'b1, REG_INVERT, 1) : packet(1'b1, REG_CLIP, 3);
+      b.ignored = k < 3;
+      script_beat[1][k] = b;
+    end
+    script_length[0] = edges;
+    script_length[1] = edges;
+    arm_script(release_time);
+  endtask
+
+  // Two pulses in mid-traffic, the second falling 1 to 2 ns after the gap-th
+  // rising edge that follows the first release, counted on clk_core when rst_core_n
+  // takes part and on clk_dec otherwise. With both pins set they move together.
+  // The dead-time script follows the second release.
+  task automatic reset_twice(input bit core, input bit dec, input int gap, input real first_ns, input real second_ns,
+                             input int trigger);
+    realtime first_fall;
+    realtime first_rise;
+    realtime second_fall;
+    realtime second_rise;
+    bit      draining;
+    int      drained;
+
+    wait_trigger(trigger);
+    first_fall = clear_of_edges($realtime + 1.0);
+    first_rise = clear_of_edges(first_fall + first_ns);
+    if (core)
+      second_fall = clear_of_edges(edge_after(first_rise, last_core_edge, core_period, gap) + 1.0);
+    else
+      second_fall = clear_of_edges(edge_after(first_rise, last_dec_edge, dec_period, gap) + 1.0);
+    second_rise = clear_of_edges(second_fall + second_ns);
+    note($sformatf("pulses of %0.1f and %0.1f ns on %s, the second %0d %s edges after the first ends, %s",
+                   first_rise - first_fall, second_rise - second_fall,
+                   pick(core && dec, "both reset pins", pick(core, "rst_core_n", "rst_dec_n")), gap,
+                   pick(core, "clk_core", "clk_dec"), pick(trigger == TRIGGER_BEAT30, "at beat 30", "on a stalled beat")));
+
+    if (core)
+      arm_gap_script(first_rise, gap);
+    else
+      arm_dec_script(first_rise);
+    #(first_fall - $realtime);
+    pins_low(core, dec);
+    #(first_rise - $realtime);
+    pins_high(core, dec);
+
+    // No word can enter the LLR FIFO between the pulses, so a drain still
+    // running keeps the edge count of the first pulse.
+    #(second_fall - $realtime);
+    draining = core_drain;
+    drained = drain_edges;
+    pins_low(core, dec);
+    if (draining)
+      drain_edges = drained;
+    if (core)
+      arm_core_script(second_rise, dec);
+    else
+      arm_dec_script(second_rise);
+    #(second_rise - $realtime);
+    pins_high(core, dec);
     ready_mode = READY_ALWAYS;
     llr_ready = 1'b1;
     while (core_drain)
@@ -1971,28 +2108,46 @@ module demod_tb;
     quiet_point("at the end");
   endtask
 
-  // rst_core_n alone, then an access on the first edge after it ends
+  // Both channels start their next epochs after a core reset
+  task automatic start_round();
+    enable(0);
+    enable(1);
+    start_epoch(0);
+    start_epoch(1);
+    play_all(0, PACE_NOMINAL);
+    play_all(1, PACE_NOMINAL);
+  endtask
+
+  task automatic check_after_reset();
+    core_cycles(12);
+    wait_idle(100);
+    settle_reads();
+    check_counters(0);
+    check_counters(1);
+  endtask
+
+  // rst_core_n alone, then an access on the first edge after it ends. Rounds
+  // 4 to 7 pulse it twice, the second time 1, 3, 5 and 9 edges after the
+  // first release: before the synchronizer releases, in the dead time, once
+  // writes are taken, and during the FIFO's clear handshake.
   task automatic run_reset_core();
-    for (int r = 0; r < 5; r++) begin
-      enable(0);
-      enable(1);
-      start_epoch(0);
-      start_epoch(1);
-      play_all(0, PACE_NOMINAL);
-      play_all(1, PACE_NOMINAL);
-      if (r == 4)
+    for (int r = 0; r < 9; r++) begin
+      start_round();
+      if (r == 8)
         break;
-      reset_pulse(1'b1, r == 1 || r == 3, r == 0 || r == 3 ? TRIGGER_BEAT30 : TRIGGER_STALL);
-      core_cycles(12);
-      wait_idle(100);
-      settle_reads();
-      check_counters(0);
-      check_counters(1);
+      if (r < 4)
+        reset_pulse(1'b1, r == 1 || r == 3, r == 0 || r == 3 ? TRIGGER_BEAT30 : TRIGGER_STALL);
+      else
+        reset_twice(1'b1, 1'b0, r == 4 ? 1 : r == 5 ? 3 : r == 6 ? 5 : 9, r % 2 == 0 ? 40.0 : 5.0,
+                    r % 2 == 0 ? 5.0 : 60.0, r < 6 ? TRIGGER_BEAT30 : TRIGGER_STALL);
+      check_after_reset();
     end
     quiet_point("at the end");
   endtask
 
-  // rst_dec_n alone while the core runs on
+  // rst_dec_n alone while the core runs on, pulsed twice in the last two
+  // rounds, 2 and 6 clk_dec edges after the first release. Then both pins
+  // together, twice each time, 2 and 6 clk_core edges apart.
   task automatic run_reset_dec();
     enable(0);
     enable(1);
@@ -2001,13 +2156,29 @@ module demod_tb;
     start_epoch(1);
     play_all(0, PACE_NOMINAL);
     play_all(1, PACE_NOMINAL);
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 6; r++) begin
       int target;
-      target = windows_total + 4;
+      target = windows_total + (r < 4 ? 4 : 2);
       while (windows_total < target)
         core_cycles(1);
-      reset_pulse(1'b0, r == 1 || r == 3, r == 0 || r == 3 ? TRIGGER_BEAT30 : TRIGGER_STALL);
+      if (r < 4)
+        reset_pulse(1'b0, r == 1 || r == 3, r == 0 || r == 3 ? TRIGGER_BEAT30 : TRIGGER_STALL);
+      else
+        reset_twice(1'b0, 1'b1, r == 4 ? 2 : 6, r == 4 ? 5.0 : 40.0, r == 4 ? 40.0 : 5.0,
+                    r == 4 ? TRIGGER_STALL : TRIGGER_BEAT30);
       core_cycles(100);
+    end
+    quiet_point("after the decoder resets");
+
+    disable_channel(0);
+    disable_channel(1);
+    for (int r = 0; r < 3; r++) begin
+      start_round();
+      if (r == 2)
+        break;
+      reset_twice(1'b1, 1'b1, r == 0 ? 2 : 6, r == 0 ? 40.0 : 5.0, r == 0 ? 5.0 : 60.0,
+                  r == 0 ? TRIGGER_BEAT30 : TRIGGER_STALL);
+      check_after_reset();
     end
     quiet_point("at the end");
   endtask
