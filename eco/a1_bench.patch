@@ -1,5 +1,5 @@
 diff --git a/tb/demod_tb.sv b/tb/demod_tb.sv
-index e4d4e83..a463305 100644
+index 801afa6..8baa614 100644
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
 @@ -16,7 +16,7 @@ module demod_tb;
@@ -89,7 +89,7 @@ index e4d4e83..a463305 100644
      read_reg(c, REG_SYMBOLS, symbols);
      read_reg(c, REG_DISCARDED, discarded);
      if (discard_unknown[c]) begin
-@@ -1524,7 +1549,7 @@ module demod_tb;
+@@ -1526,7 +1551,7 @@ module demod_tb;
      script_beat[0][4] = packet(1'b0, REG_CLIP, 0);
      script_length[0] = 5;
  
@@ -98,14 +98,16 @@ index e4d4e83..a463305 100644
      b.ignored = 1'b1;
      script_beat[1][0] = b;
      b = packet(1'b1, REG_CLIP, 9);
-@@ -1535,13 +1560,14 @@ module demod_tb;
+@@ -1537,7 +1562,7 @@ module demod_tb;
      b.sym = 1'b1;
      b.ignored = 1'b1;
      script_beat[1][2] = b;
 -    script_beat[1][3] = packet(1'b0, REG_CLIP, 0);
 +    script_beat[1][3] = packet(1'b0, REG_INVERT, 0);
      script_length[1] = 4;
-     arm_script(release_time);
+     if (dec_too)
+       for (int c = 0; c < 2; c++) begin
+@@ -1552,7 +1577,8 @@ module demod_tb;
    endtask
  
    // After rst_dec_n the core runs on. A read at the first edge may be dropped,
@@ -115,7 +117,7 @@ index e4d4e83..a463305 100644
    task automatic arm_dec_script(input realtime release_time);
      beat_t b;
      b = packet(1'b0, REG_CTRL, 0);
-@@ -1550,10 +1576,12 @@ module demod_tb;
+@@ -1561,10 +1587,12 @@ module demod_tb;
      script_length[0] = 1;
      b = '0;
      b.idle = 1'b1;
@@ -131,7 +133,7 @@ index e4d4e83..a463305 100644
      arm_script(release_time);
    endtask
  
-@@ -1732,7 +1760,7 @@ module demod_tb;
+@@ -1869,7 +1897,7 @@ module demod_tb;
      wait_window_beat(0, 20);
      post_write(0, REG_CLIP, 3);
      wait_window_beat(1, 20);
@@ -140,7 +142,7 @@ index e4d4e83..a463305 100644
      core_cycles(1500);
      wait_window_beat(0, 40);
      post_write(0, REG_CLIP, 6, 1'b1);
-@@ -1869,7 +1897,7 @@ module demod_tb;
+@@ -2006,7 +2034,7 @@ module demod_tb;
      first_discard = 0;
      overflow_epoch(0, -1, first_discard);
      overflow_epoch(0, 74, first_discard);
@@ -149,7 +151,7 @@ index e4d4e83..a463305 100644
      overflow_epoch(1, 5, first_discard);
  
      // The full rule counts every slot, so the first discarded slot does not
-@@ -2284,6 +2312,82 @@ module demod_tb;
+@@ -2455,6 +2483,82 @@ module demod_tb;
                        c, first_discard, stall_slot));
    endtask
  
@@ -232,7 +234,7 @@ index e4d4e83..a463305 100644
    // Decoder stalled for 3.6 ms at 20 Msym/s on both channels, first by
    // llr_ready and then by rst_dec_n. The filler in the middle is discarded
    // whole, so that any window read after the stall from overwritten slots
-@@ -2415,6 +2519,8 @@ module demod_tb;
+@@ -2586,6 +2690,8 @@ module demod_tb;
        run_hazards();
      else if (test_name == "long_stall")
        run_long_stall();
