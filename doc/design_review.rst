@@ -140,7 +140,8 @@ to Claystone-DMD Demodulator: Specification unless another document is named.
        sample for its second, so that a write applies from the next symbol
        (section 10.1, and Ports and Registers, section 4.1).
      - Bench: clip write in mid-window. Rev A1 test=respin: ``INVERT``
-       written between symbols and between a symbol's samples, against the
+       written between symbols and between a symbol's samples, and in an
+       inverted epoch beside a lost second sample and orphans, against the
        model.
    * - R14
      - A matched-filter output of −128 negated in 8 bits stays −128, so the
@@ -181,8 +182,10 @@ to Claystone-DMD Demodulator: Specification unless another document is named.
        and on a stalled beat, short and long, with long pulses falling
        0.1 ns before an edge of the other clock): every ``llr_*`` output
        changes only at a clk_dec edge, the drain and dead times of section
-       6.4 hold, and the next window arrives whole. test=hazards resets the
-       core while a unit reads. The four-state reset check, with each reset
+       6.4 hold, and the next window arrives whole. Both runs also pulse
+       each pin alone, and reset_dec both pins together, a second time 1 to
+       9 edges after the first release. test=hazards resets the core while a
+       unit reads. The four-state reset check, with each reset
        alone in mid-traffic.
        The FIFO reset check, with pulses of either pin up to 0.6 ns before
        an edge of its clock, a corrupt word offered at the core reset edge,

@@ -1380,18 +1380,25 @@ following parts.
   edges, channel 1 sets ``INVERT`` ahead of its first sample, clears it
   between symbols and sets it between the samples of a symbol, while channel
   0 runs plain.
+* At the full rate, channel 0 sets ``INVERT`` between the samples of a
+  symbol, then loses the second sample of a symbol and receives an orphan
+  second sample while set. It clears ``INVERT`` between the samples of a
+  symbol that an orphan follows, and sets it after the lone first sample of
+  a symbol that loses its second. Channel 1 runs plain at the nominal rate
+  meanwhile.
 
 The windows are compared with the model, which applies the same per-symbol
-rule to the packets in the vectors. Both inverted epochs arrive conjugated
-over exactly the symbols that ``INVERT`` covers, so the model decodes them
+rule to the packets in the vectors. Every inverted epoch arrives conjugated
+over exactly the symbols that ``INVERT`` covers, so the model decodes it
 without a bit error, and a write between a symbol's samples that took effect
 from the next sample would change the windows that hold that symbol. The
 reset runs add an access to ``INVERT`` in the first cycle after each reset
-ends. After ``rst_core_n`` rises, channel 1 writes 1 at the first edge, which
+ends, and a write of 1 taken between two core reset pulses must read 0 after
+the second. After ``rst_core_n`` rises, channel 1 writes 1 at the first edge, which
 the dead time ignores, and a read at the 4th edge must return 0. After
 ``rst_dec_n`` rises, channel 1 writes 1 at the first edge, a read at the 11th
 edge must return 1, and a write of 0 at the 12th edge clears it before the
-channel's next sample. The results are in the run record of a1_bench_02.
+channel's next sample. The results are in the run record of a1_bench_03.
 
 8.7 Slew and wire-length limits
 -------------------------------

@@ -550,6 +550,16 @@ own record, named after the run.
      - not routed
      - not read
      - not read
+   * - a1_bench_03
+     - 3d14fc0
+     - Function checks of rev A0 and rev A1 (bench, coverage, mutants) with back-to-back resets and framing faults under ``INVERT``: all pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 2 Picture
 =========
