@@ -41,10 +41,12 @@ POST_IN     := $(BUILD)/5_2_detail_route.odb $(BUILD)/5_3_extracted_slow.spef $(
                flow/post_route.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
 REPAIR_IN   := $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef \
                flow/repair_round.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
-# Rev A0 is finished from the second repair round after detailed routing
-# (ROUTED = 5_route skips the second, 5_2_detail_route both). Rev A1 is
+CLOSING_IN  := $(BUILD)/5_4_repair.odb $(BUILD)/5_4_repair_slow.spef $(BUILD)/5_4_repair_fast.spef \
+               flow/closing_round.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+# Rev A0 is finished from the closing round that follows the two repair
+# rounds after detailed routing (ROUTED = 5_4_repair skips it). Rev A1 is
 # finished by the ECO on the rev A0 database, not routed itself.
-ROUTED      ?= 5_4_repair
+ROUTED      ?= 5_5_closing
 export ROUTED
 ifeq ($(REV),a1)
 FINISH_FROM := build/a0/6_final.odb
@@ -60,7 +62,7 @@ MODES       := func shift
 digest = mkdir -p $(LOGS) && { sha256sum $(1); echo "FB_UNITS=$(FB_UNITS)"; } | sha256sum > $@.new && \
          if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place picture cts route extract post-route repair-round finish route-picture views signoff signoff-a0 signoff-a1 count \
+.PHONY: all synth floorplan place picture cts route extract post-route repair-round closing-round finish route-picture views signoff signoff-a0 signoff-a1 count \
         model-test bench test ci check-targets check-spares check-constraints early clean FORCE \
         a1-sources a1-bench eco a1-xor a1-xor-negative a1-spares
 
@@ -78,6 +80,7 @@ route: $(BUILD)/5_2_detail_route.odb
 extract: $(BUILD)/5_3_extracted_slow.spef
 post-route: $(BUILD)/5_route.odb
 repair-round: $(BUILD)/5_4_repair.odb
+closing-round: $(BUILD)/5_5_closing.odb
 finish: $(BUILD)/6_final.gds
 route-picture: $(BUILD)/6_final.png
 
@@ -99,6 +102,8 @@ $(BUILD)/.post.digest: $(BUILD)/5_3_extracted_slow.spef FORCE
 	@$(call digest,$(POST_IN))
 $(BUILD)/.repair.digest: $(BUILD)/5_route.odb FORCE
 	@$(call digest,$(REPAIR_IN))
+$(BUILD)/.closing.digest: $(BUILD)/5_4_repair.odb FORCE
+	@$(call digest,$(CLOSING_IN))
 $(BUILD)/.finish.digest: $(FINISH_FROM) FORCE
 	@$(call digest,$(FINISH_IN))
 
@@ -147,6 +152,12 @@ $(BUILD)/5_4_repair.odb: $(BUILD)/.repair.digest
 	@cat $(BUILD)/reports/5_4_repair_summary.txt
 	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^clock sinks" $(LOGS)/5_4_repair.log | tail -6
 
+$(BUILD)/5_5_closing.odb: $(BUILD)/.closing.digest
+	$(OPENROAD) flow/closing_round.tcl > $(LOGS)/5_5_closing.log 2>&1 || { tail -20 $(LOGS)/5_5_closing.log; exit 1; }
+	@cat $(BUILD)/reports/5_5_closing_summary.txt
+	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^port registers" $(LOGS)/5_5_closing.log | tail -6
+	@grep -c VIOLATED $(BUILD)/reports/5_5_closing_electrical.rpt | sed 's/^/electrical violators: /' || true
+
 # The final database, DEF and netlist come with the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/.finish.digest
 	$(OPENROAD) $(FINISH_TCL) > $(LOGS)/6_finish.log 2>&1 \
@@ -182,16 +193,19 @@ $(BUILD)/views/demod_fast.lib: $(BUILD)/views/demod_typ.lib
 # =============================================================================
 # Both revisions, each with its sign-off run, views and own checks. The own
 # checks run on the final netlist and database even when a sign-off run
-# fails, and the target fails if any step did.
-signoff:
+# fails, and the target fails if any step did. Rev A1 needs only the final
+# rev A0 database, so its ECO and sign-off run beside rev A0's sign-off, each
+# sign-off with six jobs.
+SIGNOFF_JOBS ?= 8
+
+signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory signoff-a0 || status=1; \
-	$(MAKE) --no-print-directory signoff-a1 || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target SIGNOFF_JOBS=6 signoff-a0 signoff-a1 || status=1; \
 	exit $$status
 
 signoff-a0: finish
 	status=0; \
-	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)/demod-a0 -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/demod.toml --out $(SIGNOFF_OUT)/demod-a0 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory -k own-checks SCAN_NETLIST=$(BUILD)/6_final.v FIGURES_ODB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
@@ -199,7 +213,7 @@ signoff-a0: finish
 # Rev A1 is built by the ECO on the rev A0 database, so it follows rev A0.
 signoff-a1: eco
 	status=0; \
-	signoff run signoff/demod_a1.toml --out $(SIGNOFF_OUT)/demod-a1 -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/demod_a1.toml --out $(SIGNOFF_OUT)/demod-a1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views REV=a1 || status=1; \
 	$(MAKE) --no-print-directory a1-xor-negative || status=1; \
 	exit $$status

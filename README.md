@@ -152,14 +152,16 @@ and `signoff run --early` on the placed database. `make place` builds through
 placement alone, `make cts` and `make route` continue from it (global route
 and detailed route are separate stages, `make extract` writes the SPEF of
 the detailed route at both corners, `make post-route` repairs timing and
-antennas on it and routes again, and `make repair-round` repeats the repair
+antennas on it and routes again, `make repair-round` repeats the repair
 on that round's extraction, with the clock sinks and memory inputs over
-their limits, which `make finish` then reads; `ROUTED = 5_route` finishes
-from the first round and `ROUTED = 5_2_detail_route` from the detailed
-route instead), `make signoff`
-runs `make signoff-a0` (the whole flow to GDS, the whole sign-off of rev A0,
-its hand-off views and the own checks) and then `make signoff-a1` (the ECO,
-the sign-off of rev A1, its views and the XOR's negative test), and
+their limits, and `make closing-round` runs a last round on the second
+round's extraction, which `make finish` then reads; `ROUTED = 5_4_repair`
+finishes from the second round, `ROUTED = 5_route` from the first and
+`ROUTED = 5_2_detail_route` from the detailed route instead), `make signoff`
+runs the whole flow to GDS and then `make signoff-a0` (the whole sign-off
+of rev A0, its hand-off views and the own checks) and `make signoff-a1`
+(the ECO, the sign-off of rev A1, its views and the XOR's negative test)
+side by side, and
 `SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv`; `make views` writes the hand-off views
 (abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF,
 SDC by mode and GDS) to `build/a0/views/`, and `make own-checks` runs the
