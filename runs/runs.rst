@@ -560,6 +560,26 @@ own record, named after the run.
      - not run
      - not run
      - not run
+   * - route_15
+     - 21a69de (not on main), on route_14 and on post_04's tree
+     - Fence-joining route script through the detailed route and both repair rounds, own and stock tree side by side; stock tree finished, sign-off timing checks only
+     - stock: −0.000 after the second round, +0.083 at sign-off; own: −0.064 after the first round, second round stopped (DRT-0206)
+     - not read (own tree: hold TNS −2.14 at fast after the first round)
+     - stock: +0.041 (fast), +0.085 at sign-off; own: −0.069 (fast)
+     - 0 at global route
+     - 0 router markers; stock: slew 17 pins and port skew 0.553 ns fail at sign-off
+     - not read
+     - not read
+   * - release_01
+     - 814c409, clean checkout
+     - Whole flow and rev A0 sign-off from an empty build (stopped in DRC); six trials of the closing round on its second round
+     - −0.184 after the second round; −0.0129 at sign-off; closing trial 5: −0.048 extracted
+     - −0.044 at sign-off; trial 5: −0.129
+     - trial 5: +0.007 (fast)
+     - 0 at global route
+     - 0 router markers; slew 20 pins, setup and port skew 0.557 ns fail at sign-off
+     - not read
+     - not read
 
 2 Picture
 =========
