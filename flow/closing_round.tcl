@@ -244,6 +244,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # A driver that has no larger size (sg13g2_xnor2_1 at 1.05 ns in a trial)
 # gets a buffer beside it for all its loads, so that its new net is short.
+# The buffer joins the driver's fence, or legalisation puts it outside the
+# exclusive region with the long wire still on the driver (clean-checkout
+# run of commit 6974965: an sg13g2_o21ai_1 in the ACS fence kept 0.054 pF
+# behind such a buffer, and setup fell from +0.070 ns repaired to -0.357 ns
+# extracted).
 set buffered 0
 set drivers [dict create]
 foreach name [slew_pins] {
@@ -257,15 +262,27 @@ foreach name [slew_pins] {
         dict set drivers [$inst getName] [list $inst $net]
     }
 }
+set slew_buffers [dict create]
 dict for {name entry} $drivers {
     lassign $entry inst net
     lassign [$inst getLocation] x y
     incr buffered
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins -of_objects $net -filter "direction == input"] \
         -location [list [um $x] [um $y]] -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
+    set group [$inst getGroup]
+    foreach buffer [$block getInsts] {
+        set buffer_name [$buffer getName]
+        if {![string match slew_buffer_* $buffer_name] || [dict exists $slew_buffers $buffer_name]} continue
+        dict set slew_buffers $buffer_name $group
+        if {$group ne "NULL"} { $group addInst $buffer }
+    }
+}
+set joined 0
+dict for {name group} $slew_buffers {
+    if {$group ne "NULL"} { incr joined }
 }
 set_max_transition 1.0 [current_design]
-puts "slew: $sized drivers sized up, $buffered buffered"
+puts "slew: $sized drivers sized up, $buffered buffered, $joined buffers in a fence"
 
 # Setup is then repaired by sizing and pin swaps alone, for the same reason.
 # The resized cells' nets are routed again, which cost the ACS metric paths
@@ -322,6 +339,21 @@ while {[check_antennas -report_file $reports/5_5_antennas.rpt] && $antenna_round
 }
 puts "antenna rounds: $antenna_rounds"
 foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
+
+# A marker left at a memory's pin edge (a trial on the fence-joining build:
+# four Metal4 shorts of a clock net with VSS and the blockage at channel 0
+# bank 0) gets one more route with the blockage open.
+proc route_markers {} {
+    set file [open $::reports/5_5_route_drc.rpt]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
+if {[route_markers] > 0} {
+    puts "markers after the rounds: [route_markers], routing again with Metal4 open"
+    route_detail
+}
+puts "markers: [route_markers]"
 
 # =============================================================================
 # Fill
