@@ -81,7 +81,7 @@ so the chip needs no relation between them. In shift mode both pins run at
 
 The clock insertion delays of rev A0, taken as the mean clock arrival at the
 registers, from which the port budgets count, are given below (run
-signoff_06, extracted parasitics). The chip's clock tree must balance the
+release_02, extracted parasitics). The chip's clock tree must balance the
 block's registers against its own by these amounts.
 
 .. list-table::
@@ -95,11 +95,11 @@ block's registers against its own by these amounts.
    * - ``clk_core``
      - 3.239 ns
      - 2.090 ns
-     - 1.453 ns
+     - 1.452 ns
    * - ``clk_dec``
-     - 1.597 ns
-     - 1.021 ns
-     - 0.703 ns
+     - 1.591 ns
+     - 1.016 ns
+     - 0.700 ns
 
 3.2 Resets
 ----------
@@ -182,7 +182,7 @@ The same strap fed only at the block's north and south edges would drop
 0.9 mA on average and up to 3.5 mA over the hottest area, and its TopVia2
 array belongs to the chip's share. Sign-off measures the drop with the
 workload's activity against the block's 3%. On rev A0 it measured 0.24%
-(2.9 mV) on VSS and 0.19% on VDD at 151 mW (run signoff_06), so the block uses
+(2.9 mV) on VSS and 0.21% on VDD at 151 mW (run release_02), so the block uses
 less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 
 5 Scan
@@ -190,10 +190,10 @@ less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
 on a single clock, so the chip needs no lockup latch between them. Chains 0 to
-6 hold the clk_core flops and the spare flops, 1,224 each in run place_06, and
-chain 7 holds the 53 clk_dec flops. Shift mode sets ``scan_en`` = 1 and
-``test_mode`` = 1, with both clocks at 20 MHz, so the longest chain loads in
-about 61 µs. In functional mode both pins are held at 0. The SRAMs' BIST
+6 hold the clk_core flops and the spare flops, 1,326 or 1,327 each on the
+final database of run release_02, and chain 7 holds the 59 clk_dec flops.
+Shift mode sets ``scan_en`` = 1 and ``test_mode`` = 1, with both clocks at
+20 MHz, so the longest chain loads in about 66 µs. In functional mode both pins are held at 0. The SRAMs' BIST
 inputs are tied off inside the block.
 
 The scan ports are timed against the clock of their chain at the block's

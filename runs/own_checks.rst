@@ -162,6 +162,25 @@ gives their results.
      - Failed on skew (0.205 ns against 0.20) and on the SRAM lead of CH1's
        banks 0 to 2 (0.553 ns against 0.60). clk_core 2.342 ns mean, clock
        pin slew 0.126 ns; clk_dec 1.555 ns and 0.066 ns.
+   * - ``scan-shift``
+     - ``6_final.v`` of run release_02
+     - Passed. Chains 0 to 6 return the pattern after 1,326 or 1,327
+       shifts and chain 7 after 59 (``SCAN PASS 8 chains, 1583 shifts``).
+   * - ``reset-x``
+     - RTL at commit 559d1e0, in run release_02
+     - Passed (``RESET X PASS``), 258 LLR beats after each reset and no
+       unknown control sample.
+   * - ``fifo-reset``
+     - RTL at commit 559d1e0, in run release_02
+     - Passed on seeds 1 to 4, with 4,146 to 4,304 words, 29 to 33 corrupt
+       words offered at a reset edge, and no error.
+   * - ``floorplan-figures``
+     - ``6_final.odb`` of run release_02
+     - Failed 7 items on the stock tree: clk_core 3.785 ns mean insertion
+       and 0.661 ns skew, clock pin slew 0.187 ns, SRAM lead 0.671 to
+       0.839 ns; clk_dec 1.924 ns, 1.204 ns and 0.437 ns. Utilisation 57.8%
+       from 46.0% at the start; spares 6.32% of 73,750 instances, every row
+       point within 60 µm of each type.
 
 The clock figures of ``4_cts.odb`` below are at the slow corner with
 placement parasitics, so they are estimates until the routed database and its

@@ -580,12 +580,32 @@ own record, named after the run.
      - 0 router markers; slew 20 pins, setup and port skew 0.557 ns fail at sign-off
      - not read
      - not read
+   * - release_02
+     - 6974965, clean checkout; closing round and sign-off at 559d1e0
+     - Whole flow, both sign-offs, views and own checks from an empty build: SIGNOFF PASS for rev A0 and rev A1 (figures recorded)
+     - −0.423 after the second round; −0.038 after the closing round; +0.120 at sign-off
+     - −0.071 after the closing round; 0 at sign-off
+     - +0.077 at sign-off (fast)
+     - 0 at global route
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1.292
+     - 73,949 placed (fill left out)
+   * - route_16
+     - 5af01d0 (not on main), and the merge of 559d1e0
+     - Fence-joining route script in the whole flow from an empty build, stock tree, through the closing round; own tree through the first round
+     - −0.009 after the first round; −0.417 after the second; −0.003 after the closing round
+     - −0.003 after the closing round
+     - +0.024 (fast) after the closing round
+     - 0 at global route
+     - 8 router markers (a clock net shorted to VSS at channel 0 bank 0's pin edge); not finished
+     - not read
+     - not read
 
 2 Picture
 =========
 
-The picture of the latest placed run, ``place.png`` (route_11), shows the
-SRAMs in grey, the cells coloured by unit (gates take the unit of the
-nearest named register), the spare clusters in black and the pins in red.
-``route.png`` is the routed layout of rev A0 after the second repair round of
-run post_04, drawn from its GDS.
+The pictures come from the clean-checkout run release_02 (commit 559d1e0).
+``place.png`` shows its placement with the SRAMs in grey, the cells
+coloured by unit (gates take the unit of the nearest named register), the
+spare clusters in black and the pins in red. ``route.png`` is the routed
+layout of rev A0 after the closing round, drawn from its GDS.
