@@ -14,7 +14,11 @@ FB_UNITS    ?= 1
 DESIGN_JSON ?= design.json
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
-OPENROAD    := openroad -no_init -exit
+# Sets that OpenROAD keys by address may be walked in another order in each
+# run, so the tool runs with address-space randomisation off, and two builds
+# of one commit are compared by their stage digests (compare-digests).
+NO_ASLR     := $(shell setarch $$(uname -m) -R true 2>/dev/null && echo setarch $$(uname -m) -R)
+OPENROAD    := $(NO_ASLR) openroad -no_init -exit
 LOGS        := $(BUILD)/logs
 RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
@@ -59,10 +63,14 @@ FINISH_IN   := $(FINISH_FROM) $(FINISH_TCL) flow/gds.py $(CORNERS)
 KLAYOUT     := klayout -zz
 MODES       := func shift
 
+# Each stage also writes a digest of its outputs' content, which carries no
+# date, so that two builds of one commit can be compared stage by stage.
+outputs = scripts/stage_digest.sh $(BUILD)/reports/$(1).digest $(2)
+
 digest = mkdir -p $(LOGS) && { sha256sum $(1); echo "FB_UNITS=$(FB_UNITS)"; } | sha256sum > $@.new && \
          if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place picture cts route extract post-route repair-round closing-round finish route-picture views signoff signoff-a0 signoff-a1 count \
+.PHONY: all synth floorplan place picture cts route extract post-route repair-round closing-round finish route-picture views signoff signoff-a0 signoff-a1 count compare-digests \
         model-test bench test ci check-targets check-spares check-constraints early clean FORCE \
         a1-sources a1-bench eco a1-xor a1-xor-negative a1-spares
 
@@ -110,16 +118,19 @@ $(BUILD)/.finish.digest: $(FINISH_FROM) FORCE
 $(BUILD)/1_synth.v: $(BUILD)/.synth.digest
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@grep -E "^ +[0-9]+ .*cells$$" $(BUILD)/synth_stat.txt
+	@$(call outputs,1_synth,$@)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/.floorplan.digest
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
 	@cat $(BUILD)/floorplan_area.txt
 	ODB=$@ $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/2_spares.log 2>&1 || { tail -12 $(LOGS)/2_spares.log; exit 1; }
 	@tail -8 $(LOGS)/2_spares.log
+	@$(call outputs,2_floorplan,$@)
 
 $(BUILD)/3_place.odb: $(BUILD)/.place.digest
 	$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; exit 1; }
 	@cat $(BUILD)/reports/3_place_summary.txt
+	@$(call outputs,3_place,$(BUILD)/3_1_place_repaired.odb $@)
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	ODB=$< MAP=$(BUILD)/reports/3_place_map.txt $(OPENROAD) flow/picture.tcl > $(LOGS)/3_picture.log 2>&1
@@ -128,35 +139,42 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 $(BUILD)/4_cts.odb: $(BUILD)/.cts.digest
 	$(OPENROAD) $(CTS_TCL) > $(LOGS)/4_cts.log 2>&1 || { tail -20 $(LOGS)/4_cts.log; exit 1; }
 	@cat $(BUILD)/reports/4_cts_summary.txt
+	@$(call outputs,4_cts,$@)
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/.route.digest
 	$(OPENROAD) flow/route.tcl > $(LOGS)/5_1_route.log 2>&1 || { tail -20 $(LOGS)/5_1_route.log; exit 1; }
 	@cat $(BUILD)/reports/5_2_repaired_summary.txt
+	@$(call outputs,5_1_global_route,$@)
 
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/.detail.digest
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/5_2_detail_route.log 2>&1 || { tail -20 $(LOGS)/5_2_detail_route.log; exit 1; }
 	@grep "Number of violations" $(LOGS)/5_2_detail_route.log | tail -1
+	@$(call outputs,5_2_detail_route,$@)
 
 # One session writes the SPEF of both corners.
 $(BUILD)/5_3_extracted_slow.spef: $(BUILD)/.extract.digest
 	$(OPENROAD) flow/extract.tcl > $(LOGS)/5_3_extract.log 2>&1 || { tail -20 $(LOGS)/5_3_extract.log; exit 1; }
 	@cat $(BUILD)/reports/5_3_extracted_summary.txt
+	@$(call outputs,5_3_extracted,$@ $(BUILD)/5_3_extracted_fast.spef)
 
 $(BUILD)/5_route.odb: $(BUILD)/.post.digest
 	$(OPENROAD) flow/post_route.tcl > $(LOGS)/5_3_post_route.log 2>&1 || { tail -20 $(LOGS)/5_3_post_route.log; exit 1; }
 	@cat $(BUILD)/reports/5_route_summary.txt
 	@grep "Number of violations\|^antenna rounds\|^nets to reroute" $(LOGS)/5_3_post_route.log | tail -3
+	@$(call outputs,5_route,$@ $(BUILD)/5_route.def $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef)
 
 $(BUILD)/5_4_repair.odb: $(BUILD)/.repair.digest
 	$(OPENROAD) flow/repair_round.tcl > $(LOGS)/5_4_repair.log 2>&1 || { tail -20 $(LOGS)/5_4_repair.log; exit 1; }
 	@cat $(BUILD)/reports/5_4_repair_summary.txt
 	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^clock sinks" $(LOGS)/5_4_repair.log | tail -6
+	@$(call outputs,5_4_repair,$@ $(BUILD)/5_4_repair.def $(BUILD)/5_4_repair_slow.spef $(BUILD)/5_4_repair_fast.spef)
 
 $(BUILD)/5_5_closing.odb: $(BUILD)/.closing.digest
 	$(OPENROAD) flow/closing_round.tcl > $(LOGS)/5_5_closing.log 2>&1 || { tail -20 $(LOGS)/5_5_closing.log; exit 1; }
 	@cat $(BUILD)/reports/5_5_closing_summary.txt
 	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^port registers" $(LOGS)/5_5_closing.log | tail -6
 	@grep -c VIOLATED $(BUILD)/reports/5_5_closing_electrical.rpt | sed 's/^/electrical violators: /' || true
+	@$(call outputs,5_5_closing,$@ $(BUILD)/5_5_closing.def $(BUILD)/5_5_closing_slow.spef $(BUILD)/5_5_closing_fast.spef)
 
 # The final database, DEF and netlist come with the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/.finish.digest
@@ -165,6 +183,7 @@ $(BUILD)/6_final.gds: $(BUILD)/.finish.digest
 	$(KLAYOUT) -rd def_path=$(BUILD)/6_final.def -rd gds_path=$@ -rd top=demod -r flow/gds.py \
 	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
 	@tail -1 $(LOGS)/6_gds.log
+	@$(call outputs,6_final,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v)
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 	$(KLAYOUT) -rd gds_path=$< -rd png_path=$@ -r flow/layout_picture.py > $(LOGS)/6_picture.log 2>&1
@@ -217,6 +236,12 @@ signoff-a1: eco
 	$(MAKE) --no-print-directory views REV=a1 || status=1; \
 	$(MAKE) --no-print-directory a1-xor-negative || status=1; \
 	exit $$status
+
+# Two builds of one commit, stage by stage: OTHER names the other build/REV
+# folder (make compare-digests OTHER=../other/build/a0).
+compare-digests:
+	@test -n "$(OTHER)" || { echo "compare-digests: set OTHER to the other build's folder"; exit 1; }
+	scripts/compare_digests.sh $(BUILD) $(OTHER)
 
 # =============================================================================
 # Counts

@@ -365,5 +365,66 @@ pdngen
 # =============================================================================
 source flow/spares.tcl
 
+# =============================================================================
+# Reset synchronisers
+# =============================================================================
+# The raw reset pins are on the west edge, and the global placer left each
+# synchroniser beside them, far from the registers that it clears
+# (u_dec_reset 0.48 ns from the clk_dec mean, run release_02). The decoder
+# reset and the FIFO's core-reset synchroniser are set beside the LLR pins,
+# where the FIFO and every clk_dec register are placed, and held there
+# through global placement. The raw reset is carried to them under its
+# bound. An exclusive region of four cells made the global placer diverge
+# (GPL-0305).
+set reset_sync_names {u_dec_reset.u_release u_fifo.u_core_reset_sync}
+set reset_sync_lift  100.0
+
+set synchronisers {}
+foreach prefix $reset_sync_names {
+    set first {}
+    foreach inst [$block getInsts] {
+        if {[string match "$prefix.stage1*" [plain [$inst getName]]] && [sequential $inst]} {
+            lappend first $inst
+        }
+    }
+    if {[llength $first] != 1} { error "synchroniser $prefix: [llength $first] first stages" }
+    set second {}
+    foreach iterm [[lindex $first 0] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [sequential [$load getInst]]} { lappend second [$load getInst] }
+        }
+    }
+    if {[llength $second] != 1} { error "synchroniser $prefix: [llength $second] second stages" }
+    lappend synchronisers {*}$first {*}$second
+}
+
+set pin_x {}
+foreach port [get_ports llr_*] {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    lappend pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set sync_centre [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+set sync_y [expr {$y0 + round($reset_sync_lift / $row_height) * $row_height}]
+
+set sync_width 0.0
+foreach inst $synchronisers { set sync_width [expr {$sync_width + [um [[$inst getMaster] getWidth]]}] }
+set sync_row NULL
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([um [$box yMin]] - $sync_y) < 1e-3 && [um [$box xMin]] <= $sync_centre - $sync_width
+        && [um [$box xMax]] >= $sync_centre + $sync_width} { set sync_row $row }
+}
+if {$sync_row eq "NULL"} { error "no row at y $sync_y um for the reset synchronisers" }
+set sync_x [expr {$x0 + round(($sync_centre - $sync_width / 2 - $x0) / $site_width) * $site_width}]
+foreach inst $synchronisers {
+    $inst setOrient [$sync_row getOrient]
+    $inst setLocation [dbu $sync_x] [dbu $sync_y]
+    $inst setPlacementStatus FIRM
+    puts [format "reset synchroniser %s at (%.2f, %.2f) um" [plain [$inst getName]] $sync_x $sync_y]
+    set sync_x [expr {$sync_x + [um [[$inst getMaster] getWidth]]}]
+}
+
+
 global_connect
 write_db $build_dir/2_floorplan.odb

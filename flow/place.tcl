@@ -26,11 +26,11 @@ foreach adjustment $layer_adjust {
 }
 global_placement -density $place_density -routability_driven -timing_driven
 
-# The spares were fixed against the global placer. Legalisation may now move
-# them, since repair can resize a spare flop in place, and a fixed one then
-# overlapped its neighbour (DPL-0033). Spares inside an ACS region join its
-# group, or legalisation moves them out of the exclusive region and leaves it
-# without spares (run route_07).
+# The spares and reset synchronisers were fixed against the global placer.
+# Legalisation may now move them, since repair can resize a spare flop in
+# place, and a fixed one then overlapped its neighbour (DPL-0033). Spares
+# inside an ACS region join its group, or legalisation moves them out of the
+# exclusive region and leaves it without spares (run route_07).
 set fences {}
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
@@ -38,7 +38,7 @@ foreach region [$block getRegions] {
     }
 }
 foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
     $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
     foreach fence $fences {
