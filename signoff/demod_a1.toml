@@ -136,3 +136,15 @@ reason = "the chains are stitched after global placement and compared in functio
 workload = "test=workload"
 from_ns  = "nominal_start_ns"
 to_ns    = "nominal_end_ns"
+
+# =============================================================================
+# Gated clocks
+# =============================================================================
+# The top-level testbench sees the ports alone, and a clock gate that never
+# closes changes no output. This bench binds a probe to every clock gate cell
+# and holds a disabled channel's sample clock and an idle unit's datapath
+# clock stopped. It runs in the coverage and mutant checks, on the RTL only.
+[[extra_bench]]
+top      = "clock_gate_tb"
+files    = ["tests/clock_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
