@@ -600,6 +600,16 @@ own record, named after the run.
      - 8 router markers (a clock net shorted to VSS at channel 0 bank 0's pin edge); not finished
      - not read
      - not read
+   * - bench_03
+     - 220f0ec
+     - Function checks of rev A0 and rev A1 (bench, coverage, mutants) with the gated-clock bench: all pass, mutants 10, 90 and 93 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 2 Picture
 =========
