@@ -1186,6 +1186,13 @@ banks, 1,514 µm in run place_01, and the script stops when a gap is narrower
 than 200 µm. The floorplan script finds macros by query from instance names,
 and pins and regions from the placed macros.
 
+The reset synchronizer of clk_dec (``u_dec_reset``) and the FIFO's
+core-reset synchronizer (``u_fifo.u_core_reset_sync``) are placed by query
+beside the LLR pins, 100 µm above the core's south edge, and held there
+through global placement. Left to the placer, each sat beside the reset pins
+on the west edge, 2.3 mm from the registers that it clears. The raw reset
+runs to them under its 5.0 ns bound.
+
 9.3 Pins
 --------
 
