@@ -19,6 +19,9 @@ SIGNOFF_FLAGS ?=
 # of one commit are compared by their stage digests (compare-digests).
 NO_ASLR     := $(shell setarch $$(uname -m) -R true 2>/dev/null && echo setarch $$(uname -m) -R)
 OPENROAD    := $(NO_ASLR) openroad -no_init -exit
+ifeq ($(NO_ASLR),)
+$(warning setarch -R is refused on this host, so OpenROAD runs with address-space randomisation on)
+endif
 LOGS        := $(BUILD)/logs
 RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 

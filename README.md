@@ -128,11 +128,6 @@ The following weaknesses are known and open:
 - The fence-joining route script gains 0.25 to 0.38 ns of setup, and left a
   clock net shorted to VSS at a memory's pin edge (run route_16), so it is
   not in the flow.
-- The count of endpoints under timing exceptions moved from 2,812 to 2,800
-  between the builds of runs signoff_06 and release_02, and which endpoints
-  changed was not read.
-- `u_dec_reset.released` is clocked 0.477 ns from the clk_dec mean (limit
-  0.5 ns), with no tap in reach of the closing round.
 - Of 30 mutants 27 are caught by the testbench, one proved equivalent and
   one set aside, and of 20 control mutants 17, one proved equivalent. The
   gated-clock bench catches three more (run bench_03), but an extra bench
@@ -165,7 +160,9 @@ The following weaknesses are known and open:
 
 The project needs the `signoff` command, which is the project's sign-off, and
 Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout,
-Python 3 with NumPy and pytest, and the IHP SG13G2 kit in `$PDK_ROOT`. The
+Python 3 with NumPy and pytest, `setarch` from util-linux, and the IHP SG13G2
+kit in `$PDK_ROOT`. OpenROAD runs under `setarch -R`, with address-space
+randomisation off, where the host allows it. The
 design is one flat level, so no timing script across a hierarchy is needed.
 
 ## Building and testing
@@ -196,6 +193,11 @@ side by side, and
 SDC by mode and GDS) to `build/a0/views/`, and `make own-checks` runs the
 project's own scan-shift, reset, FIFO reset and floorplan checks. `make
 count` synthesises both unit counts. Results go to `build/`.
+
+Each stage writes a digest of its outputs to `build/a0/reports/STAGE.digest`:
+the DEF and routing guides of a database, a netlist as written, and a SPEF
+without its date line. `make compare-digests OTHER=path/to/build/a0` sets
+two builds side by side and names the first stage that differs.
 
 Rev A1 is rev A0 with the patches in `eco/` applied to a copy of `rtl/` and
 `tb/` (Claystone-DMD Demodulator: Specification, section 10). `make
