@@ -113,8 +113,11 @@ Specification, section 8.6).
 
 The following weaknesses are known and open:
 
-- The flow's extraction reads setup 0.08 to 0.17 ns worse than sign-off
-  (run release_02: −0.038 ns against +0.120 ns). The cause was not traced.
+- Sign-off reads the standard cells' Liberty of the flow platform
+  (revision 0.1.3), and the flow reads the kit's (revision 0.1.4), whose
+  larger pin capacitances make the flow read setup about 0.16 ns worse
+  (run corr_02). On the kit's current views the release_02 database misses
+  setup by 0.038 ns. Pointing sign-off at the kit's views was not tried.
 - The flow is not bit-exact between runs. Placement mirrored 2 of 68,566
   instances differently (run release_01), and two runs with equal global
   routes differed after the detailed route (runs release_01 and
