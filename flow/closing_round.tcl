@@ -91,6 +91,27 @@ remove_fillers
 set pins_before    [net_pins]
 set masters_before [inst_masters]
 close_memory_regions
+
+# The region that closes Metal4 over a memory leaves open the edge between
+# the row of global-route cells across its pin edge and the row inside it,
+# so a rerouted net ran on Metal5 just inside a bank's pin edge and dropped
+# to Metal4 over the bank's supply pins (run release_03: 12 shorts of one
+# net with VDD at channel 0 bank 0). Metal5 is closed in two rows of cells
+# inside each horizontal edge for this round's global route.
+set gcell_rows 2
+set gcell_grid [lrange [[$block getGCellGrid] getGridY] 0 1]
+if {[llength $gcell_grid] != 2} { error "no global-route cell grid in the database" }
+set gcell_size [um [expr {[lindex $gcell_grid 1] - [lindex $gcell_grid 0]}]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set band [expr {($gcell_rows + 0.5) * $gcell_size}]
+    foreach {y_low y_high} [list [um [$box yMin]] [expr {[um [$box yMin]] + $band}] \
+                                 [expr {[um [$box yMax]] - $band}] [um [$box yMax]]] {
+        set_global_routing_region_adjustment [list [um [$box xMin]] $y_low [um [$box xMax]] $y_high] \
+            -layer Metal5 -adjustment 1.0
+    }
+}
 route_with_open_memories global_route -start_incremental
 
 # =============================================================================
@@ -340,20 +361,11 @@ while {[check_antennas -report_file $reports/5_5_antennas.rpt] && $antenna_round
 puts "antenna rounds: $antenna_rounds"
 foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
 
-# A marker left at a memory's pin edge (a trial on the fence-joining build:
-# four Metal4 shorts of a clock net with VSS and the blockage at channel 0
-# bank 0) gets one more route with the blockage open.
-proc route_markers {} {
-    set file [open $::reports/5_5_route_drc.rpt]
-    set count [regexp -all -line {^violation type} [read $file]]
-    close $file
-    return $count
-}
-if {[route_markers] > 0} {
-    puts "markers after the rounds: [route_markers], routing again with Metal4 open"
-    route_detail
-}
-puts "markers: [route_markers]"
+# A further route with the blockage open made 4 markers into 8 (run
+# route_16) and 8 into 12 (run release_03), so none is made.
+set file [open $reports/5_5_route_drc.rpt]
+puts "markers: [regexp -all -line {^violation type} [read $file]]"
+close $file
 
 # =============================================================================
 # Fill
