@@ -81,7 +81,7 @@ so the chip needs no relation between them. In shift mode both pins run at
 
 The clock insertion delays of rev A0, taken as the mean clock arrival at the
 registers, from which the port budgets count, are given below (run
-release_02, extracted parasitics). The chip's clock tree must balance the
+release_04, extracted parasitics). The chip's clock tree must balance the
 block's registers against its own by these amounts.
 
 .. list-table::
@@ -93,13 +93,13 @@ block's registers against its own by these amounts.
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, −40 °C)
    * - ``clk_core``
-     - 3.239 ns
-     - 2.090 ns
-     - 1.452 ns
+     - 3.220 ns
+     - 2.077 ns
+     - 1.441 ns
    * - ``clk_dec``
-     - 1.591 ns
-     - 1.016 ns
-     - 0.700 ns
+     - 1.071 ns
+     - 0.696 ns
+     - 0.477 ns
 
 3.2 Resets
 ----------
@@ -181,8 +181,8 @@ The same strap fed only at the block's north and south edges would drop
 16 mV, which is why the feed pitch is bounded. Each feed point carries about
 0.9 mA on average and up to 3.5 mA over the hottest area, and its TopVia2
 array belongs to the chip's share. Sign-off measures the drop with the
-workload's activity against the block's 3%. On rev A0 it measured 0.24%
-(2.9 mV) on VSS and 0.21% on VDD at 151 mW (run release_02), so the block uses
+workload's activity against the block's 3%. On rev A0 it measured 0.27%
+(3.3 mV) on VSS and 0.20% on VDD at 149 mW (run release_04), so the block uses
 less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 
 5 Scan
@@ -191,7 +191,7 @@ less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
 on a single clock, so the chip needs no lockup latch between them. Chains 0 to
 6 hold the clk_core flops and the spare flops, 1,326 or 1,327 each on the
-final database of run release_02, and chain 7 holds the 59 clk_dec flops.
+final database of run release_04, and chain 7 holds the 59 clk_dec flops.
 Shift mode sets ``scan_en`` = 1 and ``test_mode`` = 1, with both clocks at
 20 MHz, so the longest chain loads in about 66 µs. In functional mode both pins are held at 0. The SRAMs' BIST
 inputs are tied off inside the block.

@@ -610,11 +610,31 @@ own record, named after the run.
      - not run
      - not run
      - not run
+   * - release_03
+     - 7e72548, two clean checkouts side by side (builds A and B)
+     - Whole flow from empty builds; every stage digest equal in A and B; closing round left 12 Metal4 shorts with VDD at channel 0 bank 0's pin edge, so both rev A0 sign-offs fail LVS and routing (B) or were stopped (A, out of memory)
+     - −0.508 extracted after detailed route; −0.108 after the second round; −0.067 after the closing round
+     - −0.067 after the closing round
+     - +0.003 (fast) after the closing round
+     - 0 at global route
+     - 12 router markers after the closing round
+     - 1.285
+     - 73,253 placed (fill left out)
+   * - release_04
+     - 1071e9a, builds A and B of release_03 moved on after the second round
+     - Closing round, finish, both sign-offs (build A), views and own checks: SIGNOFF PASS for rev A0 and rev A1 (figures recorded); closing round and final database equal in both builds
+     - −0.065 after the closing round; +0.138 at sign-off
+     - −0.065 after the closing round; 0 at sign-off
+     - +0.070 at sign-off (fast)
+     - 0 at global route
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1.285
+     - 73,402 placed (fill left out)
 
 2 Picture
 =========
 
-The pictures come from the clean-checkout run release_02 (commit 559d1e0).
+The pictures come from build A of run release_04 (commit 1071e9a).
 ``place.png`` shows its placement with the SRAMs in grey, the cells
 coloured by unit (gates take the unit of the nearest named register), the
 spare clusters in black and the pins in red. ``route.png`` is the routed

@@ -10,42 +10,45 @@ symbol to the LDPC decoder through an asynchronous FIFO. It is built in IHP
 SG13G2 at 140 MHz (`clk_core`) with the decoder side at 125 MHz (`clk_dec`),
 as one flat level with 10 SRAM macros and one forward-backward unit.
 
-![Routed layout of rev A0, run release_02](runs/route.png)
+![Routed layout of rev A0, run release_04](runs/route.png)
 
-The picture is the routed layout of rev A0 from the clean-checkout run
-release_02 (commit 559d1e0), drawn from its GDS. The die is 3,845.76 x
+The picture is the routed layout of rev A0 from run release_04 (build A),
+drawn from its GDS. The die is 3,845.76 x
 971.46 um, the outline fixed at RTL freeze.
 
 ## Status
 
-Release 1.0 is commit ee948bd. Both revisions give SIGNOFF PASS,
-and the design is **not signed off in full**, because the own
-floorplan-figures check still fails on the clock tree targets (below).
+Release 1.0 is commit ee948bd (run release_02). Release 1.0.1 is being
+made: the commit after 1071e9a on main holds the sign-off figures that run
+release_04 recorded, and changes no stage input. Its own `make signoff` from
+a clean checkout, which would make it the release, has not been run yet.
+Both revisions of run release_04 give SIGNOFF PASS, and the design is **not
+signed off in full**, because the own floorplan-figures check still fails
+on the clock tree targets (below).
 
-`make signoff` ran on a clean checkout with an empty build folder and home
-(run release_02). It built rev A0 from the RTL to GDS through the closing
-round, built rev A1 by its ECO on that database, and ran both sign-offs,
-the views and the own checks. The run began at commit 6974965, whose
-closing round missed setup, and went on at commit 559d1e0, which changes
-only that round's script, so make found every earlier stage current by its
-digest. Its first rev A0 sign-off passed every check but the record, whose
-count of endpoints under timing exceptions had moved from 2,812 to 2,800
-with the new netlist, and rev A1's first sign-off was stopped in its DRC.
-Both sign-offs then ran again on the same databases
-with `--record` (`make signoff-a1 SIGNOFF_FLAGS=--record` for rev A1) and
-gave SIGNOFF PASS, and ee948bd commits the figures that they wrote,
-with the list of spares that the ECO wrote. A clean checkout of
-ee948bd builds the same stages from the same inputs, and has not been
-run again from the start.
+Two clean checkouts of commit 7e72548 were built side by side with empty
+build folders and homes (run release_03), and every stage, from synthesis
+to the final database, DEF and netlist, gave the same digest in both. Their
+closing round left 12 Metal4 shorts at a memory's pin edge. Commit 1071e9a
+changes only the closing round's script, and both builds then went on at
+that commit, with make finding every earlier stage current by its digest
+(run release_04). Both gave the same closing round and final database
+again, and build A ran `make signoff SIGNOFF_FLAGS=--record`, whose
+figures are given below. The count of endpoints under timing exceptions is
+2,796 in build B of run release_03 and in build A of run release_04, as in
+the early run on the placed database, since it no longer follows the
+antenna diodes on the reset nets (run except_01).
 
-The own checks passed on the final rev A0 netlist and database of that run:
-the scan shift through all 8 chains (1,583 shifts), the four-state reset
-check, the FIFO reset check on four seeds, and the spare coverage (4,662
-spares, 6.32% of 73,750 instances, every row point within 60 um of each
-type). The floorplan-figures check fails 7 of its items, since the stock
-clock tree misses the specification's targets (section 7.3).
+The own checks passed on the final rev A0 netlist and database of run
+release_04: the scan shift through all 8 chains (1,583 shifts), the
+four-state reset check, the FIFO reset check on four seeds, and the spare
+coverage (4,662 spares, 6.36% of 73,253 instances, every row point within
+60 um of each type). The floorplan-figures check fails 5 of its items,
+since the stock clock tree misses the specification's targets (section
+7.3). With the reset synchronizer beside its domain, clk_dec now meets its
+spread and clock pin slew targets, and misses only its insertion delay.
 
-Rev A1 maps both changes onto 196 spare cells of rev A0, keeps every
+Rev A1 maps both changes onto 194 spare cells of rev A0, keeps every
 instance of rev A0 in place, and its GDS XORs clean against rev A0 on every
 layer below Metal1. The symmetric clip is applied as the LLR FIFO stores
 each word, by the merge's limit register, since on the FIFO's write
@@ -57,34 +60,35 @@ are carried by inverter chains, one link every 110 um (runs eco_10 to
 eco_13).
 
 The following table gives each target of the hand-off sheet against the
-figure measured in run release_02 on the final databases.
+figure measured in run release_04 on the final databases.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.120 ns, extracted parasitics | release_02 |
-| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.077 ns (fast) | release_02 |
-| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_02 |
-| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 131.6 ps worst; port registers within 0.317 ns (clk_core) and 0.477 ns (clk_dec) | release_02 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.556 ns against the SRAM pin's 0.595 ns at slow | release_02 |
-| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s (saturated workload) | bench run `test=workload`, release_02 |
-| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_02 |
-| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,949 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_02 |
-| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.32%; every row point within 60 um of each type on the final database | own check, release_02 |
-| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_02 |
-| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_02 |
-| Antennas | clean | clean | release_02 |
-| Static IR drop | 3% per rail | 0.24% (2.9 mV) on VSS, 0.21% on VDD, ideal supplies on the TopMetal1 pins | release_02 |
-| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_02 |
-| Power | none given | 151.2 mW at the workload's activity | release_02 |
-| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | release_02 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; 28 of 30, 19 of 20 with the gated-clock bench; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_02, bench_02, bench_03 |
-| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 30 checks; XOR clean below Metal1, 196 spares, 0 cells added, moved or resized; setup +0.120 ns, hold +0.035 ns (fast) | release_02 |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.138 ns, extracted parasitics | release_04 |
+| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.070 ns (fast) | release_04 |
+| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_04 |
+| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 95.2 ps worst; port registers within 0.334 ns (clk_core) and 0.011 ns (clk_dec) | release_04 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.502 ns against the SRAM pin's 0.595 ns at slow | release_04 |
+| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s (saturated workload) | bench run `test=workload`, release_04 |
+| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_04 |
+| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,402 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_04 |
+| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 60 um of each type on the final database | own check, release_04 |
+| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_04 |
+| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_04 |
+| Antennas | clean | clean | release_04 |
+| Static IR drop | 3% per rail | 0.27% (3.3 mV) on VSS, 0.20% on VDD, ideal supplies on the TopMetal1 pins | release_04 |
+| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_04 |
+| Power | none given | 149.3 mW at the workload's activity | release_04 |
+| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | release_04 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the gated-clock bench, 27 and 17 by the testbench alone; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_04, bench_02, bench_03 |
+| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 30 checks; XOR clean below Metal1, 194 spares, 0 cells added, moved or resized; setup +0.139 ns, hold +0.058 ns (fast) | release_04 |
 
 The floorplan-figures check holds both clock trees to the specification's
-targets (section 7.3). On the final database of run release_02 the stock
-tree gives clk_core 3.785 ns of insertion and 0.661 ns of spread, and
-clk_dec 1.924 ns and 1.204 ns, estimated from placement, so 7 of its items
-fail. This check is the project's own, and sign-off's clock checks pass.
+targets (section 7.3). On the final database of run release_04 the stock
+tree gives clk_core 3.790 ns of insertion and 0.643 ns of spread, and
+clk_dec 1.694 ns of insertion with 0.013 ns of spread, estimated from
+placement, so 5 of its items fail. This check is the project's own, and
+sign-off's clock checks pass.
 
 The clock tree is the stock one. The own clk_core tree (`make cts
 CTS_TCL=flow/cts_own.tcl`: a trunk from the west pin, an H-tree and gated
@@ -116,18 +120,29 @@ The following weaknesses are known and open:
 - Sign-off reads the standard cells' Liberty of the flow platform
   (revision 0.1.3), and the flow reads the kit's (revision 0.1.4), whose
   larger pin capacitances make the flow read setup about 0.16 ns worse
-  (run corr_02). On the kit's current views the release_02 database misses
-  setup by 0.038 ns. Pointing sign-off at the kit's views was not tried.
-- The flow is not bit-exact between runs. Placement mirrored 2 of 68,566
-  instances differently (run release_01), and two runs with equal global
-  routes differed after the detailed route (runs release_01 and
-  release_02), so each clean-checkout run is a draw of its own.
+  (run corr_02). On the kit's current views the flow reads the release_04
+  database at −0.065 ns (sign-off +0.138 ns), and the release_02 database
+  missed by 0.038 ns. Pointing sign-off at the kit's views was not tried.
+- Release 1.0.1 waits for its own clean `make signoff`: the figures of run
+  release_04 come from builds that went on from commit 7e72548 to 1071e9a
+  after the closing round was mended.
+- Two builds side by side repeated every stage on this machine (run
+  release_03), and a build without `setarch` repeated run release_02
+  through extraction. An earlier clean build of commit ee948bd, outside
+  these runs, read −0.369 ns at global route against −0.367 ns in run
+  release_02, and where it first differed was not found, since it is not on
+  this machine. Two sign-offs with their own checks take most of the
+  machine's 48 GB, and a third run beside them was stopped by the kernel.
 - The second repair round lost setup on both flows (−0.260 to −0.423 ns,
   and −0.009 to −0.417 ns), through repeaters that `repair_design` puts on
   unrouted nets. The closing round recovers it, and repeats the earlier
-  rounds' reroute, antenna and fill steps instead of sharing them. Its
-  extra route with the Metal4 blockage open made 4 markers into 8 on the
-  fence-joining build (run route_16).
+  rounds' reroute, antenna and fill steps instead of sharing them.
+- The Metal4 region that the global router closes over each memory leaves
+  open the cell edge just inside a pin edge, where a rerouted net can drop
+  to Metal4 over the supply pins (run release_03). Only the closing round
+  closes Metal5 in those rows. The earlier rounds keep the gap, since a
+  change there would rebuild them, and their detailed routes ended at 0
+  markers in runs release_02 to release_04.
 - The fence-joining route script gains 0.25 to 0.38 ns of setup, and left a
   clock net shorted to VSS at a memory's pin edge (run route_16), so it is
   not in the flow.
@@ -139,7 +154,11 @@ The following weaknesses are known and open:
   `request2_valid` changes only an SRAM's pins during a core reset. After a core
   reset the clip level of 5 hides some LLR errors (−14 read as −13 passed),
   and a half-symbol inversion under INVERT is not caught by the bit-error
-  assertion (run a1_bench_03).
+  assertion (run a1_bench_03). The gated-clock bench lets a disabled
+  channel's sample clock run to the 9th edge after the disabling packet,
+  which the RTL reaches, where the specification says about 8 cycles; its
+  idle rule for the datapath clock reads idleness at the ports, so a gate
+  that closes up to about 10 cycles late passes (run bench_03).
 - FB_UNITS = 2 was not run, and the pair bit at the down-converter
   interface is not yet agreed with that block.
 
