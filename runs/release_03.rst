@@ -13,7 +13,7 @@ exceptions to register pins (run except_01), places the reset synchronizers
 beside the LLR pins, writes a digest of every stage's outputs, and runs
 OpenROAD under ``setarch -R``.
 
-Both builds reached the GDS in 148 minutes. Their closing round left 12
+Both builds reached the GDS in about 130 minutes. Their closing round left 12
 Metal4 shorts of one net with VDD (section 3), so both sign-offs of rev A0
 would fail. Rev A0's sign-off in build A was stopped by the kernel's
 out-of-memory killer after its timing checks, with four sign-off runs and

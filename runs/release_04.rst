@@ -47,7 +47,17 @@ ended at 0 router markers. The flow's extraction then read setup
    SIGNOFF PASS demod-a1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The record check wrote 16 figures of each revision to ``runs/signoff.csv``
-and compared nothing, as ``--record`` does. The table gives the figures
+and compared nothing, as ``--record`` does. Once the figures were committed
+(commit 2dd14a0), rev A0's sign-off ran again in build A's checkout of that
+commit, on the same database and without ``--record``, and its record
+check compared them:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS demod-a0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Rev A1's sign-off was not run again. The table gives the figures
 against those of run release_02.
 
 .. list-table:: Recorded figures, rev A0

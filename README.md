@@ -34,7 +34,8 @@ changes only the closing round's script, and both builds then went on at
 that commit, with make finding every earlier stage current by its digest
 (run release_04). Both gave the same closing round and final database
 again, and build A ran `make signoff SIGNOFF_FLAGS=--record`, whose
-figures are given below. The count of endpoints under timing exceptions is
+figures are given below. With those figures committed, rev A0's sign-off
+ran once more on the same database and passed its record check as well. The count of endpoints under timing exceptions is
 2,796 in build B of run release_03 and in build A of run release_04, as in
 the early run on the placed database, since it no longer follows the
 antenna diodes on the reset nets (run except_01).
