@@ -19,9 +19,10 @@ drawn from its GDS. The die is 3,845.76 x
 ## Status
 
 Release 1.0 is commit ee948bd (run release_02). Release 1.0.1 is being
-made: the commit after 1071e9a on main holds the sign-off figures that run
-release_04 recorded, and changes no stage input. Its own `make signoff` from
-a clean checkout, which would make it the release, has not been run yet.
+made: commit 2dd14a0 holds the sign-off figures that run release_04
+recorded, and it and the commits after it change no stage input. A clean
+checkout's own `make signoff`, which would make the release, has not been
+run yet.
 Both revisions of run release_04 give SIGNOFF PASS, and the design is **not
 signed off in full**, because the own floorplan-figures check still fails
 on the clock tree targets (below).
