@@ -49,11 +49,14 @@ POST_IN     := $(BUILD)/5_2_detail_route.odb $(BUILD)/5_3_extracted_slow.spef $(
 REPAIR_IN   := $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef \
                flow/repair_round.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
 CLOSING_IN  := $(BUILD)/5_4_repair.odb $(BUILD)/5_4_repair_slow.spef $(BUILD)/5_4_repair_fast.spef \
-               flow/closing_round.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
-# Rev A0 is finished from the closing round that follows the two repair
-# rounds after detailed routing (ROUTED = 5_4_repair skips it). Rev A1 is
-# finished by the ECO on the rev A0 database, not routed itself.
-ROUTED      ?= 5_5_closing
+               flow/closing_round.tcl flow/round_procs.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+SETUP_ECO_IN := $(BUILD)/5_5_closing.odb $(BUILD)/5_5_closing_slow.spef $(BUILD)/5_5_closing_fast.spef \
+               flow/setup_eco.tcl flow/round_procs.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+# Rev A0 is finished from the setup ECO on the closing round that follows
+# the two repair rounds after detailed routing (ROUTED = 5_5_closing or
+# 5_4_repair skips the later ones). Rev A1 is finished by the ECO on the
+# rev A0 database, not routed itself.
+ROUTED      ?= 5_6_eco
 export ROUTED
 ifeq ($(REV),a1)
 FINISH_FROM := build/a0/6_final.odb
@@ -73,7 +76,7 @@ outputs = scripts/stage_digest.sh $(BUILD)/reports/$(1).digest $(2)
 digest = mkdir -p $(LOGS) && { sha256sum $(1); echo "FB_UNITS=$(FB_UNITS)"; } | sha256sum > $@.new && \
          if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth floorplan place picture cts route extract post-route repair-round closing-round finish route-picture views signoff signoff-a0 signoff-a1 count compare-digests \
+.PHONY: all synth floorplan place picture cts route extract post-route repair-round closing-round setup-eco finish route-picture views signoff signoff-a0 signoff-a1 count compare-digests \
         model-test bench test ci check-targets check-spares check-constraints early clean FORCE \
         a1-sources a1-bench eco a1-xor a1-xor-negative a1-spares
 
@@ -92,6 +95,7 @@ extract: $(BUILD)/5_3_extracted_slow.spef
 post-route: $(BUILD)/5_route.odb
 repair-round: $(BUILD)/5_4_repair.odb
 closing-round: $(BUILD)/5_5_closing.odb
+setup-eco: $(BUILD)/5_6_eco.odb
 finish: $(BUILD)/6_final.gds
 route-picture: $(BUILD)/6_final.png
 
@@ -115,6 +119,8 @@ $(BUILD)/.repair.digest: $(BUILD)/5_route.odb FORCE
 	@$(call digest,$(REPAIR_IN))
 $(BUILD)/.closing.digest: $(BUILD)/5_4_repair.odb FORCE
 	@$(call digest,$(CLOSING_IN))
+$(BUILD)/.setup_eco.digest: $(BUILD)/5_5_closing.odb FORCE
+	@$(call digest,$(SETUP_ECO_IN))
 $(BUILD)/.finish.digest: $(FINISH_FROM) FORCE
 	@$(call digest,$(FINISH_IN))
 
@@ -178,6 +184,13 @@ $(BUILD)/5_5_closing.odb: $(BUILD)/.closing.digest
 	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^port registers" $(LOGS)/5_5_closing.log | tail -6
 	@grep -c VIOLATED $(BUILD)/reports/5_5_closing_electrical.rpt | sed 's/^/electrical violators: /' || true
 	@$(call outputs,5_5_closing,$@ $(BUILD)/5_5_closing.def $(BUILD)/5_5_closing_slow.spef $(BUILD)/5_5_closing_fast.spef)
+
+$(BUILD)/5_6_eco.odb: $(BUILD)/.setup_eco.digest
+	$(OPENROAD) flow/setup_eco.tcl > $(LOGS)/5_6_eco.log 2>&1 || { tail -20 $(LOGS)/5_6_eco.log; exit 1; }
+	@cat $(BUILD)/reports/5_6_eco_summary.txt
+	@grep "^extracted before\|^cells added\|^nets to reroute\|^antenna rounds\|^markers" $(LOGS)/5_6_eco.log
+	@grep -c VIOLATED $(BUILD)/reports/5_6_eco_electrical.rpt | sed 's/^/electrical violators: /' || true
+	@$(call outputs,5_6_eco,$@ $(BUILD)/5_6_eco.def $(BUILD)/5_6_eco_slow.spef $(BUILD)/5_6_eco_fast.spef)
 
 # The final database, DEF and netlist come with the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/.finish.digest

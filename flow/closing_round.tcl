@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_stage $build_dir/5_4_repair.odb
 source flow/clock_report.tcl
 source flow/memories.tcl
+source flow/round_procs.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -20,46 +21,6 @@ foreach adjustment $layer_adjust {
 # round's new buffers and antenna diodes left.
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_4_repair_$corner.spef
-}
-
-proc um {value} { return [expr {$value / double($::dbu)}] }
-proc sta_name {inst} { return [string map {\\ ""} [$inst getName]] }
-
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-proc inst_masters {} {
-    set masters [dict create]
-    foreach inst [$::block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Unchanged cells stay locked while new and resized ones are legalised.
-proc legalise_changed {masters_before} {
-    set locked {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name]} continue
-        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
 proc driver_of {net} {
@@ -92,26 +53,7 @@ set pins_before    [net_pins]
 set masters_before [inst_masters]
 close_memory_regions
 
-# The region that closes Metal4 over a memory leaves open the edge between
-# the row of global-route cells across its pin edge and the row inside it,
-# so a rerouted net ran on Metal5 just inside a bank's pin edge and dropped
-# to Metal4 over the bank's supply pins (run release_03: 12 shorts of one
-# net with VDD at channel 0 bank 0). Metal5 is closed in two rows of cells
-# inside each horizontal edge for this round's global route.
-set gcell_rows 2
-set gcell_grid [lrange [[$block getGCellGrid] getGridY] 0 1]
-if {[llength $gcell_grid] != 2} { error "no global-route cell grid in the database" }
-set gcell_size [um [expr {[lindex $gcell_grid 1] - [lindex $gcell_grid 0]}]]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set band [expr {($gcell_rows + 0.5) * $gcell_size}]
-    foreach {y_low y_high} [list [um [$box yMin]] [expr {[um [$box yMin]] + $band}] \
-                                 [expr {[um [$box yMax]] - $band}] [um [$box yMax]]] {
-        set_global_routing_region_adjustment [list [um [$box xMin]] $y_low [um [$box xMax]] $y_high] \
-            -layer Metal5 -adjustment 1.0
-    }
-}
+close_memory_edge_rows
 route_with_open_memories global_route -start_incremental
 
 # =============================================================================
@@ -308,21 +250,15 @@ puts "slew: $sized drivers sized up, $buffered buffered, $joined buffers in a fe
 # Setup is then repaired by sizing and pin swaps alone, for the same reason.
 # The resized cells' nets are routed again, which cost the ACS metric paths
 # 0.12 ns in a first trial of this round (+0.013 ns repaired, -0.111 ns
-# extracted), hence the margin of 0.1 ns. The flow's extraction reads setup
-# about 0.14 to 0.17 ns worse than sign-off does (runs signoff_06 and the
-# clean-checkout run of commit 814c409).
+# extracted), hence the margin of 0.1 ns. In run release_04 the reroute
+# still cost 0.175 ns (+0.110 ns repaired, -0.065 ns extracted), so the
+# setup ECO (setup_eco.tcl) repairs again on this round's extraction.
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -repair_tns 100 -max_iterations 1000
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 legalise_changed $masters_before
 
-set rerouted 0
-dict for {name pins} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
+set rerouted [unroute_changed $pins_before]
 puts "nets to reroute: $rerouted"
 route_with_open_memories global_route -end_incremental \
     -congestion_report_file $reports/5_5_congestion.rpt
@@ -331,41 +267,9 @@ route_with_open_memories global_route -end_incremental \
 # Detailed route
 # =============================================================================
 # Metal4 stays closed over the memories while routing, as in both earlier
-# rounds.
-set passes 8
-proc route_detail {} {
-    detailed_route \
-        -output_drc      $::reports/5_5_route_drc.rpt \
-        -droute_end_iter $::passes \
-        -verbose         1
-}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set memory_blockages {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend memory_blockages \
-        [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-global_connect
-route_detail
-
-set antenna_rounds 0
-while {[check_antennas -report_file $reports/5_5_antennas.rpt] && $antenna_rounds < 3} {
-    incr antenna_rounds
-    puts "antenna round $antenna_rounds"
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    global_connect
-    route_detail
-}
-puts "antenna rounds: $antenna_rounds"
-foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
-
-# A further route with the blockage open made 4 markers into 8 (run
+# rounds. A further route with the blockage open made 4 markers into 8 (run
 # route_16) and 8 into 12 (run release_03), so none is made.
-set file [open $reports/5_5_route_drc.rpt]
-puts "markers: [regexp -all -line {^violation type} [read $file]]"
-close $file
+route_round 5_5 8
 
 # =============================================================================
 # Fill

@@ -6,7 +6,7 @@
 set -uo pipefail
 
 stages=(1_synth 2_floorplan 3_place 4_cts 5_1_global_route 5_2_detail_route 5_3_extracted
-        5_route 5_4_repair 5_5_closing 6_final)
+        5_route 5_4_repair 5_5_closing 5_6_eco 6_final)
 status=0
 first=
 printf '%-18s %-16s %-16s %s\n' stage "build A" "build B" verdict

@@ -26,6 +26,30 @@ sdc  = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc  = ["flow/constraints/shift.sdc"]
 
+# =============================================================================
+# Corners
+# =============================================================================
+# The standard cells are timed on the kit's own Liberty, which the flow
+# reads too. Without these entries sign-off reads the copy in the flow
+# platform, an older revision of the same corners whose input pins carry
+# less capacitance; on it the release_04 database read setup 0.20 ns better
+# than on the kit's views, where it missed by 0.065 ns (runs corr_02 and
+# setup_eco_01).
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

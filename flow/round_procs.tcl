@@ -1,0 +1,116 @@
+# -----------------------------------------------------------------------------
+# round_procs.tcl : procedures shared by the repair rounds on a routed design
+# -----------------------------------------------------------------------------
+# The caller sets ::block, ::dbu and ::reports.
+
+proc um {value} { return [expr {$value / double($::dbu)}] }
+proc sta_name {inst} { return [string map {\\ ""} [$inst getName]] }
+
+# Each signal net's pins with their masters and locations, so that a net
+# whose pins changed or moved is found and routed again.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc inst_masters {} {
+    set masters [dict create]
+    foreach inst [$::block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Unchanged cells stay locked while new and resized ones are legalised.
+proc legalise_changed {masters_before} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# Destroys the wire of every net whose pins changed or moved since
+# pins_before, and returns their number.
+proc unroute_changed {pins_before} {
+    set rerouted 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    return $rerouted
+}
+
+# The region that closes Metal4 over a memory leaves open the edge between
+# the row of global-route cells across its pin edge and the row inside it,
+# so a rerouted net ran on Metal5 just inside a bank's pin edge and dropped
+# to Metal4 over the bank's supply pins (run release_03: 12 shorts of one
+# net with VDD at channel 0 bank 0). Metal5 is closed in two rows of cells
+# inside each horizontal edge for a round's incremental global route.
+proc close_memory_edge_rows {} {
+    set gcell_rows 2
+    set gcell_grid [lrange [[$::block getGCellGrid] getGridY] 0 1]
+    if {[llength $gcell_grid] != 2} { error "no global-route cell grid in the database" }
+    set gcell_size [um [expr {[lindex $gcell_grid 1] - [lindex $gcell_grid 0]}]]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set band [expr {($gcell_rows + 0.5) * $gcell_size}]
+        foreach {y_low y_high} [list [um [$box yMin]] [expr {[um [$box yMin]] + $band}] \
+                                     [expr {[um [$box yMax]] - $band}] [um [$box yMax]]] {
+            set_global_routing_region_adjustment [list [um [$box xMin]] $y_low [um [$box xMax]] $y_high] \
+                -layer Metal5 -adjustment 1.0
+        }
+    }
+}
+
+# Detailed route with Metal4 closed over the memories, as in every round,
+# then antenna repair, up to three rounds. The markers of the last route
+# are counted from stem's report.
+proc route_round {stem passes} {
+    set metal4 [[ord::get_db_tech] findLayer Metal4]
+    set memory_blockages {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend memory_blockages \
+            [odb::dbObstruction_create $::block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set drc $::reports/${stem}_route_drc.rpt
+    global_connect
+    detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1
+
+    set antenna_rounds 0
+    while {[check_antennas -report_file $::reports/${stem}_antennas.rpt] && $antenna_rounds < 3} {
+        incr antenna_rounds
+        puts "antenna round $antenna_rounds"
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+        global_connect
+        detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1
+    }
+    puts "antenna rounds: $antenna_rounds"
+    foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
+
+    set file [open $drc]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+    puts "markers: $markers"
+    return $markers
+}
