@@ -81,7 +81,7 @@ so the chip needs no relation between them. In shift mode both pins run at
 
 The clock insertion delays of rev A0, taken as the mean clock arrival at the
 registers, from which the port budgets count, are given below (run
-release_04, extracted parasitics). The chip's clock tree must balance the
+release_07, extracted parasitics). The chip's clock tree must balance the
 block's registers against its own by these amounts.
 
 .. list-table::
@@ -97,9 +97,9 @@ block's registers against its own by these amounts.
      - 2.077 ns
      - 1.441 ns
    * - ``clk_dec``
-     - 1.071 ns
-     - 0.696 ns
-     - 0.477 ns
+     - 1.068 ns
+     - 0.693 ns
+     - 0.475 ns
 
 3.2 Resets
 ----------
@@ -182,7 +182,7 @@ The same strap fed only at the block's north and south edges would drop
 0.9 mA on average and up to 3.5 mA over the hottest area, and its TopVia2
 array belongs to the chip's share. Sign-off measures the drop with the
 workload's activity against the block's 3%. On rev A0 it measured 0.27%
-(3.3 mV) on VSS and 0.20% on VDD at 149 mW (run release_04), so the block uses
+(3.3 mV) on VSS and 0.20% on VDD at 151 mW (run release_07), so the block uses
 less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 
 5 Scan

@@ -630,11 +630,51 @@ own record, named after the run.
      - 0 router markers; DRC and LVS clean; 0 antenna nets
      - 1.285
      - 73,402 placed (fill left out)
+   * - setup_eco_01
+     - e7b1907, from build A of release_04
+     - Closing round again, setup ECO and rev A1 ECO; sign-off's timing group only: rev A0 PASS on the kit's views (was FAIL, −0.065)
+     - −0.065 after the closing round; +0.055 after the ECO and at sign-off
+     - 0 at sign-off
+     - +0.026 at sign-off (fast)
+     - 0 at global route
+     - 0 router markers after the ECO
+     - not read
+     - not read
+   * - release_05
+     - 0fbb007, two clean checkouts side by side
+     - Whole flow from empty builds; every stage digest equal in both; clock tree stage differs from release_03 in one flop; the sign-offs were cut off when the build folders were lost
+     - +0.046 after the closing round
+     - not read
+     - −0.011 (fast) after the closing round
+     - 0 at global route
+     - 0 router markers after the closing round
+     - not read
+     - not read
+   * - release_06
+     - e7b1907, two clean checkouts side by side
+     - Whole flow, both sign-offs (build A), views and own checks: SIGNOFF PASS for rev A0 and rev A1 (figures recorded); stage digests differ from the clock tree stage on (one flop mirrored)
+     - A: −0.065 after the closing round, +0.055 at sign-off; B: +0.046 and +0.076
+     - 0 at sign-off
+     - A: +0.026 at sign-off (fast); B: +0.011
+     - 0 at global route
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1.285
+     - 73,402 placed (fill left out)
+   * - release_07
+     - dad590a, two clean checkouts side by side (release 1.0.1)
+     - Whole flow, both sign-offs (build A), views and own checks: SIGNOFF PASS for rev A0 and rev A1 with the record check passing; every stage digest equal in both builds
+     - +0.076 at sign-off
+     - 0 at sign-off
+     - +0.011 at sign-off (fast)
+     - 0 at global route
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1.286
+     - 73,433 placed (fill left out)
 
 2 Picture
 =========
 
-The pictures come from build A of run release_04 (commit 1071e9a).
+The pictures come from build A of run release_07 (commit dad590a).
 ``place.png`` shows its placement with the SRAMs in grey, the cells
 coloured by unit (gates take the unit of the nearest named register), the
 spare clusters in black and the pins in red. ``route.png`` is the routed

@@ -10,83 +10,73 @@ symbol to the LDPC decoder through an asynchronous FIFO. It is built in IHP
 SG13G2 at 140 MHz (`clk_core`) with the decoder side at 125 MHz (`clk_dec`),
 as one flat level with 10 SRAM macros and one forward-backward unit.
 
-![Routed layout of rev A0, run release_04](runs/route.png)
+![Routed layout of rev A0, run release_07](runs/route.png)
 
-The picture is the routed layout of rev A0 from run release_04 (build A),
+The picture is the routed layout of rev A0 from run release_07 (build A),
 drawn from its GDS. The die is 3,845.76 x
 971.46 um, the outline fixed at RTL freeze.
 
 ## Status
 
-Release 1.0 is commit ee948bd (run release_02). Release 1.0.1 is being
-made: commit 2dd14a0 holds the sign-off figures that run release_04
-recorded, and it and the commits after it change no stage input. A clean
-checkout's own `make signoff`, which would make the release, has not been
-run yet.
-Both revisions of run release_04 give SIGNOFF PASS, and the design is **not
-signed off in full**, because the own floorplan-figures check still fails
-on the clock tree targets (below).
+Release 1.0.1 is commit dad590a (run release_07). A clean checkout of it,
+with an empty build folder and home and one uninterrupted `make signoff`,
+gave SIGNOFF PASS for rev A0 (30 checks) and rev A1 (31 checks), with the
+record check passing against the figures that run release_06 recorded in
+a first clean build of the same stage inputs. A second clean checkout built
+beside it gave the same digest at every stage. The design is **not signed
+off in full**, because the own floorplan-figures check still fails on the
+clock tree targets (below).
 
-Two clean checkouts of commit 7e72548 were built side by side with empty
-build folders and homes (run release_03), and every stage, from synthesis
-to the final database, DEF and netlist, gave the same digest in both. Their
-closing round left 12 Metal4 shorts at a memory's pin edge. Commit 1071e9a
-changes only the closing round's script, and both builds then went on at
-that commit, with make finding every earlier stage current by its digest
-(run release_04). Both gave the same closing round and final database
-again, and build A ran `make signoff SIGNOFF_FLAGS=--record`, whose
-figures are given below. With those figures committed, rev A0's sign-off
-ran once more on the same database and passed its record check as well. The count of endpoints under timing exceptions is
-2,796 in build B of run release_03 and in build A of run release_04, as in
-the early run on the placed database, since it no longer follows the
-antenna diodes on the reset nets (run except_01).
+From commit e7b1907 sign-off times the standard cells on the kit's
+Liberty, which the flow reads too, and a setup ECO stage after the closing
+round repairs setup on the closing round's own extraction (run
+setup_eco_01); on the kit's views the release_04 database had missed setup
+by 0.065 ns. The count of endpoints under timing exceptions is 2,796 in
+every build since run release_03 (run except_01).
 
-The own checks passed on the final rev A0 netlist and database of run
-release_04: the scan shift through all 8 chains (1,583 shifts), the
+The clock tree stage ends in one of two results, one flop's orientation
+apart, and every later stage follows it (runs release_05 to release_07, and
+the known weaknesses below). Both sign off: run release_06 build A
+recorded setup +0.055 ns and hold +0.026 ns on one, and the release run
+gave the other's figures below.
+
+The release run's own checks passed on the final rev A0 netlist and
+database: the scan shift through all 8 chains (1,583 shifts), the
 four-state reset check, the FIFO reset check on four seeds, and the spare
-coverage (4,662 spares, 6.36% of 73,253 instances, every row point within
-60 um of each type). The floorplan-figures check fails 5 of its items,
-since the stock clock tree misses the specification's targets (section
-7.3). With the reset synchronizer beside its domain, clk_dec now meets its
-spread and clock pin slew targets, and misses only its insertion delay.
+coverage (4,662 spares, 6.36% of 73,273 instances). The floorplan-figures
+check fails 5 of its items (specification, section 7.3).
 
 Rev A1 maps both changes onto 194 spare cells of rev A0, keeps every
 instance of rev A0 in place, and its GDS XORs clean against rev A0 on every
-layer below Metal1. The symmetric clip is applied as the LLR FIFO stores
-each word, by the merge's limit register, since on the FIFO's write
-register it missed setup by 6.45 ns (run eco_04). An INVERT write applies
-from the channel's next symbol, with a second spare flop per channel that
-holds the inversion of a symbol's first sample for its second
-(Claystone-DMD Demodulator: Specification, section 10.1). Long ECO wires
-are carried by inverter chains, one link every 110 um (runs eco_10 to
-eco_13).
+layer below Metal1 (Claystone-DMD Demodulator: Specification, section 10.1;
+runs eco_04 and eco_10 to eco_13).
 
 The following table gives each target of the hand-off sheet against the
-figure measured in run release_04 on the final databases.
+figure measured in run release_07 on the final databases.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.138 ns, extracted parasitics | release_04 |
-| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.070 ns (fast) | release_04 |
-| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_04 |
-| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 95.2 ps worst; port registers within 0.334 ns (clk_core) and 0.011 ns (clk_dec) | release_04 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.502 ns against the SRAM pin's 0.595 ns at slow | release_04 |
-| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s (saturated workload) | bench run `test=workload`, release_04 |
-| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_04 |
-| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,402 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_04 |
-| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 60 um of each type on the final database | own check, release_04 |
-| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_04 |
-| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_04 |
-| Antennas | clean | clean | release_04 |
-| Static IR drop | 3% per rail | 0.27% (3.3 mV) on VSS, 0.20% on VDD, ideal supplies on the TopMetal1 pins | release_04 |
-| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_04 |
-| Power | none given | 149.3 mW at the workload's activity | release_04 |
-| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | release_04 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the gated-clock bench, 27 and 17 by the testbench alone; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_04, bench_02, bench_03 |
-| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 30 checks; XOR clean below Metal1, 194 spares, 0 cells added, moved or resized; setup +0.139 ns, hold +0.058 ns (fast) | release_04 |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.076 ns, extracted parasitics, kit's Liberty | release_07 |
+| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.011 ns (fast) | release_07 |
+| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_07 |
+| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 92.6 ps worst; port registers within 0.342 ns (clk_core) and 0.007 ns (clk_dec) | release_07 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.539 ns against the SRAM pin's 0.595 ns at slow | release_07 |
+| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s (saturated workload) | bench run `test=workload`, release_07 |
+| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_07 |
+| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,433 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_07 |
+| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 60 um of each type on the final database | own check, release_07 |
+| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_07 |
+| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_07 |
+| Antennas | clean | clean | release_07 |
+| Static IR drop | 3% per rail | 0.28% (3.3 mV) on VSS, 0.20% on VDD, ideal supplies on the TopMetal1 pins | release_07 |
+| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_07 |
+| Power | none given | 151.3 mW at the workload's activity, kit's Liberty | release_07 |
+| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | release_07 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the gated-clock bench, 27 and 17 by the testbench alone; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_07, bench_02, bench_03 |
+| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 31 checks; XOR clean below Metal1, 194 spares; setup +0.063 ns, hold +0.011 ns (fast) | release_07 |
 
 The floorplan-figures check holds both clock trees to the specification's
-targets (section 7.3). On the final database of run release_04 the stock
+targets (section 7.3). On the final database of run release_07 the stock
 tree gives clk_core 3.790 ns of insertion and 0.643 ns of spread, and
 clk_dec 1.694 ns of insertion with 0.013 ns of spread, estimated from
 placement, so 5 of its items fail. This check is the project's own, and
@@ -119,22 +109,30 @@ Specification, section 8.6).
 
 The following weaknesses are known and open:
 
-- Sign-off reads the standard cells' Liberty of the flow platform
-  (revision 0.1.3), and the flow reads the kit's (revision 0.1.4), whose
-  larger pin capacitances make the flow read setup about 0.16 ns worse
-  (run corr_02). On the kit's current views the flow reads the release_04
-  database at −0.065 ns (sign-off +0.138 ns), and the release_02 database
-  missed by 0.038 ns. Pointing sign-off at the kit's views was not tried.
-- Release 1.0.1 waits for its own clean `make signoff`: the figures of run
-  release_04 come from builds that went on from commit 7e72548 to 1071e9a
-  after the closing round was mended.
-- Two builds side by side repeated every stage on this machine (run
-  release_03), and a build without `setarch` repeated run release_02
-  through extraction. An earlier clean build of commit ee948bd, outside
-  these runs, read −0.369 ns at global route against −0.367 ns in run
-  release_02, and where it first differed was not found, since it is not on
-  this machine. Two sign-offs with their own checks take most of the
-  machine's 48 GB, and a third run beside them was stopped by the kernel.
+- Up to commit 0fbb007 sign-off read the standard cells' Liberty of the
+  flow platform (revision 0.1.3), while the flow read the kit's (revision
+  0.1.4), whose larger pin capacitances make setup about 0.16 ns worse
+  (run corr_02). On the kit's views the release_04 database missed setup by
+  0.065 ns (run setup_eco_01). From commit e7b1907 sign-off names the kit's
+  files for its three corners, and the setup ECO stage repairs on the
+  closing round's extraction.
+- The clock tree stage does not repeat. Its last step, the tool's
+  `optimize_mirroring`, takes nets of equal length in the order of their
+  addresses and mirrors cells greedily, so one flop's orientation, and every
+  stage after it, follows the process's address layout (run release_06).
+  Two builds side by side gave the same result in runs release_03 and
+  release_05 and differed in run release_06, and the result also changes
+  with the length of the checkout and home paths. Address randomisation is
+  off for the tool, and running the pass in a process of its own was tried
+  and does not fix it; a mirroring pass in an order of names, or none, was
+  not tried, since it changes every stage from the clock tree on. A clean
+  build of commit ee948bd in another session read −0.369 ns at global
+  route against −0.367 ns in run release_02, which may be the same effect.
+- Two sign-offs with their own checks take most of the machine's 48 GB,
+  and a third run beside them was stopped by the kernel.
+- `flow/post_route.tcl` and `flow/repair_round.tcl` keep their own copies
+  of procedures that `flow/round_procs.tcl` holds for the closing round and
+  the setup ECO, since moving them would rebuild those stages.
 - The second repair round lost setup on both flows (−0.260 to −0.423 ns,
   and −0.009 to −0.417 ns), through repeaters that `repair_design` puts on
   unrouted nets. The closing round recovers it, and repeats the earlier
