@@ -26,6 +26,8 @@ LOGS        := $(BUILD)/logs
 RTL         := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export BUILD_DIR := $(BUILD)
+# The rev A1 ECO times its candidate in sessions of its own.
+export OPENROAD_COMMAND := $(OPENROAD)
 export FB_UNITS
 export DESIGN_JSON
 export TMPDIR    := /tmp
@@ -33,25 +35,25 @@ export TMPDIR    := /tmp
 VIEWS       := flow/settings.tcl flow/views.tcl flow/constraints/func.sdc
 SYNTH_IN    := $(DESIGN_JSON) $(RTL) flow/synth.tcl flow/settings.tcl
 FLOOR_IN    := $(BUILD)/1_synth.v flow/floorplan.tcl flow/spares.tcl $(VIEWS)
-PLACE_IN    := $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl \
+PLACE_IN    := $(BUILD)/2_floorplan.odb flow/place.tcl flow/mirror.tcl flow/scan_replace.tcl flow/scan_stitch.tcl \
                flow/ties.tcl flow/read_bus.tcl $(VIEWS)
 CORNERS     := flow/settings.tcl flow/corners.tcl flow/clock_report.tcl flow/constraints/func.sdc
 # The own clk_core tree (trunk from the west pin, H-tree, gated H-trees) is
 # taken with CTS_TCL = flow/cts_own.tcl; the stock tree stays the default
 # until the own tree has been through a routed run.
 CTS_TCL     ?= flow/cts.tcl
-CTS_IN      := $(BUILD)/3_place.odb $(CTS_TCL) $(if $(filter flow/cts_own.tcl,$(CTS_TCL)),flow/clock_tree.tcl) $(CORNERS)
+CTS_IN      := $(BUILD)/3_place.odb $(CTS_TCL) flow/mirror.tcl $(if $(filter flow/cts_own.tcl,$(CTS_TCL)),flow/clock_tree.tcl) $(CORNERS)
 ROUTE_IN    := $(BUILD)/4_cts.odb flow/route.tcl $(CORNERS)
 DETAIL_IN   := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(CORNERS)
 EXTRACT_IN  := $(BUILD)/5_2_detail_route.odb flow/extract.tcl flow/parasitics.tcl $(CORNERS)
 POST_IN     := $(BUILD)/5_2_detail_route.odb $(BUILD)/5_3_extracted_slow.spef $(BUILD)/5_3_extracted_fast.spef \
-               flow/post_route.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+               flow/post_route.tcl flow/round_procs.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
 REPAIR_IN   := $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef \
-               flow/repair_round.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+               flow/repair_round.tcl flow/round_procs.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
 CLOSING_IN  := $(BUILD)/5_4_repair.odb $(BUILD)/5_4_repair_slow.spef $(BUILD)/5_4_repair_fast.spef \
-               flow/closing_round.tcl flow/round_procs.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+               flow/closing_round.tcl flow/round_procs.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
 SETUP_ECO_IN := $(BUILD)/5_5_closing.odb $(BUILD)/5_5_closing_slow.spef $(BUILD)/5_5_closing_fast.spef \
-               flow/setup_eco.tcl flow/round_procs.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
+               flow/setup_eco.tcl flow/round_procs.tcl flow/hold_mend.tcl flow/memories.tcl flow/parasitics.tcl $(CORNERS)
 # Rev A0 is finished from the setup ECO on the closing round that follows
 # the two repair rounds after detailed routing (ROUTED = 5_5_closing or
 # 5_4_repair skips the later ones). Rev A1 is finished by the ECO on the
@@ -60,7 +62,7 @@ ROUTED      ?= 5_6_eco
 export ROUTED
 ifeq ($(REV),a1)
 FINISH_FROM := build/a0/6_final.odb
-FINISH_TCL  := flow/eco.tcl
+FINISH_TCL  := flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/corner_views.tcl flow/views.tcl
 else
 FINISH_FROM := $(BUILD)/$(ROUTED).odb
 FINISH_TCL  := flow/finish.tcl
@@ -185,16 +187,30 @@ $(BUILD)/5_5_closing.odb: $(BUILD)/.closing.digest
 	@grep -c VIOLATED $(BUILD)/reports/5_5_closing_electrical.rpt | sed 's/^/electrical violators: /' || true
 	@$(call outputs,5_5_closing,$@ $(BUILD)/5_5_closing.def $(BUILD)/5_5_closing_slow.spef $(BUILD)/5_5_closing_fast.spef)
 
+# The setup ECO runs in rounds, each on the one before, until a round's own
+# extraction meets the stage's targets or three rounds have run; the last
+# round's results become 5_6_eco.
 $(BUILD)/5_6_eco.odb: $(BUILD)/.setup_eco.digest
-	$(OPENROAD) flow/setup_eco.tcl > $(LOGS)/5_6_eco.log 2>&1 || { tail -20 $(LOGS)/5_6_eco.log; exit 1; }
+	in=5_5_closing; \
+	for round in 1 2 3; do \
+	    out=5_6_eco_r$$round; \
+	    ECO_IN=$$in ECO_OUT=$$out $(OPENROAD) flow/setup_eco.tcl > $(LOGS)/$$out.log 2>&1 || { tail -20 $(LOGS)/$$out.log; exit 1; }; \
+	    grep "^extracted before\|^cells added\|^nets to reroute\|^antenna rounds\|^markers\|^extracted after" $(LOGS)/$$out.log; \
+	    in=$$out; \
+	    verdict=$$(cat $(BUILD)/reports/$${out}_verdict.txt); \
+	    case $$verdict in met) break ;; short) ;; *) echo "setup ECO: no verdict from round $$round"; exit 1 ;; esac; \
+	done; \
+	for file in .odb .def _slow.spef _fast.spef _summary.txt _electrical.rpt; do \
+	    dir=$(BUILD); case $$file in _*.txt|_*.rpt) dir=$(BUILD)/reports ;; esac; \
+	    cp $$dir/$$in$$file $$dir/5_6_eco$$file; \
+	done
 	@cat $(BUILD)/reports/5_6_eco_summary.txt
-	@grep "^extracted before\|^cells added\|^nets to reroute\|^antenna rounds\|^markers" $(LOGS)/5_6_eco.log
 	@grep -c VIOLATED $(BUILD)/reports/5_6_eco_electrical.rpt | sed 's/^/electrical violators: /' || true
 	@$(call outputs,5_6_eco,$@ $(BUILD)/5_6_eco.def $(BUILD)/5_6_eco_slow.spef $(BUILD)/5_6_eco_fast.spef)
 
 # The final database, DEF and netlist come with the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/.finish.digest
-	$(OPENROAD) $(FINISH_TCL) > $(LOGS)/6_finish.log 2>&1 \
+	$(OPENROAD) $(firstword $(FINISH_TCL)) > $(LOGS)/6_finish.log 2>&1 \
 	    || { tail -20 $(LOGS)/6_finish.log; exit 1; }
 	$(KLAYOUT) -rd def_path=$(BUILD)/6_final.def -rd gds_path=$@ -rd top=demod -r flow/gds.py \
 	    > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
@@ -207,7 +223,7 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 # Hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and the
 # SDC by mode, beside the GDS. The slow session extracts the SPEF that the
 # other corners read.
-VIEWS_IN    := $(BUILD)/6_final.gds flow/handoff.tcl flow/settings.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+VIEWS_IN    := $(BUILD)/6_final.gds flow/handoff.tcl flow/corner_views.tcl flow/settings.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
 views: $(BUILD)/views/demod_fast.lib
 

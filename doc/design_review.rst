@@ -235,3 +235,58 @@ to Claystone-DMD Demodulator: Specification unless another document is named.
        the next window after a lost sample at symbol 100 and at symbol 1000,
        and test=long_stall checks that the first window after each 3.6 ms
        stall announces every window skipped in it.
+
+Flow review of releases 1.0.2 and 1.1
+=====================================
+
+The flow of releases 1.0.2 and 1.1 was reviewed before it was built, in the
+same way. R19 and R22 concern release 1.1, whose work has not started, so
+their fixes are not yet in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A clock network of about 1,170 eight-sink clusters driven by
+       ``sg13g2_buf_8`` or ``sg13g2_buf_16``, as both the stock tree and the
+       own tree's local trees build them, draws about 33 or 46 mW on the
+       typical Liberty, over the 30 mW goal of release 1.1.
+     - Serious
+     - Cluster drivers limited to ``sg13g2_buf_2`` and ``sg13g2_buf_4``,
+       with their clock pin slew checked; trees compared on placed clock
+       power as well as timing.
+     - Open: release 1.1 work, not started.
+   * - R20
+     - A rev A1 ECO that extracts its routed database to time its own
+       paths, then routes a fix, stops with DRT-1010, since extraction
+       rewrites the wires.
+     - Serious
+     - The ECO writes a candidate database, and a session of its own
+       extracts and times a copy of it at each corner in each mode
+       (``flow/eco_extract.tcl``, ``flow/eco_timing.tcl``); the ECO's own
+       session keeps the candidate as routed and adds the fix to it.
+     - Rev A1 ECO run record, run eco_14.
+   * - R21
+     - ``flow/place.tcl`` ends with ``optimize_mirroring``, the pass that
+       takes nets in address order, so two checkouts at paths of different
+       lengths differ from placement on and no later stage can repeat.
+     - Serious
+     - Mirroring in the order of names (``flow/mirror.tcl``) in the
+       placement and both clock tree scripts.
+     - Run place_08 (placement step by step in two checkouts); two clean
+       builds at paths of different lengths compared stage by stage, run
+       paths_01.
+   * - R22
+     - Power goals placed in the configurations while ``make signoff``
+       still builds release 1.0.2 make it fail on ``clock_power_mw`` 60.24
+       against 30.
+     - Minor
+     - Goals enter with the commit that makes the new flow the default; the
+       record check fails until the ``--record`` build.
+     - Open: release 1.1 work, not started.

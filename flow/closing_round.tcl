@@ -8,6 +8,8 @@ load_stage $build_dir/5_4_repair.odb
 source flow/clock_report.tcl
 source flow/memories.tcl
 source flow/round_procs.tcl
+set hold_mend_prefix hold_mend_5_5
+source flow/hold_mend.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -21,31 +23,6 @@ foreach adjustment $layer_adjust {
 # round's new buffers and antenna diodes left.
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_4_repair_$corner.spef
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-proc tree_root {net} {
-    while {[set driver [driver_of $net]] ne ""} {
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-    }
-    return $net
-}
-
-proc clock_arrival_of {pin_name} {
-    set vertex  [lindex [[sta::find_pin $pin_name] vertices] 0]
-    set arrival [::clock_arrival::at_vertex $vertex rise]
-    dict for {clock corners} $arrival {
-        return [list $clock [sta::time_sta_ui [dict get $corners slow]]]
-    }
-    return {}
 }
 
 remove_fillers
@@ -256,6 +233,11 @@ puts "slew: $sized drivers sized up, $buffered buffered, $joined buffers in a fe
 repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -repair_tns 100 -max_iterations 1000
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+# repair_timing -hold leaves endpoints under its margin (RSZ-0064): the worst
+# hold at fast read +0.002 ns after this stage in a clean build of commit
+# dad590a, on scan_in[2] to a spare flop's scan input (see run hold_01).
+# Each endpoint left under the margin gets delay cells on its own pin.
+mend_hold sg13g2_dlygate4sd1_1 0.08 0.15 0.05
 legalise_changed $masters_before
 
 set rerouted [unroute_changed $pins_before]

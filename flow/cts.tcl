@@ -2,6 +2,7 @@
 # cts.tcl : clock trees, SRAM clock taps and timing repair of demod
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
+source flow/mirror.tcl
 load_stage $build_dir/3_place.odb
 
 set block [ord::get_db_block]
@@ -163,8 +164,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1500
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
 
+# Mirroring in the order of names (mirror.tcl), as in placement, in place of
+# the tool's optimize_mirroring, whose order follows the process's address
+# layout (runs release_06 and place_08).
 detailed_placement
-optimize_mirroring
+mirror_by_name
 check_placement -verbose
 global_connect
 

@@ -2,6 +2,7 @@
 # cts_own.tcl : own clock trunks, trees, taps and repair of demod
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
+source flow/mirror.tcl
 
 # =============================================================================
 # Clock tree
@@ -289,8 +290,11 @@ report_leaves "before repair"
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1500
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
 
+# Mirroring in the order of names (mirror.tcl), as in placement, in place of
+# the tool's optimize_mirroring, whose order follows the process's address
+# layout (runs release_06 and place_08).
 detailed_placement
-optimize_mirroring
+mirror_by_name
 check_placement -verbose
 global_connect
 

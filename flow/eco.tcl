@@ -837,77 +837,76 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [llength $mapping] spares used, $retied inputs tied again, [dict size $touched] nets touched"
 
-set file [open $reports/eco_map.txt w]
-puts $file [format "%-6s %-16s %-5s %-24s %9s %9s %8s" change output kind spare x_um y_um off_um]
-foreach entry $mapping {
-    puts $file [format "%-6s %-16s %-5s %-24s %9.2f %9.2f %8s" {*}$entry]
-}
-close $file
-
 # =============================================================================
 # Routing
 # =============================================================================
 # Only the touched nets are routed again. Rerouting the base's nets over the
 # used spares as well (runs eco_03 to eco_07) was not needed for pin access
 # and moved a clk_dec tree net over the antenna ratio (run eco_07).
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
-    }
-}
-puts "eco: wires of $rerouted nets destroyed"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
+#
 # Diodes would add cells, so antennas are repaired by jumpers alone, on the
 # global route ahead of the detailed route. After the detailed route a
 # jumper round mended none of the touched nets and a second route raised the
 # router's markers from 29 to 56 (trial on the previous rev A0 database), so
 # a touched net still over the ratio is listed for sign-off to judge.
-repair_antennas -jumper_only -iterations 1 -ratio_margin 30
-
+#
 # The antenna repair leaves every net that it checks with wires drawn from
 # its global route, with stubs to the middle of a pin shape instead of an
 # access point. The detailed router takes them for routing, and where a stub
 # meets a pin in a neighbouring worker's box it stops with DRT-1231 (run
 # eco_03). They are destroyed, so the touched nets are routed from guides.
-set stubs 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr stubs
-}
-puts "eco: global-route wires of $stubs touched nets destroyed"
-foreach master $memory_masters { $master setType BLOCK }
-write_db $build_dir/eco_before_route.odb
-
+#
 # The cap on passes is that of the base's detailed route.
-set passes 16
-detailed_route \
-    -output_drc      $reports/eco_route_drc.rpt \
-    -droute_end_iter $passes \
-    -verbose         1
+proc route_touched {stem} {
+    set rerouted 0
+    foreach name [dict keys $::touched] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    foreach name [dict keys $::touched] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+            dict unset ::touched $name
+        }
+    }
+    puts "eco: wires of $rerouted nets destroyed"
+    global_route -end_incremental -congestion_report_file $::reports/${stem}_congestion.rpt
 
-set violating {}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[check_antennas -net $name]} { lappend violating $name }
+    repair_antennas -jumper_only -iterations 1 -ratio_margin 30
+
+    set stubs 0
+    foreach name [dict keys $::touched] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr stubs
+    }
+    puts "eco: global-route wires of $stubs touched nets destroyed"
+    foreach master $::memory_masters { $master setType BLOCK }
+    write_db $::build_dir/${stem}_before_route.odb
+
+    detailed_route \
+        -output_drc      $::reports/${stem}_route_drc.rpt \
+        -droute_end_iter 16 \
+        -verbose         1
+
+    set violating {}
+    foreach name [dict keys $::touched] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[check_antennas -net $name]} { lappend violating $name }
+    }
+    puts "eco: [llength $violating] touched nets over the antenna ratio: $violating"
+    check_antennas -report_file $::reports/${stem}_antennas.rpt
 }
-puts "eco: [llength $violating] touched nets over the antenna ratio: $violating"
-check_antennas -report_file $reports/eco_antennas.rpt
+
+route_touched eco
 
 # =============================================================================
 # Fill and checks
@@ -918,11 +917,15 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-set changed 0
-set final_placement [placement_snapshot]
-if {$final_placement ne $base_placement} {
+proc check_base_placement {} {
+    set changed 0
+    set final_placement [placement_snapshot]
+    if {$final_placement eq $::base_placement} {
+        puts "eco: $::base_count instances, every one as in the base"
+        return
+    }
     set base_lines [dict create]
-    foreach line $base_placement { dict set base_lines [lindex $line 0] $line }
+    foreach line $::base_placement { dict set base_lines [lindex $line 0] $line }
     foreach line $final_placement {
         set name [lindex $line 0]
         if {[dict exists $base_lines $name] && [dict get $base_lines $name] eq $line} {
@@ -937,7 +940,265 @@ if {$final_placement ne $base_placement} {
     }
     error "eco: $changed instances differ from the base"
 }
-puts "eco: $base_count instances, every one as in the base"
+check_base_placement
+
+# =============================================================================
+# Timing of the ECO's own paths
+# =============================================================================
+# The ECO's paths are timed on the extraction of the routed candidate before
+# it becomes the final database. Extraction rewrites the wires of every net,
+# and the detailed router then stops on them (DRT-1010), so the candidate is
+# written and extracted in a session of its own, and timed at each corner in
+# each mode in sessions of their own (eco_extract.tcl, eco_timing.tcl); this
+# session keeps the candidate as routed. A path that misses its margin gets
+# a fix made of spare cells, the fix is routed, and the candidate is written
+# and timed again.
+#
+# Margins on the ECO's own paths (through a used spare's output, or into a
+# spare flop's data pin): 0.05 ns of hold and 0.10 ns of setup at every
+# corner, which leave room for the draw between builds (a path of the ECO
+# read +0.041 ns of hold in run eco_13 and -0.029 ns in a clean checkout of
+# release 1.0.1). A rev A0 net that the ECO taps keeps 0.03 ns of setup.
+# ECO_HOLD_MARGIN raises the hold margin for a trial that must see the
+# check find misses and fix them.
+set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set eco_setup_margin 0.10
+set tap_setup_margin 0.03
+set eco_rounds_max   4
+set eco_corners      {slow typ fast}
+set eco_modes        {func shift}
+set openroad_command [expr {[info exists ::env(OPENROAD_COMMAND)] ? $::env(OPENROAD_COMMAND) \
+                                : "openroad -no_init -exit"}]
+
+proc used_spares {} {
+    set names {}
+    foreach entry $::mapping { lappend names [lindex $entry 3] }
+    return $names
+}
+
+# Pins on the ECO's paths: each used spare's output (and a spare flop's D),
+# and the drivers of the rev A0 nets that a used spare reads.
+proc eco_path_pins {} {
+    set used  [used_spares]
+    set lines {}
+    foreach name $used {
+        set inst [$::block findInst $name]
+        set out  [output_iterm $inst]
+        lappend lines [list eco "$name/[[$out getMTerm] getName]"]
+        if {[$inst findITerm D] ne "NULL"} { lappend lines [list eco "$name/D"] }
+    }
+    set taps [dict create]
+    foreach name $used {
+        foreach iterm [[$::block findInst $name] getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            if {[$net getSigType] in {CLOCK RESET}} continue
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            if {[$source getName] in $used} continue
+            if {[[$source getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} continue
+            if {[string match spare_* [$source getName]]} continue
+            dict set taps "[string map {\\ ""} [$source getName]]/[[$driver getMTerm] getName]" 1
+        }
+    }
+    foreach pin [lsort [dict keys $taps]] { lappend lines [list tap $pin] }
+    return $lines
+}
+
+proc run_children {commands} {
+    set script "status=0\n"
+    foreach command $commands { append script "$command &\n" }
+    append script "for job in \$(jobs -p); do wait \$job || status=1; done\nexit \$status\n"
+    if {[catch {exec bash -c $script} message]} { error "eco: a timing session failed: $message" }
+}
+
+# Times the candidate and returns the misses as lists of kind, pin, corner,
+# mode, check, slack, startpoint and endpoint.
+proc time_candidate {round} {
+    set stem $::build_dir/eco_candidate
+    set dir  $::build_dir/eco_timing/round_$round
+    file delete -force $dir
+    file mkdir $dir
+    set paths $dir/paths.txt
+    set file [open $paths w]
+    foreach line [eco_path_pins] { puts $file $line }
+    close $file
+
+    run_children [list "ODB=$stem.odb SPEF_STEM=$dir/candidate $::openroad_command flow/eco_extract.tcl > $dir/extract.log 2>&1"]
+    foreach mode $::eco_modes {
+        set commands {}
+        foreach corner $::eco_corners {
+            lappend commands "ODB=$stem.odb SPEF=$dir/candidate_$corner.spef CORNER=$corner MODE=$mode PATHS=$paths OUT=$dir/${corner}_$mode.txt $::openroad_command flow/eco_timing.tcl > $dir/${corner}_$mode.log 2>&1"
+        }
+        run_children $commands
+    }
+    foreach corner $::eco_corners {
+        file delete $dir/candidate_$corner.spef
+    }
+
+    set expected [llength [split [string trim [read [set f [open $paths]]]] "\n"]]
+    close $f
+    set misses {}
+    set worst [dict create]
+    foreach mode $::eco_modes {
+        foreach corner $::eco_corners {
+            set file [open $dir/${corner}_$mode.txt]
+            set lines [split [string trim [read $file]] "\n"]
+            close $file
+            if {[lindex $lines end] ne "complete $expected"} {
+                error "eco: the timing of $corner $mode is incomplete ([lindex $lines end])"
+            }
+            foreach line [lrange $lines 0 end-1] {
+                lassign $line kind pin line_corner line_mode check slack start end
+                if {$slack eq "none"} continue
+                if {![string is double -strict $slack]} { error "eco: unparsed slack in $line" }
+                set key "$kind $check"
+                if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+                    dict set worst $key [list $slack $corner $mode $start $end]
+                }
+                set margin [expr {$check eq "hold" ? $::eco_hold_margin :
+                                  $kind eq "eco" ? $::eco_setup_margin : $::tap_setup_margin}]
+                if {$kind eq "tap" && $check eq "hold"} continue
+                if {$slack < $margin} { lappend misses $line }
+            }
+        }
+    }
+    foreach key [lsort [dict keys $worst]] {
+        lassign [dict get $worst $key] slack corner mode start end
+        puts [format "eco timing round %d: worst %-10s %8.4f ns  %-5s %-5s %s to %s" \
+                  $round $key $slack $corner $mode $start $end]
+    }
+    puts "eco timing round $round: [llength $misses] checks under their margins"
+    return $misses
+}
+
+# The nearest free spare that serves as a buffer: a mux2 whose select and
+# second input stay on the low tie, or an xor2 whose second input does. It
+# returns the spare, its place, its kind and its data input.
+proc take_buffer {x y purpose} {
+    foreach kind {mux2 xor2} {
+        if {![llength [dict get $::free_spares $kind]]} continue
+        lassign [take_nearest $kind $x $y] spare sx sy
+        return [list $spare $sx $sy $kind [$spare findITerm [expr {$kind eq "mux2" ? "A0" : "A"}]]]
+    }
+    error "eco: no free spare mux2 or xor2 closes $purpose"
+}
+
+# A data pin of a path that misses hold gets the nearest spare buffer in
+# front of it.
+proc add_delay {pin_name} {
+    lassign [split $pin_name /] inst_name pin
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        foreach each [$::block getInsts] {
+            if {[string map {\\ ""} [$each getName]] eq $inst_name} { set inst $each; break }
+        }
+    }
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    lassign [center $inst] x y
+    lassign [take_buffer $x $y "the hold of $pin_name"] spare sx sy kind input
+    set out   [output_iterm $spare]
+    touch [$input getNet]
+    $input disconnect
+    $input connect $net
+    set new [odb::dbNet_create $::block eco_delay_[llength $::mapping]]
+    $out connect $new
+    $iterm disconnect
+    $iterm connect $new
+    touch $net
+    touch $new
+    lappend ::mapping [list hold delay_$pin $kind [$spare getName] $sx $sy \
+                           [format %.1f [expr {hypot($sx - $x, $sy - $y)}]]]
+    puts "eco: hold of $pin_name, [$spare getName] in front of it"
+}
+
+# A rev A0 path that misses its setup margin through a net that the ECO taps
+# gets the ECO's loads on that net moved behind one spare buffer, so that the
+# net carries one input instead of them.
+proc buffer_tap {driver_pin} {
+    lassign [split $driver_pin /] inst_name pin
+    set inst ""
+    foreach each [$::block getInsts] {
+        if {[string map {\\ ""} [$each getName]] eq $inst_name} { set inst $each; break }
+    }
+    if {$inst eq ""} { error "eco: no instance $inst_name" }
+    set net [[$inst findITerm $pin] getNet]
+    set used [used_spares]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] in $used} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 1} { error "eco: no ECO load on [$net getName] to move" }
+    lassign [center $inst] x y
+    lassign [take_buffer $x $y "the setup through $driver_pin"] spare sx sy kind input
+    touch [$input getNet]
+    $input disconnect
+    $input connect $net
+    set new [odb::dbNet_create $::block eco_tap_[llength $::mapping]]
+    [output_iterm $spare] connect $new
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new
+    }
+    touch $net
+    touch $new
+    lappend ::mapping [list setup tap_buffer $kind [$spare getName] $sx $sy \
+                           [format %.1f [expr {hypot($sx - $x, $sy - $y)}]]]
+    puts "eco: setup through $driver_pin, [llength $loads] loads behind [$spare getName]"
+}
+
+set eco_round 0
+set eco_report [open $reports/eco_timing.txt w]
+puts $eco_report [format "%-5s %-4s %-44s %-5s %-5s %-5s %9s  %s" round kind pin corner mode check slack_ns "startpoint to endpoint"]
+while {1} {
+    write_db $build_dir/eco_candidate.odb
+    set misses [time_candidate $eco_round]
+    foreach miss $misses {
+        lassign $miss kind pin corner mode check slack start end
+        puts $eco_report [format "%-5d %-4s %-44s %-5s %-5s %-5s %9.4f  %s to %s" \
+                              $eco_round $kind $pin $corner $mode $check $slack $start $end]
+    }
+    flush $eco_report
+    if {![llength $misses]} break
+    if {[incr eco_round] > $eco_rounds_max} {
+        error "eco: [llength $misses] checks still under their margins after $eco_rounds_max rounds of fixes"
+    }
+
+    # One fix for each endpoint that misses hold, and for each tapped net
+    # that misses setup. A setup miss on the ECO's own path has no fix made
+    # of spares here, and stops the ECO.
+    set fixes [dict create]
+    foreach miss $misses {
+        lassign $miss kind pin corner mode check slack start end
+        if {$check eq "hold"} {
+            dict set fixes "hold $end" 1
+        } elseif {$kind eq "tap"} {
+            dict set fixes "tap $pin" 1
+        } else {
+            error "eco: setup $slack ns at $corner in mode $mode from $start to $end, under the margin of $eco_setup_margin ns, and no spare fix for it"
+        }
+    }
+    set touched [dict create]
+    foreach master $memory_masters { $master setType CORE }
+    global_route -start_incremental
+    foreach fix [lsort [dict keys $fixes]] {
+        lassign $fix type pin
+        if {$type eq "hold"} { add_delay $pin } else { buffer_tap $pin }
+    }
+    route_touched eco_fix_$eco_round
+    check_base_placement
+}
+close $eco_report
+puts "eco: the ECO's paths meet their margins after $eco_round rounds of fixes"
+
+set file [open $reports/eco_map.txt w]
+puts $file [format "%-6s %-16s %-5s %-24s %9s %9s %8s" change output kind spare x_um y_um off_um]
+foreach entry $mapping {
+    puts $file [format "%-6s %-16s %-5s %-24s %9.2f %9.2f %8s" {*}$entry]
+}
+close $file
 
 # =============================================================================
 # Views

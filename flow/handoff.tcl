@@ -10,20 +10,8 @@ set corner $::env(CORNER)
 set views  $build_dir/views
 file mkdir $views
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-set corner_libs [dict create \
-    slow $slow_libs \
-    fast $fast_libs \
-    typ  [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-               $kit/sg13g2_sram/lib/${bank_master}_typ_1p20V_25C.lib \
-               $kit/sg13g2_sram/lib/${alpha_master}_typ_1p20V_25C.lib]]
-foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
-}
+source flow/corner_views.tcl
+read_corner_views $corner
 read_db $build_dir/6_final.odb
 
 # =============================================================================

@@ -2,12 +2,30 @@
 # place.tcl : scan, global placement, repair and legalisation of demod
 # -----------------------------------------------------------------------------
 source flow/views.tcl
+source flow/mirror.tcl
 read_db $build_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 file mkdir $build_dir/reports
+
+# With STEP_DIGESTS set in the environment, the DEF digest after each step is
+# appended to reports/3_place_steps.txt, so that two builds can be compared
+# step by step (make compare-digests compares only the stage's result).
+set step_report $build_dir/reports/3_place_steps.txt
+if {[info exists env(STEP_DIGESTS)]} { close [open $step_report w] }
+proc step_digest {step} {
+    if {![info exists ::env(STEP_DIGESTS)]} return
+    set def $::build_dir/step_digest.def
+    write_def $def
+    set sum [lindex [exec sha256sum $def] 0]
+    file delete $def
+    set file [open $::step_report a]
+    puts $file [format "%-28s %s" $step [string range $sum 0 11]]
+    close $file
+}
+step_digest floorplan
 
 # =============================================================================
 # Scan replacement
@@ -16,6 +34,7 @@ file mkdir $build_dir/reports
 # read only afterwards.
 source flow/scan_replace.tcl
 read_constraints
+step_digest scan_replace
 
 # =============================================================================
 # Global placement
@@ -25,6 +44,7 @@ foreach adjustment $layer_adjust {
     set_global_routing_layer_adjustment {*}$adjustment
 }
 global_placement -density $place_density -routability_driven -timing_driven
+step_digest global_placement
 
 # The spares and reset synchronisers were fixed against the global placer.
 # Legalisation may now move them, since repair can resize a spare flop in
@@ -46,16 +66,19 @@ foreach inst [$block getInsts] {
         if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { $group addInst $inst }
     }
 }
+step_digest fence_groups
 
 # =============================================================================
 # Scan stitching
 # =============================================================================
 source flow/scan_stitch.tcl
+step_digest scan_stitch
 
 # =============================================================================
 # Tie sharing
 # =============================================================================
 source flow/ties.tcl
+step_digest ties
 
 # =============================================================================
 # Electrical repair
@@ -64,8 +87,11 @@ source flow/ties.tcl
 # 0.03 ns over their 0.6 ns slew limit.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+step_digest buffer_ports
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+step_digest repair_design
 detailed_placement
+step_digest detailed_placement_1
 global_connect
 write_db $build_dir/3_1_place_repaired.odb
 
@@ -85,12 +111,20 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 # iteration cap ends the run after about three minutes, when the worst paths
 # left are those that the RTL must shorten.
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_iterations 1500
+step_digest repair_timing
 
 # =============================================================================
 # Legalisation
 # =============================================================================
+# Mirroring in the order of names (mirror.tcl) in place of the tool's
+# optimize_mirroring, whose order follows the process's address layout: on
+# the placement of run place_08 it shortened the wire by 1.88% (the tool's
+# pass 1.91%) and took setup on placement parasitics from -0.082 ns to
+# -0.009 ns (the tool's pass +0.004 ns).
 detailed_placement
-optimize_mirroring
+step_digest detailed_placement_2
+mirror_by_name
+step_digest mirror_by_name
 check_placement -verbose
 global_connect
 

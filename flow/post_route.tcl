@@ -8,8 +8,10 @@ load_stage $build_dir/5_2_detail_route.odb
 source flow/clock_report.tcl
 source flow/hold_mend.tcl
 source flow/memories.tcl
+source flow/round_procs.tcl
 
 set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 foreach adjustment $layer_adjust {
@@ -18,48 +20,6 @@ foreach adjustment $layer_adjust {
 
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_3_extracted_$corner.spef
-}
-
-# =============================================================================
-# Snapshot of the connections
-# =============================================================================
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-proc inst_masters {} {
-    set masters [dict create]
-    foreach inst [$::block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Cells whose master is unchanged are locked while the new and resized ones
-# are legalised, so that no routed cell moves (run route_07: one moved
-# 158 um).
-proc legalise_changed {masters_before} {
-    set locked {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name]} continue
-        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
 # =============================================================================
@@ -72,6 +32,7 @@ remove_fillers
 set pins_before    [net_pins]
 set masters_before [inst_masters]
 close_memory_regions
+close_memory_edge_rows
 route_with_open_memories global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
@@ -86,57 +47,12 @@ if {[check_antennas -report_file $reports/5_3_antennas_before.rpt]} {
     legalise_changed $masters_before
 }
 
-set rerouted 0
-dict for {name pins} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
-puts "nets to reroute: $rerouted"
+puts "nets to reroute: [unroute_changed $pins_before]"
 route_with_open_memories global_route -end_incremental \
     -congestion_report_file $reports/5_3_congestion.rpt
 
 # =============================================================================
 # Detailed route
-# =============================================================================
-# Fill waits for the antenna rounds, which need free sites for their diodes.
-set passes 8
-proc route_detail {} {
-    detailed_route \
-        -output_drc      $::reports/5_3_route_drc.rpt \
-        -droute_end_iter $::passes \
-        -verbose         1
-}
-# Metal4 is closed over the memories for the detailed router too. In the gaps
-# between a memory's upright supply pins, the router dropped signal via
-# stacks from Metal5 inside the pin edge and left them shorted to the pins
-# (runs route_07 and post_01). The obstructions go once the routing is done.
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set memory_blockages {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend memory_blockages \
-        [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-global_connect
-route_detail
-
-# =============================================================================
-# Antennas
-# =============================================================================
-set antenna_rounds 0
-while {[check_antennas -report_file $reports/5_3_antennas.rpt] && $antenna_rounds < 3} {
-    incr antenna_rounds
-    puts "antenna round $antenna_rounds"
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    global_connect
-    route_detail
-}
-puts "antenna rounds: $antenna_rounds"
-foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
-
 # =============================================================================
 # Fill
 # =============================================================================

@@ -6,8 +6,10 @@ source flow/parasitics.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/5_route.odb
 source flow/clock_report.tcl
+set hold_mend_prefix hold_mend_5_4
 source flow/hold_mend.tcl
 source flow/memories.tcl
+source flow/round_procs.tcl
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -23,57 +25,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
 
-proc um {value} { return [expr {$value / double($::dbu)}] }
-proc sta_name {inst} { return [string map {\\ ""} [$inst getName]] }
-
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set names {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]"
-        }
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
-
-proc inst_masters {} {
-    set masters [dict create]
-    foreach inst [$::block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Unchanged cells stay locked while new and resized ones are legalised.
-proc legalise_changed {masters_before} {
-    set locked {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name]} continue
-        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
 remove_fillers
 set pins_before    [net_pins]
 set masters_before [inst_masters]
 close_memory_regions
+close_memory_edge_rows
 route_with_open_memories global_route -start_incremental
 
 # =============================================================================
@@ -97,15 +53,6 @@ set arrival_limit 0.35
 set slew_limit    0.17
 set tap_radius   150.0
 set tap_fanout   8
-
-proc clock_arrival_of {pin_name} {
-    set vertex  [lindex [[sta::find_pin $pin_name] vertices] 0]
-    set arrival [::clock_arrival::at_vertex $vertex rise]
-    dict for {clock corners} $arrival {
-        return [list $clock [sta::time_sta_ui [dict get $corners slow]]]
-    }
-    return {}
-}
 
 set means [dict create]
 foreach clock {clk_core clk_dec} {
@@ -133,15 +80,6 @@ puts "clock sinks: [dict size $port_registers] port registers"
 
 # The net that a clock net buffers, at a gate's output or the port, which a
 # moved sink must keep.
-proc tree_root {net} {
-    while {[set driver [driver_of $net]] ne ""} {
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-    }
-    return $net
-}
-
 # Taps: clock nets driven by a buffer, with their root, the place of the
 # driver and the clock arrival at its output. A register moved onto a tap is
 # clocked at about that arrival.
@@ -265,14 +203,7 @@ if {[check_antennas -report_file $reports/5_4_antennas_before.rpt]} {
     legalise_changed $masters_before
 }
 
-set rerouted 0
-dict for {name pins} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
-puts "nets to reroute: $rerouted"
+puts "nets to reroute: [unroute_changed $pins_before]"
 route_with_open_memories global_route -end_incremental \
     -congestion_report_file $reports/5_4_congestion.rpt
 
@@ -280,35 +211,8 @@ route_with_open_memories global_route -end_incremental \
 # Detailed route
 # =============================================================================
 # As in the first round: Metal4 closed over the memories while routing, and
-# antenna rounds ahead of fill.
-set passes 8
-proc route_detail {} {
-    detailed_route \
-        -output_drc      $::reports/5_4_route_drc.rpt \
-        -droute_end_iter $::passes \
-        -verbose         1
-}
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set memory_blockages {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend memory_blockages \
-        [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-global_connect
-route_detail
-
-set antenna_rounds 0
-while {[check_antennas -report_file $reports/5_4_antennas.rpt] && $antenna_rounds < 3} {
-    incr antenna_rounds
-    puts "antenna round $antenna_rounds"
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    global_connect
-    route_detail
-}
-puts "antenna rounds: $antenna_rounds"
-foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
+# antenna rounds ahead of fill (route_round, round_procs.tcl).
+route_round 5_4 8
 
 # =============================================================================
 # Fill

@@ -22,6 +22,33 @@ proc net_pins {} {
     return $pins
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The net at the root of a chain of buffers that ends on net.
+proc tree_root {net} {
+    while {[set driver [driver_of $net]] ne ""} {
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+# The clock and the slow corner's arrival of the first clock found at a pin.
+proc clock_arrival_of {pin_name} {
+    set vertex  [lindex [[sta::find_pin $pin_name] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    dict for {clock corners} $arrival {
+        return [list $clock [sta::time_sta_ui [dict get $corners slow]]]
+    }
+    return {}
+}
+
 proc inst_masters {} {
     set masters [dict create]
     foreach inst [$::block getInsts] {
