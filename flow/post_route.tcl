@@ -54,6 +54,15 @@ route_with_open_memories global_route -end_incremental \
 # =============================================================================
 # Detailed route
 # =============================================================================
+# Fill waits for the antenna rounds, which need free sites for their diodes.
+# Metal4 is closed over the memories for the detailed router too. In the gaps
+# between a memory's upright supply pins, the router dropped signal via
+# stacks from Metal5 inside the pin edge and left them shorted to the pins
+# (runs route_07 and post_01). The obstructions go once the routing is done
+# (route_round, round_procs.tcl).
+route_round 5_3 8
+
+# =============================================================================
 # Fill
 # =============================================================================
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

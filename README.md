@@ -203,9 +203,13 @@ the detailed route at both corners, `make post-route` repairs timing and
 antennas on it and routes again, `make repair-round` repeats the repair
 on that round's extraction, with the clock sinks and memory inputs over
 their limits, and `make closing-round` runs a last round on the second
-round's extraction, which `make finish` then reads; `ROUTED = 5_4_repair`
-finishes from the second round, `ROUTED = 5_route` from the first and
-`ROUTED = 5_2_detail_route` from the detailed route instead), `make signoff`
+round's extraction, and `make setup-eco` repairs setup and hold again on
+the closing round's own extraction, in up to three rounds until a round's
+extraction reads at least +0.05 ns of setup and +0.04 ns of hold, which
+`make finish` then reads; `ROUTED = 5_5_closing` finishes from the closing
+round, `ROUTED = 5_4_repair` from the second round, `ROUTED = 5_route` from
+the first and `ROUTED = 5_2_detail_route` from the detailed route
+instead), `make signoff`
 runs the whole flow to GDS and then `make signoff-a0` (the whole sign-off
 of rev A0, its hand-off views and the own checks) and `make signoff-a1`
 (the ECO, the sign-off of rev A1, its views and the XOR's negative test)
@@ -219,7 +223,9 @@ count` synthesises both unit counts. Results go to `build/`.
 Each stage writes a digest of its outputs to `build/a0/reports/STAGE.digest`:
 the DEF and routing guides of a database, a netlist as written, and a SPEF
 without its date line. `make compare-digests OTHER=path/to/build/a0` sets
-two builds side by side and names the first stage that differs.
+two builds side by side and names the first stage that differs. With
+`STEP_DIGESTS=1` in the environment, placement also writes the DEF digest
+after each of its steps to `build/a0/reports/3_place_steps.txt`.
 
 Rev A1 is rev A0 with the patches in `eco/` applied to a copy of `rtl/` and
 `tb/` (Claystone-DMD Demodulator: Specification, section 10). `make
@@ -230,8 +236,20 @@ lock,design,bench,coverage,mutants` on it.
 Rev A1 is built as a metal-only ECO of the rev A0 final database, which
 `make finish` leaves. `make eco` synthesises the patched copy into
 `build/a1/1_synth.v`, against which the equivalence check runs, and maps the
-two changes onto spare cells of rev A0 by `flow/eco.tcl`, which writes
-`build/a1/6_final.odb` with its DEF, netlist and GDS. It then runs `make
+two changes onto spare cells of rev A0 by `flow/eco.tcl`. The ECO routes
+its changes, writes a candidate database, and times every path through a
+spare it uses, and every rev A0 net that it taps, on an extracted copy at
+the slow, typical and fast corners in modes func and shift, each corner and
+mode in a session of its own (`flow/eco_extract.tcl`, `flow/eco_timing.tcl`;
+results in `build/a1/eco_timing/` and `build/a1/reports/eco_timing.txt`).
+Its own paths must keep 0.05 ns of hold and 0.10 ns of setup and a tapped
+net 0.03 ns of setup at every corner; a hold miss gets a spare buffer (a
+mux2 or xor2 with its other inputs on the low tie) in front of its data pin,
+a tapped net that misses setup has the ECO's loads moved behind one, and
+the candidate is routed and timed again, up to four rounds; a setup miss on
+the ECO's own path, or a miss left after four rounds, stops the ECO with an
+error. It then writes `build/a1/6_final.odb` with its DEF, netlist and GDS,
+and runs `make
 a1-xor`, the XOR of the rev A1 GDS against rev A0 on every layer below
 Metal1, and `make a1-spares`, which writes the list of spares used to
 `eco/a1_spares.txt`. `make a1-xor-negative` shows the XOR failing on a copy
