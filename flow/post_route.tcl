@@ -32,7 +32,10 @@ remove_fillers
 set pins_before    [net_pins]
 set masters_before [inst_masters]
 close_memory_regions
-close_memory_edge_rows
+# Metal5 stays open in the memories' pin-edge rows in this round and the
+# next, unlike the closing round (close_memory_edge_rows): closed here as
+# well, they sent a rerouted net onto Metal4 over a memory's supply pins,
+# and the router ended with 8 shorts (run paths_01).
 route_with_open_memories global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10

@@ -29,7 +29,6 @@ remove_fillers
 set pins_before    [net_pins]
 set masters_before [inst_masters]
 close_memory_regions
-close_memory_edge_rows
 route_with_open_memories global_route -start_incremental
 
 # =============================================================================
