@@ -279,9 +279,10 @@ their fixes are not yet in the flow.
      - Serious
      - Mirroring in the order of names (``flow/mirror.tcl``) in the
        placement and both clock tree scripts.
-     - Run place_08 (placement step by step in two checkouts); two clean
-       builds at paths of different lengths compared stage by stage, run
-       paths_01.
+     - Run place_08 (placement step by step in two checkouts); builds at
+       paths of different lengths with equal digests through the closing
+       round, run paths_01; the release run with both sign-offs is still
+       to come.
    * - R22
      - Power goals placed in the configurations while ``make signoff``
        still builds release 1.0.2 make it fail on ``clock_power_mw`` 60.24

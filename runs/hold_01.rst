@@ -16,7 +16,9 @@ hold with a margin of 0.05 to 0.08 ns. This run looked for the cause.
 
 The first repair round's result of the long-path build of run paths_01
 (``5_route.odb`` with its slow and fast SPEF, commit 378dad8) was loaded in a
-session of its own with the flow's constraints, and ``repair_timing -hold
+session of its own with the flow's constraints. That commit had dropped the
+round's detailed route (restored in commit 4631977), so the 596 nets that
+the round changed were timed on estimates. Then ``repair_timing -hold
 -hold_margin 0.05 -max_buffer_percent 1`` ran again with the resizer's hold
 debug output (``set_debug_level RSZ repair_hold 3``). Nothing was written.
 

@@ -1,6 +1,6 @@
-==================================================
+======================================================
 Run place_08: Placement in Two Checkouts, Step by Step
-==================================================
+======================================================
 
 1 Run
 =====

@@ -182,7 +182,7 @@ own record, named after the run.
      - 66,449
    * - route_05
      - 91993af, flow in work (per-layer parasitics)
-     - Placement (place_08), tree (cts_03); global route stopped with overflow, Metal4 closed over the whole memory
+     - Placement (a run then called place_08, not recorded, not the later run place_08), tree (cts_03); global route stopped with overflow, Metal4 closed over the whole memory
      - −0.057 after the tree
      - −0.107 after the tree
      - −0.012 (fast) after the tree
@@ -192,7 +192,7 @@ own record, named after the run.
      - 63,844 after placement
    * - route_06
      - 9ffbbb8, flow in work (spares released)
-     - Placement (place_09), tree (cts_04); global route stopped with overflow, 88 µm lanes
+     - Placement (a run then called place_09, not recorded), tree (cts_04); global route stopped with overflow, 88 µm lanes
      - −0.645 after the tree
      - −8.885 after the tree
      - −0.302 (fast) after the tree
@@ -670,6 +670,56 @@ own record, named after the run.
      - 0 router markers; DRC and LVS clean; 0 antenna nets
      - 1.286
      - 73,433 placed (fill left out)
+   * - place_08
+     - d775281 (stage inputs of dad590a), two checkouts at paths of different lengths
+     - Placement with a DEF digest after each step: every step equal up to the tool's optimize_mirroring, which differs (30,152 and 30,154 cells mirrored); the own mirroring by name costs 0.013 ns of setup and 0.03% of wire length against it, none 0.086 ns and 1.9%
+     - +0.004 (tool's mirroring), −0.009 (by name), −0.082 (none), placement parasitics
+     - not read
+     - −0.436
+     - not routed
+     - not routed
+     - 1.135
+     - 68,242
+   * - hold_01
+     - 378dad8, first repair round of the long-path build of paths_01
+     - Hold repair again with the resizer's debug output, nothing written: its one hold cell (dlygate4sd3_1, about 0.6 ns at slow) does not fit the 0.54 to 0.70 ns of setup slack of the chains' first scan inputs, which stay under the margin
+     - +0.080
+     - 0
+     - −0.061 before, −0.027 after (the trial)
+     - 0 at global route
+     - not read
+     - not read
+     - not read
+   * - paths_01
+     - 378dad8 to 092d075, clean checkouts at paths of 28, 30, 31 and 59 characters
+     - Through the setup ECO (long build), through the closing round (rec2); every stage digest equal between builds of the same stage inputs, through the closing round
+     - −0.238 after the closing round, −0.242 after the setup ECO
+     - −1.721 after the closing round
+     - +0.073 (fast) after the closing round
+     - 0 at global route
+     - 8 router markers after the first round, 4 after the closing round (run route_17)
+     - not read
+     - not read
+   * - route_17
+     - 092d075, closing round's database of build rec of paths_01
+     - One net's shorts at bank 0's bottom edge rerouted alone, four ways: 4 markers left each time
+     - not read
+     - not read
+     - not read
+     - not read
+     - 4 router markers
+     - not read
+     - not read
+   * - eco_14
+     - 092d075, rev A1 ECO on a test base (rec build of paths_01, closing round)
+     - The ECO times its own paths at three corners in two modes on an extracted copy; one hold miss (+0.0254 ns, sample_valid to spare_526) fixed with a spare mux2, then +0.1248 ns
+     - +1.080 on the ECO's paths, +0.350 on tapped nets
+     - not read
+     - +0.0509 on the ECO's paths after the fix
+     - not read
+     - not read
+     - not read
+     - not read
 
 2 Picture
 =========

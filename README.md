@@ -25,7 +25,38 @@ record check passing against the figures that run release_06 recorded in
 a first clean build of the same stage inputs. A second clean checkout built
 beside it gave the same digest at every stage. The design is **not signed
 off in full**, because the own floorplan-figures check still fails on the
-clock tree targets (below).
+clock tree targets (below). The table below gives release 1.0.1's figures.
+
+Release 1.0.1 signs off only in a checkout at the release run's paths: a
+clean build of dad590a at paths of other lengths placed differently, and
+there rev A1 missed hold by 0.029 ns at the fast corner on a path that its
+ECO made, and rev A0 held hold by 0.0007 ns. Release 1.0.2 is in work on
+main, and **main does not sign off**: its builds end with 8 router markers
+(shorts of one net at a memory's edge, run route_17), and its placement
+reads setup −0.24 ns after the closing round and the setup ECO on the ACS
+metric paths, which sizing alone does not recover (run paths_01). What main
+changes against release 1.0.1:
+
+- Placement, and both clock tree scripts, mirror cells in the order of their
+  names (`flow/mirror.tcl`) in place of the tool's `optimize_mirroring`,
+  whose order followed the process's address layout. Placed step by step in
+  two checkouts, every step was equal up to that pass, and only it differed
+  (run place_08). Builds of the new flow at checkout paths of 28, 30, 31 and
+  59 characters gave the same digest at every stage that they both reached,
+  through the closing round (run paths_01).
+- The rev A1 ECO times the paths that it makes and the rev A0 nets that it
+  taps on an extracted copy of its routed candidate, at the slow, typical
+  and fast corners in modes func and shift, each in a session of its own,
+  and fixes a miss with spare cells before it writes the final database
+  (Building and testing, below).
+- The closing round and the setup ECO mend hold to their 0.05 ns margin with
+  the smallest delay cell. The resizer's one hold cell, `dlygate4sd3_1`, is
+  slower at the slow corner than the setup slack of the chains' first scan
+  inputs, so those endpoints had stayed under the margin (run hold_01). The
+  setup ECO runs in up to three rounds until its own extraction reads at
+  least +0.05 ns of setup and +0.04 ns of hold.
+- `flow/post_route.tcl` and `flow/repair_round.tcl` share the procedures of
+  `flow/round_procs.tcl`.
 
 From commit e7b1907 sign-off times the standard cells on the kit's
 Liberty, which the flow reads too, and a setup ECO stage after the closing
@@ -33,12 +64,6 @@ round repairs setup on the closing round's own extraction (run
 setup_eco_01); on the kit's views the release_04 database had missed setup
 by 0.065 ns. The count of endpoints under timing exceptions is 2,796 in
 every build since run release_03 (run except_01).
-
-The clock tree stage ends in one of two results, one flop's orientation
-apart, and every later stage follows it (runs release_05 to release_07, and
-the known weaknesses below). Both sign off: run release_06 build A
-recorded setup +0.055 ns and hold +0.026 ns on one, and the release run
-gave the other's figures below.
 
 The release run's own checks passed on the final rev A0 netlist and
 database: the scan shift through all 8 chains (1,583 shifts), the
@@ -52,7 +77,8 @@ layer below Metal1 (Claystone-DMD Demodulator: Specification, section 10.1;
 runs eco_04 and eco_10 to eco_13).
 
 The following table gives each target of the hand-off sheet against the
-figure measured in run release_07 on the final databases.
+figure measured in run release_07 on the final databases of release 1.0.1
+(commit dad590a).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -116,23 +142,28 @@ The following weaknesses are known and open:
   0.065 ns (run setup_eco_01). From commit e7b1907 sign-off names the kit's
   files for its three corners, and the setup ECO stage repairs on the
   closing round's extraction.
-- The clock tree stage does not repeat. Its last step, the tool's
-  `optimize_mirroring`, takes nets of equal length in the order of their
-  addresses and mirrors cells greedily, so one flop's orientation, and every
-  stage after it, follows the process's address layout (run release_06).
-  Two builds side by side gave the same result in runs release_03 and
-  release_05 and differed in run release_06, and the result also changes
-  with the length of the checkout and home paths. Address randomisation is
-  off for the tool, and running the pass in a process of its own was tried
-  and does not fix it; a mirroring pass in an order of names, or none, was
-  not tried, since it changes every stage from the clock tree on. A clean
-  build of commit ee948bd in another session read −0.369 ns at global
-  route against −0.367 ns in run release_02, which may be the same effect.
+- Up to release 1.0.1 placement and the clock tree stage did not repeat at
+  other checkout paths: the tool's `optimize_mirroring` takes nets of equal
+  length in the order of their addresses (runs release_06 and place_08).
+  Main mirrors by name instead. Run paths_01 compared builds at paths of
+  different lengths through the stages that they reached, not yet a whole
+  release run with its sign-off; that is the release run of 1.0.2.
+- On main the first repair round's router ends with 8 markers, shorts of one
+  net (`net30934`, from a wire buffer north of channel 0's bank 0 to three
+  gates in the pin channel below it) on Metal4 inside the bank's bottom edge,
+  where the net turns out of the west lane over the bank; later rounds keep
+  them, so sign-off's routing check fails on main's databases. Rerouting the
+  net alone, with Metal4 or Metal5 closed near the memories' edges in the
+  global route or Metal5 obstructed in the band for the detailed router,
+  left 4 of them (run route_17). Release 1.0.1's placement had no such net.
+- The rev A1 ECO has no spare fix for a setup miss on a path that it makes
+  itself, and stops with an error there. Its hold fix (a spare mux2 as a
+  buffer) ran once, on a test base, and took the path that failed release
+  1.0.1 at other paths from +0.025 to +0.125 ns (run eco_14); its fix for a
+  tapped net's setup has not run, and its stop on an incomplete timing
+  result was not tried with a bad input.
 - Two sign-offs with their own checks take most of the machine's 48 GB,
   and a third run beside them was stopped by the kernel.
-- `flow/post_route.tcl` and `flow/repair_round.tcl` keep their own copies
-  of procedures that `flow/round_procs.tcl` holds for the closing round and
-  the setup ECO, since moving them would rebuild those stages.
 - The second repair round lost setup on both flows (−0.260 to −0.423 ns,
   and −0.009 to −0.417 ns), through repeaters that `repair_design` puts on
   unrouted nets. The closing round recovers it, and repeats the earlier
