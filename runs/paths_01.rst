@@ -50,7 +50,7 @@ same digest:
 The short, long and rec builds of commit 378dad8 also agreed through
 ``3_place``, ``4_cts`` and ``5_1_global_route`` (all three), and long and
 rec through ``5_route`` (``2792983ed689``). No stage after the closing round
-was compared: the session ended before rec2 reached the setup ECO.
+was compared: the runs were stopped before rec2 reached the setup ECO.
 
 The flow's own figures of the long build (commit 092d075):
 
