@@ -42,7 +42,7 @@ CORNERS     := flow/settings.tcl flow/corners.tcl flow/clock_report.tcl flow/con
 # taken with CTS_TCL = flow/cts_own.tcl; the stock tree stays the default
 # until the own tree has been through a routed run.
 CTS_TCL     ?= flow/cts.tcl
-CTS_IN      := $(BUILD)/3_place.odb $(CTS_TCL) flow/mirror.tcl $(if $(filter flow/cts_own.tcl,$(CTS_TCL)),flow/clock_tree.tcl) $(CORNERS)
+CTS_IN      := $(BUILD)/3_place.odb $(CTS_TCL) flow/mirror.tcl flow/fences.tcl $(if $(filter flow/cts_own.tcl,$(CTS_TCL)),flow/clock_tree.tcl) $(CORNERS)
 ROUTE_IN    := $(BUILD)/4_cts.odb flow/route.tcl $(CORNERS)
 DETAIL_IN   := $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(CORNERS)
 EXTRACT_IN  := $(BUILD)/5_2_detail_route.odb flow/extract.tcl flow/parasitics.tcl $(CORNERS)

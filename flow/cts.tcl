@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
 source flow/mirror.tcl
+source flow/fences.tcl
 load_stage $build_dir/3_place.odb
 
 set block [ord::get_db_block]
@@ -163,6 +164,9 @@ estimate_parasitics -placement
 # placement's. Hold is repaired at both corners with a small margin.
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1500
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
+
+# New data cells inside the ACS region join its group (fences.tcl).
+join_fences
 
 # Mirroring in the order of names (mirror.tcl), as in placement, in place of
 # the tool's optimize_mirroring, whose order follows the process's address

@@ -959,11 +959,11 @@ check_base_placement
 # corner, which leave room for the draw between builds (a path of the ECO
 # read +0.041 ns of hold in run eco_13 and -0.029 ns in a clean checkout of
 # release 1.0.1). A rev A0 net that the ECO taps keeps 0.03 ns of setup.
-# ECO_HOLD_MARGIN raises the hold margin for a trial that must see the
-# check find misses and fix them.
+# ECO_HOLD_MARGIN, ECO_SETUP_MARGIN and ECO_TAP_MARGIN raise the margins
+# for a trial that must see the check find misses, fix them or stop.
 set eco_hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-set eco_setup_margin 0.10
-set tap_setup_margin 0.03
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.10}]
+set tap_setup_margin [expr {[info exists ::env(ECO_TAP_MARGIN)] ? $::env(ECO_TAP_MARGIN) : 0.03}]
 set eco_rounds_max   4
 set eco_corners      {slow typ fast}
 set eco_modes        {func shift}
