@@ -171,19 +171,19 @@ $(BUILD)/5_3_extracted_slow.spef: $(BUILD)/.extract.digest
 $(BUILD)/5_route.odb: $(BUILD)/.post.digest
 	$(OPENROAD) flow/post_route.tcl > $(LOGS)/5_3_post_route.log 2>&1 || { tail -20 $(LOGS)/5_3_post_route.log; exit 1; }
 	@cat $(BUILD)/reports/5_route_summary.txt
-	@grep "Number of violations\|^antenna rounds\|^nets to reroute" $(LOGS)/5_3_post_route.log | tail -3
+	@grep "^nets to reroute\|^nets routed again\|^antenna rounds\|^markers" $(LOGS)/5_3_post_route.log | tail -4
 	@$(call outputs,5_route,$@ $(BUILD)/5_route.def $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef)
 
 $(BUILD)/5_4_repair.odb: $(BUILD)/.repair.digest
 	$(OPENROAD) flow/repair_round.tcl > $(LOGS)/5_4_repair.log 2>&1 || { tail -20 $(LOGS)/5_4_repair.log; exit 1; }
 	@cat $(BUILD)/reports/5_4_repair_summary.txt
-	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^clock sinks" $(LOGS)/5_4_repair.log | tail -6
+	@grep "^clock sinks\|^nets to reroute\|^nets routed again\|^antenna rounds\|^markers" $(LOGS)/5_4_repair.log | tail -7
 	@$(call outputs,5_4_repair,$@ $(BUILD)/5_4_repair.def $(BUILD)/5_4_repair_slow.spef $(BUILD)/5_4_repair_fast.spef)
 
 $(BUILD)/5_5_closing.odb: $(BUILD)/.closing.digest
 	$(OPENROAD) flow/closing_round.tcl > $(LOGS)/5_5_closing.log 2>&1 || { tail -20 $(LOGS)/5_5_closing.log; exit 1; }
 	@cat $(BUILD)/reports/5_5_closing_summary.txt
-	@grep "Number of violations\|^antenna rounds\|^nets to reroute\|^port registers" $(LOGS)/5_5_closing.log | tail -6
+	@grep "^port registers\|^nets to reroute\|^nets routed again\|^antenna rounds\|^markers" $(LOGS)/5_5_closing.log | tail -5
 	@grep -c VIOLATED $(BUILD)/reports/5_5_closing_electrical.rpt | sed 's/^/electrical violators: /' || true
 	@$(call outputs,5_5_closing,$@ $(BUILD)/5_5_closing.def $(BUILD)/5_5_closing_slow.spef $(BUILD)/5_5_closing_fast.spef)
 
@@ -195,7 +195,7 @@ $(BUILD)/5_6_eco.odb: $(BUILD)/.setup_eco.digest
 	for round in 1 2 3; do \
 	    out=5_6_eco_r$$round; \
 	    ECO_IN=$$in ECO_OUT=$$out $(OPENROAD) flow/setup_eco.tcl > $(LOGS)/$$out.log 2>&1 || { tail -20 $(LOGS)/$$out.log; exit 1; }; \
-	    grep "^extracted before\|^cells added\|^nets to reroute\|^antenna rounds\|^markers\|^extracted after" $(LOGS)/$$out.log; \
+	    grep "^extracted before\|^cells added\|^nets to reroute\|^nets routed again\|^antenna rounds\|^markers\|^extracted after" $(LOGS)/$$out.log; \
 	    in=$$out; \
 	    verdict=$$(cat $(BUILD)/reports/$${out}_verdict.txt); \
 	    case $$verdict in met) break ;; short) ;; *) echo "setup ECO: no verdict from round $$round"; exit 1 ;; esac; \

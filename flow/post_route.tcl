@@ -33,9 +33,9 @@ set pins_before    [net_pins]
 set masters_before [inst_masters]
 close_memory_regions
 # Metal5 stays open in the memories' pin-edge rows in this round and the
-# next, unlike the closing round (close_memory_edge_rows): closed here as
-# well, they sent a rerouted net onto Metal4 over a memory's supply pins,
-# and the router ended with 8 shorts (run paths_01).
+# next, unlike the closing round (close_memory_edge_rows). The 8 shorts that
+# run paths_01 put down to closing them here came from a net that kept its
+# first guides (run route_18).
 route_with_open_memories global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10

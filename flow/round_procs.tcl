@@ -89,8 +89,11 @@ proc unroute_changed {pins_before} {
 # the row of global-route cells across its pin edge and the row inside it,
 # so a rerouted net ran on Metal5 just inside a bank's pin edge and dropped
 # to Metal4 over the bank's supply pins (run release_03: 12 shorts of one
-# net with VDD at channel 0 bank 0). Metal5 is closed in two rows of cells
-# inside each horizontal edge for a round's incremental global route.
+# net with VDD at channel 0 bank 0). Metal5 is closed in two and a half
+# rows of cells inside each horizontal edge for a round's incremental global
+# route. A region adjustment leaves the first and last rows of its region
+# open, so only the middle row closes in full (run route_18), and nets that
+# still end with markers are routed again (route_round).
 proc close_memory_edge_rows {} {
     set gcell_rows 2
     set gcell_grid [lrange [[$::block getGCellGrid] getGridY] 0 1]
@@ -108,9 +111,26 @@ proc close_memory_edge_rows {} {
     }
 }
 
+# Signal nets named in a detailed route's marker report.
+proc marker_nets {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} { set net [$::block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL"} { error "marker net $name not in the database" }
+        if {[$net isSpecial] || $net in $nets} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
 # Detailed route with Metal4 closed over the memories, as in every round,
-# then antenna repair, up to three rounds. The markers of the last route
-# are counted from stem's report.
+# a second global and detailed route of the nets left with markers, then
+# antenna repair, up to three rounds. The markers of the last route are
+# counted from stem's report.
 proc route_round {stem passes} {
     set metal4 [[ord::get_db_tech] findLayer Metal4]
     set memory_blockages {}
@@ -124,6 +144,25 @@ proc route_round {stem passes} {
     global_connect
     detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1
 
+    # Nets left with markers
+    # Each marked net loses its wire and is routed again by a full global
+    # route, which routes only the nets without wires, here with the Metal4
+    # obstructions in place, and the router runs once more. An incremental
+    # global route reroutes only nets whose pins moved, so a marked net kept
+    # its first guides, which dropped it on Metal4 inside a memory's pin edge
+    # in every round (run route_18).
+    set marked [marker_nets $drc]
+    puts "nets routed again: [llength $marked]"
+    if {[llength $marked] > 0} {
+        foreach net $marked {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        route_with_open_memories global_route
+        global_connect
+        detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1
+    }
+
     set antenna_rounds 0
     while {[check_antennas -report_file $::reports/${stem}_antennas.rpt] && $antenna_rounds < 3} {
         incr antenna_rounds
@@ -133,6 +172,14 @@ proc route_round {stem passes} {
         detailed_route -output_drc $drc -droute_end_iter $passes -verbose 1
     }
     puts "antenna rounds: $antenna_rounds"
+
+    # A second detailed route in one session lists the first route's markers
+    # again, although its wires no longer have them (run route_18: 8 listed
+    # where a check of the database found 4), so after more than one route
+    # the report is written anew by a check of the final wires.
+    if {[llength $marked] > 0 || $antenna_rounds > 0} {
+        drt::check_drc -output_file $drc
+    }
     foreach blockage $memory_blockages { odb::dbObstruction_destroy $blockage }
 
     set file [open $drc]

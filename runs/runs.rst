@@ -720,6 +720,36 @@ own record, named after the run.
      - not read
      - not read
      - not read
+   * - fence_01
+     - 092d075 and 9be7b27, clock tree stage on the placement of paths_01
+     - Clock tree stage with the slack after each step: legalisation pushed four setup repair buffers out of the ACS region (−0.298 ns); with new data cells joining the region's group, +0.049 ns at the stage's end; the same join in placement or after the global-route stage's hold repair displaced the region's cells
+     - −0.233 before, +0.049 after (clock tree stage)
+     - −3.251 before, 0 after
+     - −0.066 (fast), both
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - route_18
+     - 9be7b27 with the round procedure's retry, first and closing rounds of the long build of paths_01
+     - Each round again with nets left with markers routed again by a full global route: the stuck net had kept its first guides in every round, since an incremental global route reroutes only nets whose pins moved
+     - −0.384 (first round), −0.238 (closing round), both unchanged
+     - −4.916, −1.721, both unchanged
+     - −0.029 and +0.073 (fast), unchanged
+     - not read
+     - 4 markers found in each database before (8 reported), 0 after
+     - not read
+     - not read
+   * - eco_15
+     - 9be7b27, rev A1 ECO on the long build of paths_01 (final database)
+     - Three trials: a truncated timing result and a 5 ns setup margin on the ECO's paths each stop the ECO (exit 1); a 0.32 ns tap margin makes it move the tapped net's ECO load behind a spare mux2 (+0.3132 to +0.3464 ns) and finish
+     - +0.9791 on the ECO's paths, +0.3132 on tapped nets (round 0)
+     - not read
+     - +0.0218 (fast) on the ECO's paths before its hold fix
+     - not read
+     - not read
+     - not read
+     - not read
 
 2 Picture
 =========
