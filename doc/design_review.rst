@@ -240,8 +240,8 @@ Flow review of releases 1.0.2 and 1.1
 =====================================
 
 The flow of releases 1.0.2 and 1.1 was reviewed before it was built, in the
-same way. R19 and R22 concern release 1.1, whose work has not started, so
-their fixes are not yet in the flow.
+same way. R19 and R22 concern release 1.1, whose trees are not yet in the
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,8 @@ their fixes are not yet in the flow.
      - Cluster drivers limited to ``sg13g2_buf_2`` and ``sg13g2_buf_4``,
        with their clock pin slew checked; trees compared on placed clock
        power as well as timing.
-     - Open: release 1.1 work, not started.
+     - Budget derived in the specification, section 8.8, from the stock
+       tree's breakdown (run power_01). Trees: open, release 1.1 work.
    * - R20
      - A rev A1 ECO that extracts its routed database to time its own
        paths, then routes a fix, stops with DRT-1010, since extraction

@@ -1504,3 +1504,114 @@ Liberty, the wire's from its Elmore delay, and two Metal1 to Metal5 via stacks,
 estimate, rounded to 1,500 µm. A shorter limit only adds delay: a 1.2 mm wire on
 Metal5 driven by ``sg13g2_buf_4`` takes 0.51 ns, and split at 600 µm by a
 second ``sg13g2_buf_4`` it takes 0.72 ns.
+
+8.8 Power
+---------
+
+Power is counted at the typical corner (1.20 V, 25 °C) on the workload of the
+testbench's ``test=workload`` run, from ``nominal_start_ns`` to
+``nominal_end_ns``, with the routed parasitics. The clock network is every
+clock tree cell, with the switching of the clock wires and clock pins that
+it drives, and every dummy load that the tree builder adds. The flops' own
+clock power is sequential.
+
+The stock tree of release 1.0.2 draws 60.15 mW of the block's 151.22 mW
+(run power_01). Nearly every tree cell is an ``sg13g2_buf_16``, and its own
+internal power is most of the network's. The table below gives the parts.
+
+.. list-table:: Clock network of the stock tree (run power_01)
+   :header-rows: 1
+   :widths: 34 10 14 14 14
+
+   * - Part
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - Levels above the leaves (all ``buf_16``)
+     - 1,074
+     - 18.46
+     - 12.87
+     - 31.33
+   * - Leaf cluster drivers (``buf_16``, one ``buf_8``)
+     - 1,051
+     - 16.63
+     - 7.28
+     - 23.91
+   * - Dummy loads of the tree builder
+     - 420
+     - 2.82
+     - 0.00
+     - 2.82
+   * - Latency padding (``buf_16``)
+     - 61
+     - 1.24
+     - 0.30
+     - 1.54
+   * - SRAM taps (``buf_8``)
+     - 10
+     - 0.10
+     - 0.10
+     - 0.20
+   * - Port repeaters (``buf_16``)
+     - 4
+     - 0.08
+     - 0.10
+     - 0.18
+   * - Clock gates (``slgcp_1``)
+     - 67
+     - 0.15
+     - 0.01
+     - 0.16
+   * - Clock network
+     - 2,687
+     -
+     -
+     - 60.15
+
+The clock makes two transitions a cycle, 280 million a second at 140 MHz,
+and the gated branches are open for most of the workload. The typical
+Liberty gives each buffer an internal energy of about 0.0105 pJ a transition
+(``buf_2``), 0.019 pJ (``buf_4``), 0.040 pJ (``buf_8``) and 0.078 pJ
+(``buf_16``), and an input capacitance of 2.6, 3.7, 8.6 and 17.0 fF. With
+the input charged by the stage above at 1.2 V, a clock buffer therefore
+draws about 3.5 µW as ``buf_2``, 6.1 µW as ``buf_4``, 12.9 µW as ``buf_8`` and
+25.2 µW as ``buf_16``. The measured leaf drivers draw 22.7 µW each.
+
+The tree of section 7.3 sets the budget of release 1.1. About 9,350
+register clock pins of about 3 fF draw 5.6 mW, and about 200 mm of clock
+wire at 0.145 fF/µm, the flow's estimate for clock nets,
+draws 6.0 mW. About 1,170 cluster drivers of 8 sinks each draw 7.1 mW as
+``buf_4``, against 15.1 mW as ``buf_8`` and 29.5 mW as ``buf_16``. The local
+trees above them need about 150 drivers of fanout 8, and the trunk and
+H-trees about 100 ``buf_16``, which add about 1.9 mW and 2.5 mW as
+``buf_8`` and ``buf_16``. The clock network of release 1.1 is therefore
+budgeted as follows, and a tree with ``buf_8`` cluster drivers cannot meet
+30 mW.
+
+.. list-table:: Clock network budget of release 1.1
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - Budget (mW)
+   * - Register and SRAM clock pins
+     - 5.6
+   * - Clock wire, about 200 mm
+     - 6.0
+   * - Cluster drivers, ``buf_2`` or ``buf_4``
+     - 7.1
+   * - Local tree drivers above the clusters
+     - 2.0
+   * - Trunk and H-tree repeaters
+     - 2.5
+   * - Gates, taps, padding and dummy loads
+     - 2.0
+   * - Margin
+     - 4.8
+   * - Clock network
+     - 30.0
+
+The cluster drivers' clock pin slew must stay within section 7.3 with the
+smaller cells, which limits a ``buf_2`` or ``buf_4`` cluster to its 8 sinks
+within about 60 µm.

@@ -750,6 +750,16 @@ own record, named after the run.
      - not read
      - not read
      - not read
+   * - power_01
+     - 092d075, rev A0 final database of the long build of paths_01
+     - Sign-off's power check alone, and the clock network split by part and level from its power per instance: 60.15 of 151.22 mW, of which 55.24 mW in the 2,125 cells at and above the leaves, all but one ``buf_16``
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 2 Picture
 =========
