@@ -341,7 +341,7 @@ proc leaf_means {tree clock} {
 proc balance_leaves {tree clock pad_delay {target ""}} {
     set means [leaf_means $tree $clock]
     if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= $::balance_rounds} {incr round} {
         set changes {}
         dict for {buffer time} $means {
             set done [repad [$buffer findITerm A] [expr {int(round(($target - $time) / $pad_delay))}]]
@@ -761,6 +761,21 @@ proc split_wide_nets {} {
 }
 set twin_count 0
 
+# Every buffer of the tool's local trees below their roots (clkbuf_0_*)
+# that has the given master gets the local buffer's.
+proc resize_local_buffers {from to} {
+    set master [[ord::get_db] findMaster $to]
+    set resized 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] || [string match clkbuf_0_* $name]} continue
+        if {[[$inst getMaster] getName] ne $from} continue
+        $inst swapMaster $master
+        incr resized
+    }
+    puts "local tree buffers from $from to $to: $resized"
+}
+
 # Taps are placed on a tree net's pin, over another cell, and legalisation
 # can move them far in a crowded pin channel. They are legalised before
 # their arrival is measured.
@@ -815,4 +830,54 @@ proc clear_fences {} {
         }
     }
     puts "clock cells moved out of fences: $cleared"
+}
+
+# =============================================================================
+# Region legalisation
+# =============================================================================
+# A repair cell that joins a crowded region and finds no site near it makes
+# the legaliser place the region's whole group again: in run cts_07, 11
+# joined cells made it move cells by up to 183 um, wire length grew 13% and
+# setup fell to -7.85 ns on the ACS metric paths. When more than
+# region_moves cells of a group move further than region_reach (um), the
+# placement before the legalisation is restored, the joined cells leave the
+# group and the legaliser runs again.
+set region_moves 100
+set region_reach 20.0
+
+proc placed_cells {} {
+    set placed {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        dict set placed $inst [list {*}[$inst getLocation] [$inst getOrient] [expr {[$inst getGroup] ne "NULL"}]]
+    }
+    return $placed
+}
+
+proc keep_region {placed} {
+    set reach [dbu $::region_reach]
+    set moved 0
+    dict for {inst entry} $placed {
+        lassign $entry x y orient grouped
+        if {!$grouped} continue
+        lassign [$inst getLocation] nx ny
+        if {abs($nx - $x) + abs($ny - $y) > $reach} { incr moved }
+    }
+    puts "region cells moved over $::region_reach um: $moved"
+    if {$moved <= $::region_moves} return
+    set released 0
+    foreach inst [$::block getInsts] {
+        set group [$inst getGroup]
+        if {$group eq "NULL"} continue
+        if {[dict exists $placed $inst] && [lindex [dict get $placed $inst] 3]} continue
+        $group removeInst $inst
+        incr released
+    }
+    dict for {inst entry} $placed {
+        lassign $entry x y orient
+        $inst setLocationOrient $orient
+        $inst setLocation $x $y
+    }
+    detailed_placement
+    puts "region placed again by the legaliser: $released joined cells released, placement restored"
 }

@@ -24,6 +24,7 @@ set leaf_side       250.0
 set leaf_sinks      128
 set pad_buffer      sg13g2_buf_2
 set leaf_pad_delay  0.09
+set balance_rounds  5
 
 # Gates: one with more than gate_tree_sinks registers gets its own H-tree.
 # Taps: gates within gate_reach (um) and gate_window (ns) of each other share
@@ -162,17 +163,35 @@ detailed_placement
 set local_nets [list [$dec_net getName]]
 foreach leaf $leaf_list { lappend local_nets [[lindex $leaf 1] getName] }
 foreach gate $small_gates { lappend local_nets [[[$gate findITerm GCLK] getNet] getName] }
+
+# The local trees carry most of the clock's power: about 1,050 clusters
+# and 1,390 branch points above them (run cts_07). Their buffers are
+# sg13g2_buf_4 (5.8 uW at 140 MHz, against 11.9 uW for a buf_8 and 23.6 uW
+# for a buf_16), and the root, which drives the first split across the
+# whole leaf, is a buf_8. Eight clock pins and their wire, about 35 fF,
+# take about 0.1 ns of slew from a buf_4 at slow.
+set local_buffer  sg13g2_buf_4
+set local_root    sg13g2_buf_8
+set local_spacing 100
 clock_tree_synthesis \
     -clk_nets                     [join $local_nets] \
-    -buf_list                     $tree_buffers \
-    -root_buf                     sg13g2_buf_16 \
+    -buf_list                     [list $local_buffer $local_root] \
+    -root_buf                     $local_root \
+    -tree_buf                     $local_buffer \
+    -sink_clustering_buffer       $local_buffer \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers     100 \
+    -distance_between_buffers     $local_spacing \
     -apply_ndr                    none \
     -repair_clock_nets
 split_wide_nets
+
+# The tool gives buf_8 to 829 of 1,048 cluster drivers and to half the branch
+# points below the root whatever buffer it is given (run cts_08, and run
+# cts_09 with a derated maximum capacitance of 0.05), so they are set back
+# to the local buffer before any leaf is measured.
+resize_local_buffers $local_root $local_buffer
 
 # The local trees' buffers leave the ACS regions before any leaf is measured.
 legalise_clock
@@ -251,6 +270,9 @@ report_leaves "after the gate taps"
 # Each memory is clocked by a buffer of its own, driven from the ungated
 # clk_core net whose arrival, plus the buffer, comes closest to the mean
 # register arrival less the lead.
+# A memory's tap runs up to 450 um of wire to its clock pin, so it takes a
+# buf_16 (run cts_08: 0.153 ns at alpha_high's pin from a buf_8).
+set memory_buffer sg13g2_buf_16
 set register_mean [mean_clock_arrival clk_core slow]
 set target [expr {$register_mean - $memory_lead}]
 set candidates [tap_candidates]
@@ -260,7 +282,7 @@ set memory_taps {}
 set tap 0
 foreach memory $memories {
     set pins [list [$memory findITerm A_CLK]]
-    lassign [tap_pins memory_clock_$tap $pins $target $tap_buffer] buffer net distance
+    lassign [tap_pins memory_clock_$tap $pins $target $memory_buffer] buffer net distance
     lappend memory_taps [list $buffer $pins $target]
     puts [format "%-55s tap on %-36s %6.0f um away" [$memory getName] [$net getName] $distance]
     incr tap
@@ -291,13 +313,17 @@ report_leaves "before repair"
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_iterations 1500
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10
 
-# New data cells inside the ACS region join its group (fences.tcl).
+# New data cells inside the ACS region join its group (fences.tcl). Where
+# the legaliser then places the whole region again, the joins are undone
+# (keep_region, clock_tree.tcl).
+set placed [placed_cells]
 join_fences
 
 # Mirroring in the order of names (mirror.tcl), as in placement, in place of
 # the tool's optimize_mirroring, whose order follows the process's address
 # layout (runs release_06 and place_08).
 detailed_placement
+keep_region $placed
 mirror_by_name
 check_placement -verbose
 global_connect

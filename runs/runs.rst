@@ -760,6 +760,106 @@ own record, named after the run.
      - not read
      - not read
      - not read
+   * - cts_06
+     - 9be7b27, stock tree (flow/cts.tcl) on the placement of paths_01
+     - Clock tree stage, reference for the own tree: clk_core insertion 3.754 ns, skew 0.641 ns (floorplan figures); clock power estimate 70.6 mW (typical, placement parasitics)
+     - +0.049
+     - not read
+     - −0.066 (fast)
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts_07
+     - 9be7b27 with the own tree's local trees on buf_8, same placement
+     - Own tree: insertion 2.351 ns, skew 0.255 ns, 51.5 mW; the last legalisation placed the ACS region again after 11 cells joined it
+     - −7.852
+     - not read
+     - +0.026 (fast)
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts_08
+     - as cts_07, memory taps on buf_16, five padding rounds
+     - Own tree: insertion 2.413 ns, skew 0.201 ns (0.137 ns fast), slew 0.153 ns, SRAM lead 0.673 to 0.744 ns, 45.4 mW; the tool still gave buf_8 to 829 of 1,048 cluster drivers
+     - +0.114
+     - not read
+     - +0.036 (fast)
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts_09
+     - as cts_08 with a derated maximum capacitance
+     - Stopped: the derate did not change the tool's buffer choice
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts_10
+     - as cts_08, local tree buffers set back to buf_4, region guard
+     - Own tree: 2,164 buf_4 in the local trees, insertion 2.418 ns, skew 0.226 ns (0.168 ns fast), slew 0.233 ns at a memory tap, SRAM lead 0.571 to 0.755 ns, 37.9 mW; the region guard undid the joins
+     - −0.231
+     - not read
+     - +0.017 (fast)
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts_11
+     - as cts_10, last legalisation limited to the repair's cells
+     - Stopped at DPL-0017 on an upsized ACS register; 4_1_tree.odb byte-identical to cts_10's
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - route_19
+     - 9be7b27, global-route stage after cts_06
+     - Stock tree at global route
+     - −0.040
+     - −0.196
+     - −0.041 (fast)
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - route_20
+     - global-route stage after cts_08
+     - Own tree (buf_8 local trees) at global route
+     - −0.329
+     - −2.068
+     - +0.077 (fast)
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - route_21
+     - global-route stage after cts_10
+     - Own tree (buf_4 local trees) at global route; worst path an ACS metric word through three repair buffers
+     - −0.276
+     - −3.187
+     - +0.077 (fast)
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - ndr_01
+     - records of post_05, route_15 and route_16, and a small routed case
+     - The own tree's DRT-0206: its double-width trunk and H-tree nets were already broken after the first repair round (25 tree drivers without extracted wire), and the second round's connectivity check found them; not repeated on the small case
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 2 Picture
 =========
