@@ -31,11 +31,19 @@ Release 1.0.1 signs off only in a checkout at the release run's paths: a
 clean build of dad590a at paths of other lengths placed differently, and
 there rev A1 missed hold by 0.029 ns at the fast corner on a path that its
 ECO made, and rev A0 held hold by 0.0007 ns. Release 1.0.2 is in work on
-main, and **main does not sign off**: its builds end with 8 router markers
-(shorts of one net at a memory's edge, run route_17), and its placement
-reads setup −0.24 ns after the closing round and the setup ECO on the ACS
-metric paths, which sizing alone does not recover (run paths_01). What main
-changes against release 1.0.1:
+main, and **main has not yet signed off**: no release run of it has been
+made. Its builds had ended with router markers on one net at a memory's
+edge (runs route_17 and route_18) and with setup −0.24 ns after the closing
+round on the ACS metric paths (runs paths_01 and fence_01), and both causes
+are fixed. A build of the fixes (run fence_02, not a clean build: it went on
+from the first repair round after the rounds' fix) read setup +0.111 ns and
+hold +0.066 ns at fast on its own extraction after the setup ECO, with no
+router marker, and its sign-off of rev A0 gave SIGNOFF PASS (29 checks) with
+setup +0.111 ns at slow and hold +0.078 ns at fast; its rev A1 sign-off had
+not finished. A second clean build, at a checkout path of 48 characters
+against 29, gave the same digest at every stage through the first repair
+round, the last that it reached. The record build and the release run of
+release 1.0.2 are still to be made. What main changes against release 1.0.1:
 
 - Placement, and both clock tree scripts, mirror cells in the order of their
   names (`flow/mirror.tcl`) in place of the tool's `optimize_mirroring`,
@@ -57,6 +65,19 @@ changes against release 1.0.1:
   least +0.05 ns of setup and +0.04 ns of hold.
 - `flow/post_route.tcl` and `flow/repair_round.tcl` share the procedures of
   `flow/round_procs.tcl`.
+- The clock tree stage joins repair's new data cells inside the ACS region
+  to its group before legalisation (`flow/fences.tcl`). Legalisation had
+  moved four setup repair buffers of the metric paths up to 142 um out of
+  the region, and the stage ended at −0.233 ns instead of +0.049 ns on the
+  same placement (run fence_01). Placement and the global-route stage do
+  not join, since there the join made legalisation displace the region's
+  cells.
+- Each repair round routes the nets that its detailed route leaves with
+  markers again, by a full global route with the memories' Metal4
+  obstructions present, and counts its markers by a check of the final
+  wires. An incremental global route reroutes only nets whose pins moved,
+  so a stuck net had kept its first guides, which cross a memory's pin edge
+  on Metal4, in every round (run route_18).
 
 From commit e7b1907 sign-off times the standard cells on the kit's
 Liberty, which the flow reads too, and a setup ECO stage after the closing
@@ -120,10 +141,20 @@ each legalisation of the global-route stage, it met setup at global route
 with +0.028 ns (run route_14), routed to no marker and read −0.064 ns and
 hold −0.069 ns after the first round, and the second round stopped in the
 router's connectivity check on 24 of the tree's trunk and H-tree nets
-(DRT-0206, run route_15, and again in run route_16), with the cause not
-traced. Its targets are in the
+(DRT-0206, run route_15, and again in run route_16). Those nets, the only
+ones with the double-width rule, were already broken after the first round,
+and the second round's connectivity check, which reads only the nets that
+it reroutes, found them; the command that broke them is not yet known (run
+ndr_01). With `sg13g2_buf_4` local trees the own tree reads 2.42 ns of
+insertion, 0.226 ns of skew (0.168 ns at fast) and a clock power estimate
+of 37.9 mW against the stock tree's 70.6 mW on the same placement (run
+cts_10), but its worst memory tap misses the slew target, it loses setup
+on the ACS metric paths at the stage (−0.231 ns) and at global route
+(−0.276 ns, run route_21), and it is not routed. Its targets are in the
 specification, section 7.3, and the own floorplan-figures check holds the
-tree to them, so it fails on the stock tree.
+tree to them, so it fails on the stock tree. The clock network's power and
+the budget of the next release are in the specification, section 8.8 (run
+power_01).
 
 Two of the locked limits misstate the hand-off sheet: `cells` = 66,000 is
 twice the planned 33,000 instances, and the port budgets are locked for mode
@@ -148,35 +179,42 @@ The following weaknesses are known and open:
   Main mirrors by name instead. Run paths_01 compared builds at paths of
   different lengths through the stages that they reached, not yet a whole
   release run with its sign-off; that is the release run of 1.0.2.
-- On main the first repair round's router ends with 8 markers, shorts of one
-  net (`net30934`, from a wire buffer north of channel 0's bank 0 to three
-  gates in the pin channel below it) on Metal4 inside the bank's bottom edge,
-  where the net turns out of the west lane over the bank; later rounds keep
-  them, so sign-off's routing check fails on main's databases. Rerouting the
-  net alone, with Metal4 or Metal5 closed near the memories' edges in the
-  global route or Metal5 obstructed in the band for the detailed router,
-  left 4 of them (run route_17). Release 1.0.1's placement had no such net.
+- The global router's region adjustments leave the first and last rows
+  and columns of global-route cells of each region open, so the Metal4
+  closure over a memory and the Metal5 closure in its edge rows both leak
+  at their edges (run route_18). Nets that the global route stage sends
+  through such a gap end with shorts at a memory's pin edge after the
+  first detailed route (2 markers in run fence_02), and each round's retry
+  routes them again. The gap itself is not closed.
 - The rev A1 ECO has no spare fix for a setup miss on a path that it makes
   itself, and stops with an error there. Its hold fix (a spare mux2 as a
-  buffer) ran once, on a test base, and took the path that failed release
-  1.0.1 at other paths from +0.025 to +0.125 ns (run eco_14); its fix for a
-  tapped net's setup has not run, and its stop on an incomplete timing
-  result was not tried with a bad input.
+  buffer) took the path that failed release 1.0.1 at other paths from
+  +0.025 to +0.125 ns (run eco_14), and its fix for a tapped net's setup
+  took a net from +0.313 to +0.346 ns under a raised margin; its stops on
+  an incomplete timing result and on its own setup miss were each seen
+  once with a bad input (run eco_15). Its stop when no spare closes a
+  hold miss has not been seen.
 - Two sign-offs with their own checks take most of the machine's 48 GB,
   and a third run beside them was stopped by the kernel.
 - The second repair round lost setup on both flows (−0.260 to −0.423 ns,
   and −0.009 to −0.417 ns), through repeaters that `repair_design` puts on
-  unrouted nets. The closing round recovers it, and repeats the earlier
-  rounds' reroute, antenna and fill steps instead of sharing them.
-- The Metal4 region that the global router closes over each memory leaves
-  open the cell edge just inside a pin edge, where a rerouted net can drop
-  to Metal4 over the supply pins (run release_03). Only the closing round
-  closes Metal5 in those rows. The earlier rounds keep the gap, since a
-  change there would rebuild them, and their detailed routes ended at 0
-  markers in runs release_02 to release_04.
+  unrouted nets, and in run fence_02 it went from −0.165 to −0.661 ns: its
+  legalisation put a new `sg13g2_buf_1` on an ACS metric net just outside
+  the region, where it drove 0.177 pF. The repair rounds do not join their
+  new cells to the region, since a join can make legalisation place the
+  whole region again (runs fence_01 and cts_10). The closing round recovers
+  the loss, and repeats the earlier rounds' reroute, antenna and fill steps
+  instead of sharing them.
+- Only the closing round and the setup ECO close Metal5 in the memories'
+  edge rows (run release_03). The earlier rounds keep the rows open, and
+  their markers are left to the retry above.
 - The fence-joining route script gains 0.25 to 0.38 ns of setup, and left a
   clock net shorted to VSS at a memory's pin edge (run route_16), so it is
-  not in the flow.
+  not in the flow. The clock tree stage's join of run fence_01 worked on
+  the placement of release 1.0.2, but on another placement the same join
+  can make legalisation place the whole region again, as it did in the own
+  tree's stage (run cts_10), and the stock tree's stage has no guard
+  against it.
 - Of 30 mutants 27 are caught by the testbench, one proved equivalent and
   one set aside, and of 20 control mutants 17, one proved equivalent. The
   gated-clock bench catches three more (run bench_03), but an extra bench
