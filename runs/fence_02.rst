@@ -111,8 +111,9 @@ in round 0 (worst +0.0166 ns, ``sample_valid`` to ``spare_526_sdfrbpq_1/D``),
 put ``spare_481_mux2_1`` and ``spare_607_mux2_1`` in front of them, and
 met every margin in round 1 (worst own hold +0.0928 ns at fast, worst
 tapped net setup +0.3714 ns). Its GDS XORed clean below Metal1 with 196
-spares. Its sign-off had not finished when this record was written; its
-timing reports read setup +0.1026 ns at slow and hold +0.0778 ns at fast.
+spares, and its sign-off gave ``SIGNOFF PASS demod-a1: 30 passed; not
+applicable: rebuilt, levels, faults, record`` (setup +0.1026 ns at slow,
+hold +0.0778 ns at fast in its timing reports).
 
 3 Not Checked
 =============

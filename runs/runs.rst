@@ -862,7 +862,7 @@ own record, named after the run.
      - not read
    * - fence_02
      - 9be7b27 clean through the detailed route, then 3477695 from the first repair round
-     - Whole flow with the fence join and the rounds' retry: 0 markers from the first round on (one net routed again), setup +0.089 ns after the closing round and +0.111 ns after the setup ECO; rev A0 SIGNOFF PASS (29 checks), setup +0.111 ns, hold +0.078 ns (fast); rev A1 sign-off not finished
+     - Whole flow with the fence join and the rounds' retry: 0 markers from the first round on (one net routed again), setup +0.089 ns after the closing round and +0.111 ns after the setup ECO; rev A0 SIGNOFF PASS (29 checks), setup +0.111 ns, hold +0.078 ns (fast); rev A1 SIGNOFF PASS (30 checks)
      - +0.111 after the setup ECO
      - 0
      - +0.066 (fast)

@@ -39,8 +39,8 @@ are fixed. A build of the fixes (run fence_02, not a clean build: it went on
 from the first repair round after the rounds' fix) read setup +0.111 ns and
 hold +0.066 ns at fast on its own extraction after the setup ECO, with no
 router marker, and its sign-off of rev A0 gave SIGNOFF PASS (29 checks) with
-setup +0.111 ns at slow and hold +0.078 ns at fast; its rev A1 sign-off had
-not finished. A second clean build, at a checkout path of 48 characters
+setup +0.111 ns at slow and hold +0.078 ns at fast, and rev A1 gave
+SIGNOFF PASS (30 checks). A second clean build, at a checkout path of 48 characters
 against 29, gave the same digest at every stage through the first repair
 round, the last that it reached. The record build and the release run of
 release 1.0.2 are still to be made. What main changes against release 1.0.1:
