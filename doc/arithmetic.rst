@@ -289,9 +289,10 @@ of the reference model generates it.
 -------------------------
 
 The reference model decodes the stream below with the constants above. The
-input amplitude is 400, and noise is complex white Gaussian at the stated
-Eb/N0 with two bits per symbol, added before rounding to 10 bits. An LLR of 0
-counts as an error.
+input amplitude is 400. Before rounding to 10 bits, the model adds white
+Gaussian noise of standard deviation A/√(2·Eb/N0) on each of I and Q of every
+sample, A being the input amplitude, so that Eb = A² with two samples and two
+bits per symbol. An LLR of 0 counts as an error.
 
 .. list-table::
    :header-rows: 1

@@ -77,7 +77,9 @@ decoder captures ``llr_*`` and launches ``llr_ready`` on it, within the 3.6 ns
 output delay and the 4.0 ns input delay, which include the skew between the two
 blocks' clock pins. The block makes its own crossings between the two clocks,
 so the chip needs no relation between them. In shift mode both pins run at
-20 MHz.
+20 MHz. Either clock may run at or below its rated frequency, and the dead
+times of Claystone-DMD Demodulator: Specification, section 6.4, hold at the
+rated periods.
 
 The clock insertion delays of rev A0, taken as the mean clock arrival at the
 registers, from which the port budgets count, are given below (run

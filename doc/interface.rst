@@ -271,10 +271,12 @@ The restart flag is set when any of the following holds for the window.
 * The skip count saturated.
 
 With the restart flag at 0, the window's first symbol lies exactly 64 × (count
-+ 1) symbols after the first symbol of the channel's previous window, so the
-decoder keeps its codeword alignment by inserting 64 beats of zero LLRs for
-every skipped window. With the flag at 1, the position is unknown and the
-decoder must find frame alignment again. Beats of a window cut short by a
++ 1) slots after the first symbol of the channel's previous window, which is
+that many symbols unless a run of four or more whole symbols was lost between
+them (specification, section 2.3). The decoder thus keeps its codeword
+alignment by inserting 64 beats of zero LLRs for every skipped window. With
+the flag at 1, the position is unknown and the decoder must find frame
+alignment again. Beats of a window cut short by a
 reset belong to a skipped window and are discarded by the decoder. Note that
 the first window of each channel after the core reset is always announced by a
 marker with the restart flag set.
@@ -341,8 +343,9 @@ packets. The addresses are listed below.
      - ``FRAMING_ERRORS``
      - RO
      - 0
-     - Orphan samples, lost second samples, index breaks and pair breaks
-       (the first symbol of an epoch excepted)
+     - Orphan samples after the epoch's first ``sym`` beat, lost second
+       samples, index breaks, and pair breaks except that of the symbol that
+       starts the count
    * - 0x9
      - ``READS_DROPPED``
      - RO
@@ -460,7 +463,10 @@ do not show, the table says which outcomes are allowed.
        one. ``SYMBOLS``, ``SYMBOLS_DISCARDED``, ``FRAMING_ERRORS`` and the
        windows skipped for a break include every event caused by a sample
        beat 9 or more cycles before the packet's beat, or 10 cycles for a
-       window skipped at the last two empty slots of a pair break. ``WINDOWS_DONE``,
+       window skipped at the last two empty slots of a pair break. A window
+       skipped at the slot that an index break leaves empty is counted 9
+       cycles after the beat that ends the breaking symbol, its second sample
+       or the ``sym`` beat that shows that sample lost. ``WINDOWS_DONE``,
        ``READS_DROPPED`` and the windows skipped for a disable or a reset are
        exact once no window or response of the channel waits or is in
        flight.
@@ -473,18 +479,21 @@ do not show, the table says which outcomes are allowed.
    * - ``CLIP`` write of 0
      - Ignored. L keeps its value.
    * - ``ENABLE`` written 0 between the two samples of a symbol
-     - The half symbol is dropped without a framing error. Windows whose span
-       has started and that are not dispatched are skipped and counted,
-       dispatched windows are delivered, and later samples are ignored.
+     - A half-formed symbol is dropped without a framing error and takes no
+       slot. Windows whose span has started and that are not dispatched are
+       skipped and counted, dispatched windows are delivered, and later
+       samples are ignored.
    * - ``ENABLE`` written 0 while a window is ready and waiting for a unit
      - The window is either delivered or skipped. Every window whose span
        started is counted exactly once, in ``WINDOWS_DONE`` or
        ``WINDOWS_SKIPPED``.
    * - ``ENABLE`` written 1 while the old epoch is still in the block
      - Samples are ignored until no unit reads the old epoch and none of its
-       windows waits, at most 200 cycles after the write while ``llr_ready``
-       stays high. On an idle channel, samples are taken from the next beat.
-       The new epoch starts at the next ``sym`` beat.
+       windows waits, at most 200 cycles with FB_UNITS = 1 and 360 cycles
+       with FB_UNITS = 2 after the write, or after ``rst_dec_n`` rises when
+       that is later, while ``llr_ready`` stays high. On an idle channel,
+       samples are taken from the next beat. The new epoch starts at the next
+       ``sym`` beat.
    * - ``ENABLE`` written with the value it holds
      - No effect.
    * - ``INVERT`` write between the two samples of a symbol (rev A1)

@@ -161,7 +161,8 @@ symbols were lost. The symbol is dropped, because its first sample has already b
 de-tilted with the phase of the wrong slot. Its slot and the next two are left
 empty, and the count moves on to the slot after them, which agrees with N
 again for the next symbol. A pair break counts a framing error, except on the
-first symbol of an epoch.
+symbol that starts the count, which is the epoch's first symbol or, when that
+one is lost, the next.
 
 A formed symbol is written to its slot, unless the buffer-full rule of section
 4.4 discards it, and a lost symbol leaves its slot empty. A lost symbol that
@@ -245,9 +246,12 @@ A symbol's word is loaded into the write queue 8 cycles after the beat of its
 second sample and is written into its bank at the 9th cycle or later. The
 counts of section 4 and the status counters follow the same pipeline, so
 ``SYMBOLS``, ``SYMBOLS_DISCARDED`` and the windows skipped for a break change
-9 cycles after the beat, and ``FRAMING_ERRORS`` 2 cycles after it. A pair
-break reports its last two empty slots one cycle after the others, so a window
-skipped at one of them is counted 10 cycles after the beat.
+9 cycles after the beat, and ``FRAMING_ERRORS`` 2 cycles after it. A window
+skipped at the slot that an index break leaves empty is counted 9 cycles after
+the beat that ends the breaking symbol, its second sample or the ``sym`` beat
+that shows that sample lost. A pair break reports its last two empty slots one
+cycle after the others, so a window skipped at one of them is counted 10
+cycles after the beat.
 
 .. include:: arithmetic.rst
 
@@ -385,21 +389,22 @@ restart flag.
 ----------------------
 
 Writing ``ENABLE`` from 1 to 0 ends the epoch from the channel's next beat. A
-half-formed symbol is dropped without a framing error, and later sample beats
-are ignored and counted nowhere. The disable passes down the sample path
-behind the symbols before it. Windows whose span has started (count above 64w)
-and that are not yet ready are then skipped and counted, and ready windows
-still queued for dispatch are dropped by the dispatcher one at a time and
-counted as skipped. Dispatched windows finish and are delivered.
+half-formed symbol is dropped without a framing error and takes no slot.
+Later sample beats are ignored and counted nowhere. The disable passes down
+the sample path behind the symbols before it. Windows whose span has started
+(count above 64w) and that are not yet ready are then skipped and counted,
+and ready windows still queued for dispatch are dropped by the dispatcher one
+at a time and counted as skipped. Dispatched windows finish and are delivered.
 
 Writing ``ENABLE`` from 0 to 1 opens a new epoch with its own window numbering
 from 0. When the channel is idle, sample beats are accepted from the next
 beat. Otherwise they are ignored until no unit is reading the channel's
 buffer, no window of the old epoch is queued and the old epoch's disable has
 passed down the sample path, and for one cycle more. This takes at most 200
-cycles after the write while the decoder keeps ``llr_ready`` high. Pairing
-then starts at the next ``sym`` beat. A write of the value that ``ENABLE``
-already holds changes nothing.
+cycles with FB_UNITS = 1 and 360 cycles with FB_UNITS = 2 after the write, or
+after ``rst_dec_n`` rises when that is later, while the decoder keeps
+``llr_ready`` high. Pairing then starts at the next ``sym`` beat. A write of
+the value that ``ENABLE`` already holds changes nothing.
 
 5 Output stage
 ==============
@@ -600,7 +605,10 @@ assume the rated clock periods.
        be dropped and counted (section 6.3). Reads from the 11th edge on are
        answered.
    * - ``ENABLE`` written from 0 to 1
-     - Sample beats are ignored for up to 200 cycles (section 4.5).
+     - Sample beats are ignored for up to 200 cycles with FB_UNITS = 1 and
+       360 cycles with FB_UNITS = 2 after the write, or after ``rst_dec_n``
+       rises when that is later, while ``llr_ready`` stays high
+       (section 4.5).
 
 7 Clocks, modes and scan
 ========================
@@ -980,13 +988,17 @@ margin.
 
 A unit decodes 64 symbols in at most 180 cycles, which is 64/180 × 140 MHz =
 49.8 Msym/s. Against the 40 Msym/s of both channels at full rate, this leaves a
-margin of 24% with FB_UNITS = 1 and a factor of 2.5 with FB_UNITS = 2. Back to
-back a window takes 178 cycles (section 4.1), or 50.3 Msym/s, and the
+margin of 24% with FB_UNITS = 1 and a factor of 2.5 with FB_UNITS = 2. A
+window takes 178 cycles when the next one is waiting (section 4.1), and the
 testbench's workload run with both inputs saturated measured 50.3 Msym/s with
-FB_UNITS = 1. A
-channel at 20 Msym/s yields 64 symbols every 448 cycles, of which its read port
-is busy for 176, or 39%. The output carries one beat per clk_dec cycle, 125
-Mbeat/s, against 40 Mbeat/s of LLRs.
+FB_UNITS = 1 over windows decoded back to back, while both buffers held ready
+windows (run release_07). The sustained rate with both inputs above the
+decoding rate is somewhat lower, about 49.5 Msym/s with a sample every cycle
+on both channels, because the buffer-full rule of section 4.4 skips windows
+and the unit then waits at times. No run of the testbench measures this
+rate. A channel at 20 Msym/s yields 64 symbols every 448 cycles, of which its
+read port is busy for 176, or 39%. The output carries one beat per clk_dec
+cycle, 125 Mbeat/s, against 40 Mbeat/s of LLRs.
 
 Decoder back-pressure fills the LLR FIFO first, then the reversal buffers, then
 the units, and finally the sample buffers. A window becomes the oldest unread

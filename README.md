@@ -108,7 +108,7 @@ figure measured in run release_07 on the final databases of release 1.0.1
 | Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_07 |
 | Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 92.6 ps worst; port registers within 0.342 ns (clk_core) and 0.007 ns (clk_dec) | release_07 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.539 ns against the SRAM pin's 0.595 ns at slow | release_07 |
-| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s (saturated workload) | bench run `test=workload`, release_07 |
+| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s with FB_UNITS = 1 over windows decoded back to back, while both buffers held ready windows; sustained rate with a sample every cycle on both channels somewhat lower, about 49.5 Msym/s, which no run has measured | bench run `test=workload`, release_07 |
 | Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_07 |
 | Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,433 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_07 |
 | Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 60 um of each type on the final database | own check, release_07 |
