@@ -220,9 +220,9 @@ $(BUILD)/6_final.gds: $(BUILD)/.finish.digest
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds flow/layout_picture.py
 	$(KLAYOUT) -rd gds_path=$< -rd png_path=$@ -r flow/layout_picture.py > $(LOGS)/6_picture.log 2>&1
 
-# Hand-off views: abstract LEF, Liberty at each corner, netlist, SPEF and the
-# SDC by mode, beside the GDS. The slow session extracts the SPEF that the
-# other corners read.
+# Hand-off views: abstract LEF, netlist, Liberty and SPEF at each corner and
+# the SDC by mode, beside the GDS. Each corner's session extracts the SPEF
+# that its Liberty is written on, with sign-off's parasitics for that corner.
 VIEWS_IN    := $(BUILD)/6_final.gds flow/handoff.tcl flow/corner_views.tcl flow/settings.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
 
 views: $(BUILD)/views/demod_fast.lib
@@ -267,6 +267,7 @@ signoff-a1: eco
 	signoff run signoff/demod_a1.toml --out $(SIGNOFF_OUT)/demod-a1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views REV=a1 || status=1; \
 	$(MAKE) --no-print-directory a1-xor-negative || status=1; \
+	$(MAKE) --no-print-directory fifo-reset-a1 || status=1; \
 	exit $$status
 
 # Two builds of one commit, stage by stage: OTHER names the other build/REV
@@ -400,7 +401,7 @@ SRAM_MODELS   := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks scan-shift reset-x fifo-reset floorplan-figures correlate
+.PHONY: own-checks scan-shift reset-x fifo-reset fifo-reset-a1 floorplan-figures correlate
 
 own-checks:
 	$(MAKE) --no-print-directory -k scan-shift reset-x fifo-reset floorplan-figures
@@ -451,15 +452,45 @@ reset-x:
 
 # The synchronizers are replaced by a model that resolves late at random, so
 # that each seed passes the handshake and the pointers through other orders.
+# Seed 23 meets a core reset pulse that sets write_hold again while the read
+# side's acknowledge of the round before is still seen, and fails: a listed
+# miss of the clear handshake (README, weaknesses).
+FIFO_RESET_SEEDS ?= 1 2 3 4 23
+
 fifo-reset:
 	@mkdir -p $(OWNCHECK)/fifo_reset
 	iverilog -g2012 -s fifo_reset_tb -o $(OWNCHECK)/fifo_reset/fifo_reset.vvp tests/fifo_reset_tb.sv \
 	    tests/sync_2ff_random.sv rtl/rst_sync.sv rtl/llr_fifo.sv
 	status=0; \
-	for seed in 1 2 3 4; do \
+	for seed in $(FIFO_RESET_SEEDS); do \
 	    vvp -n $(OWNCHECK)/fifo_reset/fifo_reset.vvp +seed=$$seed > $(OWNCHECK)/fifo_reset/seed_$$seed.log 2>&1; \
 	    echo "seed $$seed: $$(grep -E 'words,' $(OWNCHECK)/fifo_reset/seed_$$seed.log)"; \
 	    grep -q "^FIFO RESET PASS" $(OWNCHECK)/fifo_reset/seed_$$seed.log || { grep -m 10 " ns\| word" $(OWNCHECK)/fifo_reset/seed_$$seed.log; status=1; }; \
+	done; \
+	exit $$status
+
+# Rev A1's merge and FIFO together, with one or two units: every input of
+# the FIFO's memory and write pointers must change only on clk_core edges,
+# and every LLR at the port must lie within -L..L of its window
+# (Specification, sections 6.1 and 10.1). Each run is UNITS:SEED. Run 1:8
+# meets the clear handshake's miss of seed 23 above.
+FIFO_RESET_A1_RUNS ?= 1:1 1:2 1:3 1:4 2:1 2:2 2:3 2:4 1:8
+
+fifo-reset-a1: a1-sources
+	@mkdir -p $(OWNCHECK)/fifo_reset_a1
+	status=0; \
+	for units in $$(for run in $(FIFO_RESET_A1_RUNS); do echo $${run%%:*}; done | sort -u); do \
+	    iverilog -g2012 -s fifo_reset_a1_tb -P fifo_reset_a1_tb.UNITS=$$units -o $(OWNCHECK)/fifo_reset_a1/units_$$units.vvp \
+	        tests/fifo_reset_a1_tb.sv tests/sync_2ff_random.sv $(A1_SOURCES)/rtl/rst_sync.sv $(A1_SOURCES)/rtl/llr_merge.sv \
+	        $(A1_SOURCES)/rtl/llr_fifo.sv > $(OWNCHECK)/fifo_reset_a1/units_$$units.build.log 2>&1 \
+	        || { grep -v sorry $(OWNCHECK)/fifo_reset_a1/units_$$units.build.log; exit 1; }; \
+	done; \
+	for run in $(FIFO_RESET_A1_RUNS); do \
+	    units=$${run%%:*}; seed=$${run##*:}; \
+	    log=$(OWNCHECK)/fifo_reset_a1/units_$${units}_seed_$$seed.log; \
+	    timeout 120 vvp -n $(OWNCHECK)/fifo_reset_a1/units_$$units.vvp +seed=$$seed > $$log 2>&1 || true; \
+	    echo "units $$units seed $$seed: $$(tail -1 $$log)"; \
+	    tail -1 $$log | grep -q "^FIFO RESET A1 PASS" || { grep -m 12 " ns: " $$log; status=1; }; \
 	done; \
 	exit $$status
 

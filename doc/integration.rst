@@ -254,7 +254,10 @@ The following views are delivered for each revision.
    * - Liberty
      - Port timing at the slow, typical and fast corners, functional mode,
        each written in a session of its own so that no corner takes
-       another's clock-to-output
+       another's clock-to-output, on that corner's SPEF: ``demod_slow.lib``
+       on the maximum RC that sign-off times setup with, ``demod_fast.lib``
+       on the minimum RC that it times hold with, and ``demod_typ.lib`` on
+       the nominal RC
    * - SDC
      - ``demod_func.sdc`` and ``demod_shift.sdc``, which read without any
        file of the sign-off installation, since the register whose clock
@@ -262,7 +265,13 @@ The following views are delivered for each revision.
    * - Netlist
      - Final Verilog netlist with spare cells and scan chains
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block, one file for each corner:
+       ``demod_slow.spef`` (maximum RC), ``demod_typ.spef`` (nominal) and
+       ``demod_fast.spef`` (minimum RC). Each is the extraction with the
+       rules of the kit's OpenROAD flow platform, which are nominal, with
+       every capacitance times 1.12, 1.0 and 0.88 and the resistance as
+       extracted, which is how sign-off takes its slow, typical and fast
+       corners
 
 8 Down-converter stream
 =======================

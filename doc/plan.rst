@@ -1291,8 +1291,9 @@ any type. A script checks this coverage over the real rows before placement.
 ====================
 
 Rev A1 adds two changes to the rev A0 database using spare cells only. Every
-layer below Metal1, all placements and the clock tree are frozen, so only the
-data pins of the spare flops are rewired. The changes are listed below.
+layer below Metal1, all placements and the clock tree are frozen, so of the
+spare flops only the data pins are rewired, and the reset pins of the five
+that hold the clip level for the LLR FIFO. The changes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1325,11 +1326,22 @@ limits. Its GDS must XOR clean against rev A0 below Metal1.
 The clip of ``llr_merge`` is unchanged, and the FIFO stores −L in place of
 an LLR at −(L+1), so a value below −L leaves as −L. It acts on both LLRs of
 every beat, with the L that clipped them, latched at the window's first beat
-as before. The FIFO reads L from the merge's ``limit`` register as it moves
-the word from its write register into the memory. At that edge ``limit``
-holds exactly the level that clipped the word, because a window's first
-beat loads ``limit`` with the clip level it was clipped with and the
-window's other beats use ``limit`` unchanged. On the write register's input
+as before. The FIFO reads L from ``limit_held_n`` as it moves the word from
+its write register into the memory. ``limit_held_n`` is a copy of the
+merge's ``limit`` register without a reset: five spare flops beside it,
+each with its D pin on the D net of its ``limit`` bit and its reset pin on
+a tie-high net. It takes ``limit``'s next value at every clk_core edge and
+holds the complement of L, as ``limit``'s own flops do, since ``limit``
+resets to 31. At the edge that stores a word the copy holds exactly the
+level that clipped it, because a window's first beat loads ``limit`` with
+the clip level it was clipped with and the window's other beats use
+``limit`` unchanged. The core reset clears ``limit`` at once, between
+clk_core edges, but not the copy, so every input of the memory, the
+corrected word included, changes only on clk_core edges (section 6.1): a
+word that the write register took before the reset is stored with the level
+that clipped it. A word that the write register takes at the edge where
+``rst_core_n`` asserts can be stored with a corrupt level, as its data can
+be corrupt, and is never published (section 6.1). On the write register's input
 the correction missed setup by 6.45 ns at the slow corner (run eco_04),
 because the clipped word arrives there late in the cycle, while the path
 from the write register to the memory has most of a cycle to spare.

@@ -1,7 +1,8 @@
 diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
+index bb06a86..29c2866 100644
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,7 @@ module cfg_regs (
  
    output logic        enable,
    output logic [4:0]  clip_level,
@@ -9,7 +10,7 @@ diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
  
    input  logic        symbol_written,
    input  logic        symbol_discarded,
-@@ -32,6 +33,7 @@
+@@ -32,6 +33,7 @@ module cfg_regs (
  
    localparam logic [3:0] ADDR_CTRL              = 4'h0;
    localparam logic [3:0] ADDR_CLIP              = 4'h1;
@@ -17,7 +18,7 @@ diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
    localparam logic [3:0] ADDR_SYMBOLS           = 4'h4;
    localparam logic [3:0] ADDR_WINDOWS_DONE      = 4'h5;
    localparam logic [3:0] ADDR_WINDOWS_SKIPPED   = 4'h6;
-@@ -63,6 +65,7 @@
+@@ -63,6 +65,7 @@ module cfg_regs (
      case (packet_address)
        ADDR_CTRL:              read_value = {11'd0, enable};
        ADDR_CLIP:              read_value = {7'd0, clip_level};
@@ -25,7 +26,7 @@ diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
        ADDR_SYMBOLS:           read_value = symbols;
        ADDR_WINDOWS_DONE:      read_value = windows_done;
        ADDR_WINDOWS_SKIPPED:   read_value = windows_skipped_count;
-@@ -89,6 +92,23 @@
+@@ -89,6 +92,23 @@ module cfg_regs (
      end
    end
  
@@ -50,9 +51,10 @@ diff --git a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
    // Status counters
    // ---------------------------------------------------------------------------
 diff --git a/rtl/demod.sv b/rtl/demod.sv
+index c8c83fe..42a25ab 100644
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
-@@ -129,6 +129,10 @@
+@@ -129,6 +129,10 @@ module demod #(
      logic [5:0]             sample_slot;
      logic signed [9:0]      sample_i;
      logic signed [9:0]      sample_q;
@@ -63,7 +65,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
      logic                   rx_event_valid;
      logic                   rx_event_first;
      logic                   rx_event_write;
-@@ -175,6 +179,19 @@
+@@ -175,6 +179,19 @@ module demod #(
        .event_slot          (rx_event_slot)
      );
  
@@ -83,7 +85,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
      // Sample path after the packet decoder
      clock_gate u_sample_gate (
        .clk         (clk_core),
-@@ -192,7 +209,7 @@
+@@ -192,7 +209,7 @@ module demod #(
        .sample_second   (sample_second),
        .sample_slot     (sample_slot),
        .sample_i        (sample_i),
@@ -92,7 +94,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
        .event_in_valid  (rx_event_valid),
        .event_in        ({rx_event_first, rx_event_write, rx_event_gap, rx_event_stop, rx_event_slot}),
        .event_out_valid (event_valid),
-@@ -210,6 +227,7 @@
+@@ -210,6 +227,7 @@ module demod #(
        .packet_data      (packet_data),
        .enable           (enable),
        .clip_level       (clip_level[c]),
@@ -100,7 +102,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
        .symbol_written   (symbol_written),
        .symbol_discarded (symbol_discarded),
        .framing_error    (framing_error),
-@@ -352,6 +370,7 @@
+@@ -352,6 +370,7 @@ module demod #(
  
    logic        fifo_write;
    logic [14:0] fifo_word;
@@ -108,7 +110,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
    logic        fifo_full;
    logic        fifo_down;
    logic        fifo_flush;
-@@ -382,6 +401,7 @@
+@@ -382,6 +401,7 @@ module demod #(
      .marker_value     (start_marker),
      .fifo_write       (fifo_write),
      .fifo_word        (fifo_word),
@@ -116,7 +118,7 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
      .fifo_full        (fifo_full),
      .fifo_down        (fifo_down),
      .fifo_flush       (fifo_flush)
-@@ -392,6 +412,7 @@
+@@ -392,6 +412,7 @@ module demod #(
      .core_rst_n (core_rst_n),
      .write      (fifo_write),
      .write_word (fifo_word),
@@ -125,9 +127,10 @@ diff --git a/rtl/demod.sv b/rtl/demod.sv
      .down       (fifo_down),
      .flush      (fifo_flush),
 diff --git a/rtl/llr_fifo.sv b/rtl/llr_fifo.sv
+index d5f795f..f2d1dae 100644
 --- a/rtl/llr_fifo.sv
 +++ b/rtl/llr_fifo.sv
-@@ -6,6 +6,7 @@
+@@ -6,6 +6,7 @@ module llr_fifo (
    input  logic        core_rst_n,
    input  logic        write,
    input  logic [14:0] write_word,
@@ -135,14 +138,16 @@ diff --git a/rtl/llr_fifo.sv b/rtl/llr_fifo.sv
    output logic        full,
    output logic        down,
    output logic        flush,
-@@ -118,9 +119,23 @@
+@@ -118,9 +119,25 @@ module llr_fifo (
      end
    end
  
 +  // Symmetric clip of rev A1: an LLR of a beat at -(L+1) is stored as -L,
 +  // by the level that the merge clipped the word with, which write_limit
-+  // gives while the word is stored. The correction sits after the write
-+  // register, where the path has slack.
++  // gives while the word is stored. write_limit comes from a register
++  // without a reset, so that it changes only on clk_core edges like the
++  // memory's other inputs. The correction sits after the write register,
++  // where the path has slack.
 +  logic [14:0] store_word;
 +
 +  always_comb begin
@@ -161,9 +166,10 @@ diff --git a/rtl/llr_fifo.sv b/rtl/llr_fifo.sv
  
    // ---------------------------------------------------------------------------
 diff --git a/rtl/llr_merge.sv b/rtl/llr_merge.sv
+index 04e4988..6b254b5 100644
 --- a/rtl/llr_merge.sv
 +++ b/rtl/llr_merge.sv
-@@ -32,6 +32,7 @@
+@@ -32,6 +32,7 @@ module llr_merge #(
  
    output logic                  fifo_write,
    output logic [14:0]           fifo_word,
@@ -171,7 +177,7 @@ diff --git a/rtl/llr_merge.sv b/rtl/llr_merge.sv
    input  logic                  fifo_full,
    input  logic                  fifo_down,
    input  logic                  fifo_flush
-@@ -185,6 +186,12 @@
+@@ -185,6 +186,25 @@ module llr_merge #(
    // ---------------------------------------------------------------------------
  
    assign beat_limit = in_window ? limit : clip_level[beat_chan];
@@ -180,7 +186,20 @@ diff --git a/rtl/llr_merge.sv b/rtl/llr_merge.sv
 +  // the -(L+1) of the clip below. A beat taken at one edge was clipped with
 +  // the level that limit holds after that edge: a window's first beat loads
 +  // limit with it, and limit stays for the window's other beats.
-+  assign fifo_limit = limit;
++  //
++  // The FIFO's memory has no reset, so what it samples may change only on
++  // clk edges (specification, section 6.1), while rst_n clears limit at
++  // once. The level therefore reaches the FIFO from limit_held_n, a copy of
++  // limit without a reset, which takes limit's next value at every edge and
++  // keeps the level of the last word when rst_n falls. It holds the
++  // complement, as limit's own register does in the netlist, since limit
++  // resets to 31.
++  logic [4:0] limit_held_n;
++
++  always_ff @(posedge clk)
++    limit_held_n <= ~(open_window ? clip_level[beat_chan] : limit);
++
++  assign fifo_limit = ~limit_held_n;
    assign fifo_write = send_response | send_marker | write_beat;
  
    always_comb begin

@@ -326,9 +326,12 @@ set chain_links [dict create]
 # between the write register and the memory, where the path has a cycle of
 # slack; on the register's D pins it missed setup by 6.45 ns (run eco_04).
 # While a word is stored, the merge's limit register holds the level that
-# clipped it. It resets to 31 and so holds M = ~L, which reaches the patch
-# through an inverter pair beside each register, so that the merge's own
-# clip, which sets the write register's timing, sees one short load more.
+# clipped it. The memory has no reset and may sample only values that change
+# on clk_core edges, while the core reset clears limit at once, so the level
+# comes from limit_held_n: a spare flop beside each limit register, with its
+# reset pin on a tie-high net, that takes the limit register's D net at every
+# edge. limit resets to 31, so its register and D net hold M = ~L, and so
+# does the copy, which reaches the patch through an inverter pair beside it.
 #
 #   hit(k)    = ~word[14] & word[6k+5] & (word[6k+4:6k] == M)
 #   ~(-L)     = {&M, M[4] ^ ~&M[3:0], M[3] ^ ~&M[2:0], M[2] ^ ~&M[1:0], M[1] ^ ~M[0], M[0]}
@@ -399,8 +402,23 @@ proc divert_inverted {name signal} {
 }
 
 for {set bit 0} {$bit < 5} {incr bit} {
-    tap limit_$bit u_merge.limit\[$bit\] Q complement
+    if {![complemented [register u_merge.limit\[$bit\]]]} {
+        error "eco: u_merge.limit\[$bit\] holds its true value, not the complement"
+    }
+    tap limit_next_$bit u_merge.limit\[$bit\] D
 }
+
+# The tie-high nets of the base (not the spare clusters', whose inverter the
+# ECO may take) hold the copies' reset pins inactive.
+set tie_high_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match spare_* [$inst getName]]} continue
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lappend tie_high_nets $net
+}
+if {![llength $tie_high_nets]} { error "eco: no tie-high net in the base" }
+dict set signals reset_off [list $tie_high_nets 0.0 0.0]
 for {set bit 0} {$bit <= 14} {incr bit} {
     tap_only word_$bit u_fifo.write_data\[$bit\] Q
 }
@@ -410,16 +428,18 @@ for {set bit 0} {$bit < 12} {incr bit} {
     dict set signals word_n_$bit [list [list [[output_iterm $inverter] getNet]] $ix $iy]
 }
 
-# Both inverters of each pair stand beside the limit register, and each mux
-# has a hit gate of its own beside it. The level logic at the middle of the
-# memory's loads missed setup by 0.26 ns through its chain to -L (run
-# eco_08).
+# The copy and both inverters of each pair stand beside the limit register,
+# and each mux has a hit gate of its own beside it. The level logic at the
+# middle of the memory's loads missed setup by 0.26 ns through its chain to
+# -L (run eco_08).
 # output            cell   inputs
 set change_1 {}
 for {set bit 0} {$bit < 5} {incr bit} {
+    dict set anchors limit_$bit   [center [register u_merge.limit\[$bit\]]]
     dict set anchors level_n_$bit [center [register u_merge.limit\[$bit\]]]
     dict set anchors level_$bit   [center [register u_merge.limit\[$bit\]]]
     lappend change_1 \
+        limit_$bit        flop   [list D limit_next_$bit RESET_B reset_off] \
         level_n_$bit      inv    [list A limit_$bit] \
         level_$bit        inv    [list A level_n_$bit]
 }

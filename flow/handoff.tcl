@@ -17,13 +17,19 @@ read_db $build_dir/6_final.odb
 # =============================================================================
 # Parasitics
 # =============================================================================
+# Each corner's views take the parasitics that sign-off times that corner
+# with: the extraction rules of the kit's flow platform, which are nominal,
+# with every capacitance times 1.12 at slow (maximum RC), 1.0 at typical and
+# 0.88 at fast (minimum RC), and the resistance as extracted. Each session
+# extracts its own corner and delivers that corner's SPEF beside its Liberty.
+set rc_factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-if {$corner eq "slow"} {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $views/demod.spef
-}
-read_spef $build_dir/views/demod.spef
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+adjust_rc -cc_factor $rc_factor -gndc_factor $rc_factor
+write_spef $views/demod_$corner.spef
+read_spef $views/demod_$corner.spef
+puts "handoff: $corner parasitics, capacitance times $rc_factor, in demod_$corner.spef"
 
 # =============================================================================
 # Constraints
