@@ -1071,6 +1071,215 @@ filters are about twice the estimate of section 8.5, mostly in pipeline
 registers that the 7.142 ns period needs and in the tie cells of registers
 without reset.
 
+8.7 Slew and wire-length limits
+-------------------------------
+
+The constraints of both modes set the limits below at the slow corner, and the
+repair steps hold every net to them. They are tighter than the
+library's 2.5 ns, because the worst paths of run route_07 lost most of their
+slack on single gates that drove long wires at 1.3 to 3.7 ns of slew.
+
+.. list-table:: Repair limits at the slow corner
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Limit
+     - Value
+     - Set by
+   * - Maximum transition, data paths
+     - 1.0 ns
+     - Delay lost by an unbuffered stage
+   * - Maximum transition, clock paths
+     - 0.15 ns
+     - Sign-off's 150 ps at every clock pin at typical
+   * - Maximum wire length, ``repair_design``
+     - 1,500 µm
+     - Far-end slew of ``sg13g2_buf_2``
+
+**Data paths.** A small gate that drives a long wire gets slower than the same
+gate followed by a buffer once its slew passes about 0.3 ns, and the loss grows
+with the slew. The following table gives the figures for ``sg13g2_xnor2_1``
+from the slow Liberty at 0.2 ns input slew, with ``sg13g2_buf_4`` as the
+buffer and ``sg13g2_nand2_1`` as the next gate.
+
+.. list-table:: Stage delay of sg13g2_xnor2_1 against its output slew
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - Load (fF)
+     - Slew (ns)
+     - Delay (ns)
+     - Buffered delay (ns)
+     - Next gate slower by (ns)
+   * - 50
+     - 0.48
+     - 0.53
+     - 0.43
+     - 0.08
+   * - 100
+     - 0.92
+     - 0.87
+     - 0.51
+     - 0.15
+   * - 150
+     - 1.37
+     - 1.21
+     - 0.59
+     - 0.19
+   * - 200
+     - 1.82
+     - 1.55
+     - 0.66
+     - 0.22
+
+At 1.0 ns a stage loses about 0.4 ns against its buffered form and 0.15 ns in
+the next gate, and the setup time of ``sg13g2_sdfrbpq_1`` rises from 0.34 ns at
+0.1 ns of slew on its D pin to about 0.59 ns. At 1.5 ns the loss is about
+0.9 ns a stage, so two such stages take more than a quarter of the 6.5 ns of
+section 8.3. A load
+error of 10% in the estimate moves a 1.0 ns stage by about 0.08 ns. On the
+extraction of run route_07, 3,127 pins exceed 1.0 ns and 870 exceed 1.5 ns.
+
+**Clock paths.** Sign-off holds every clock pin to 150 ps at the typical
+corner, and the repair sees only the slow one. On the nominal extraction of
+run route_07, the slow slew of the 8,809 register and memory clock pins is
+1.51 times the typical slew at the median and 1.37 times at the first
+percentile. The ratio falls to 1.13 on a few pins of channel 0's matched
+filters, where the wire, whose delay does not change with the corner, shapes
+most of the edge (``g_channel[0].u_mf.accumulator_carry[126]``: 0.185 ns slow,
+0.164 ns typical). The limit is therefore 150 ps × 1.13 = 170 ps at slow, less
+10% for the error of the estimate, or 0.15 ns. A limit of 0.25 ns would pass
+the clock pin of channel 0's sample-path gate at 0.250 ns, which is 0.215 ns at
+typical and fails sign-off (run signoff_02). Five of the 8,809 pins exceed
+0.15 ns on that extraction.
+
+**Wire length.** With the extracted wire values of run corr_01 (0.44 to
+0.69 Ω/µm, 0.12 to 0.18 fF/µm on Metal2 to Metal5, and about 20 Ω a via),
+the wires of this block are limited by their capacitance. The length beyond
+which a wire is faster split in half by a buffer (the resizer's own measure,
+``rsz::find_buffer_max_wire_length``) is 3.0 to 4.2 mm for ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_buf_8``, and 2.5 to 2.9 mm on Metal5 with its via
+stacks counted. The technology LEF's values (0.52 Ω/µm, 0.08 to 0.09 fF/µm)
+give 3.4 to 5.3 mm. The binding limit is slew. Taking the buffer's output slew from the slow
+Liberty, the wire's from its Elmore delay, and two Metal1 to Metal5 via stacks,
+``sg13g2_buf_2`` reaches the data limit of 1.0 ns at the far end after 1,600
+µm on Metal5 and 1,850 µm on Metal2, ``sg13g2_buf_4`` after 2,400 µm and
+``sg13g2_buf_8`` after 2,650 µm. The limit is 1,600 µm less 10% for the
+estimate, rounded to 1,500 µm. A shorter limit only adds delay: a 1.2 mm wire on
+Metal5 driven by ``sg13g2_buf_4`` takes 0.51 ns, and split at 600 µm by a
+second ``sg13g2_buf_4`` it takes 0.72 ns.
+
+8.8 Power
+---------
+
+Power is counted at the typical corner (1.20 V, 25 °C) on the workload of the
+testbench's ``test=workload`` run, from ``nominal_start_ns`` to
+``nominal_end_ns``, with the routed parasitics. The clock network is every
+clock tree cell, with the switching of the clock wires and clock pins that
+it drives, and every dummy load that the tree builder adds. The flops' own
+clock power is sequential.
+
+The stock tree of release 1.0.2 draws 60.15 mW of the block's 151.22 mW
+(run power_01). Nearly every tree cell is an ``sg13g2_buf_16``, and its own
+internal power is most of the network's. The table below gives the parts.
+
+.. list-table:: Clock network of the stock tree (run power_01)
+   :header-rows: 1
+   :widths: 34 10 14 14 14
+
+   * - Part
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - Levels above the leaves (all ``buf_16``)
+     - 1,074
+     - 18.46
+     - 12.87
+     - 31.33
+   * - Leaf cluster drivers (``buf_16``, one ``buf_8``)
+     - 1,051
+     - 16.63
+     - 7.28
+     - 23.91
+   * - Dummy loads of the tree builder
+     - 420
+     - 2.82
+     - 0.00
+     - 2.82
+   * - Latency padding (``buf_16``)
+     - 61
+     - 1.24
+     - 0.30
+     - 1.54
+   * - SRAM taps (``buf_8``)
+     - 10
+     - 0.10
+     - 0.10
+     - 0.20
+   * - Port repeaters (``buf_16``)
+     - 4
+     - 0.08
+     - 0.10
+     - 0.18
+   * - Clock gates (``slgcp_1``)
+     - 67
+     - 0.15
+     - 0.01
+     - 0.16
+   * - Clock network
+     - 2,687
+     -
+     -
+     - 60.15
+
+The clock makes two transitions a cycle, 280 million a second at 140 MHz,
+and the gated branches are open for most of the workload. The typical
+Liberty gives each buffer an internal energy of about 0.0105 pJ a transition
+(``buf_2``), 0.019 pJ (``buf_4``), 0.040 pJ (``buf_8``) and 0.078 pJ
+(``buf_16``), and an input capacitance of 2.6, 3.7, 8.6 and 17.0 fF. With
+the input charged by the stage above at 1.2 V, a clock buffer therefore
+draws about 3.5 µW as ``buf_2``, 6.1 µW as ``buf_4``, 12.9 µW as ``buf_8`` and
+25.2 µW as ``buf_16``. The measured leaf drivers draw 22.7 µW each.
+
+The tree of section 7.3 sets the budget of release 1.1. About 9,350
+register clock pins of about 3 fF draw 5.6 mW, and about 200 mm of clock
+wire at 0.145 fF/µm, the flow's estimate for clock nets,
+draws 6.0 mW. About 1,170 cluster drivers of 8 sinks each draw 7.1 mW as
+``buf_4``, against 15.1 mW as ``buf_8`` and 29.5 mW as ``buf_16``. The local
+trees above them need about 150 drivers of fanout 8, and the trunk and
+H-trees about 100 ``buf_16``, which add about 1.9 mW and 2.5 mW as
+``buf_8`` and ``buf_16``. The clock network of release 1.1 is therefore
+budgeted as follows, and a tree with ``buf_8`` cluster drivers cannot meet
+30 mW.
+
+.. list-table:: Clock network budget of release 1.1
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Part
+     - Budget (mW)
+   * - Register and SRAM clock pins
+     - 5.6
+   * - Clock wire, about 200 mm
+     - 6.0
+   * - Cluster drivers, ``buf_2`` or ``buf_4``
+     - 7.1
+   * - Local tree drivers above the clusters
+     - 2.0
+   * - Trunk and H-tree repeaters
+     - 2.5
+   * - Gates, taps, padding and dummy loads
+     - 2.0
+   * - Margin
+     - 4.8
+   * - Clock network
+     - 30.0
+
+The cluster drivers' clock pin slew must stay within section 7.3 with the
+smaller cells, which limits a ``buf_2`` or ``buf_4`` cluster to its 8 sinks
+within about 60 µm.
+
 9 Floorplan
 ===========
 
@@ -1430,212 +1639,3 @@ the dead time ignores, and a read at the 4th edge must return 0. After
 ``rst_dec_n`` rises, channel 1 writes 1 at the first edge, a read at the 11th
 edge must return 1, and a write of 0 at the 12th edge clears it before the
 channel's next sample. The results are in the run record of a1_bench_03.
-
-8.7 Slew and wire-length limits
--------------------------------
-
-The constraints of both modes set the limits below at the slow corner, and the
-repair steps hold every net to them. They are tighter than the
-library's 2.5 ns, because the worst paths of run route_07 lost most of their
-slack on single gates that drove long wires at 1.3 to 3.7 ns of slew.
-
-.. list-table:: Repair limits at the slow corner
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Limit
-     - Value
-     - Set by
-   * - Maximum transition, data paths
-     - 1.0 ns
-     - Delay lost by an unbuffered stage
-   * - Maximum transition, clock paths
-     - 0.15 ns
-     - Sign-off's 150 ps at every clock pin at typical
-   * - Maximum wire length, ``repair_design``
-     - 1,500 µm
-     - Far-end slew of ``sg13g2_buf_2``
-
-**Data paths.** A small gate that drives a long wire gets slower than the same
-gate followed by a buffer once its slew passes about 0.3 ns, and the loss grows
-with the slew. The following table gives the figures for ``sg13g2_xnor2_1``
-from the slow Liberty at 0.2 ns input slew, with ``sg13g2_buf_4`` as the
-buffer and ``sg13g2_nand2_1`` as the next gate.
-
-.. list-table:: Stage delay of sg13g2_xnor2_1 against its output slew
-   :header-rows: 1
-   :widths: 16 16 20 24 24
-
-   * - Load (fF)
-     - Slew (ns)
-     - Delay (ns)
-     - Buffered delay (ns)
-     - Next gate slower by (ns)
-   * - 50
-     - 0.48
-     - 0.53
-     - 0.43
-     - 0.08
-   * - 100
-     - 0.92
-     - 0.87
-     - 0.51
-     - 0.15
-   * - 150
-     - 1.37
-     - 1.21
-     - 0.59
-     - 0.19
-   * - 200
-     - 1.82
-     - 1.55
-     - 0.66
-     - 0.22
-
-At 1.0 ns a stage loses about 0.4 ns against its buffered form and 0.15 ns in
-the next gate, and the setup time of ``sg13g2_sdfrbpq_1`` rises from 0.34 ns at
-0.1 ns of slew on its D pin to about 0.59 ns. At 1.5 ns the loss is about
-0.9 ns a stage, so two such stages take more than a quarter of the 6.5 ns of
-section 8.3. A load
-error of 10% in the estimate moves a 1.0 ns stage by about 0.08 ns. On the
-extraction of run route_07, 3,127 pins exceed 1.0 ns and 870 exceed 1.5 ns.
-
-**Clock paths.** Sign-off holds every clock pin to 150 ps at the typical
-corner, and the repair sees only the slow one. On the nominal extraction of
-run route_07, the slow slew of the 8,809 register and memory clock pins is
-1.51 times the typical slew at the median and 1.37 times at the first
-percentile. The ratio falls to 1.13 on a few pins of channel 0's matched
-filters, where the wire, whose delay does not change with the corner, shapes
-most of the edge (``g_channel[0].u_mf.accumulator_carry[126]``: 0.185 ns slow,
-0.164 ns typical). The limit is therefore 150 ps × 1.13 = 170 ps at slow, less
-10% for the error of the estimate, or 0.15 ns. A limit of 0.25 ns would pass
-the clock pin of channel 0's sample-path gate at 0.250 ns, which is 0.215 ns at
-typical and fails sign-off (run signoff_02). Five of the 8,809 pins exceed
-0.15 ns on that extraction.
-
-**Wire length.** With the extracted wire values of run corr_01 (0.44 to
-0.69 Ω/µm, 0.12 to 0.18 fF/µm on Metal2 to Metal5, and about 20 Ω a via),
-the wires of this block are limited by their capacitance. The length beyond
-which a wire is faster split in half by a buffer (the resizer's own measure,
-``rsz::find_buffer_max_wire_length``) is 3.0 to 4.2 mm for ``sg13g2_buf_2``,
-``sg13g2_buf_4`` and ``sg13g2_buf_8``, and 2.5 to 2.9 mm on Metal5 with its via
-stacks counted. The technology LEF's values (0.52 Ω/µm, 0.08 to 0.09 fF/µm)
-give 3.4 to 5.3 mm. The binding limit is slew. Taking the buffer's output slew from the slow
-Liberty, the wire's from its Elmore delay, and two Metal1 to Metal5 via stacks,
-``sg13g2_buf_2`` reaches the data limit of 1.0 ns at the far end after 1,600
-µm on Metal5 and 1,850 µm on Metal2, ``sg13g2_buf_4`` after 2,400 µm and
-``sg13g2_buf_8`` after 2,650 µm. The limit is 1,600 µm less 10% for the
-estimate, rounded to 1,500 µm. A shorter limit only adds delay: a 1.2 mm wire on
-Metal5 driven by ``sg13g2_buf_4`` takes 0.51 ns, and split at 600 µm by a
-second ``sg13g2_buf_4`` it takes 0.72 ns.
-
-8.8 Power
----------
-
-Power is counted at the typical corner (1.20 V, 25 °C) on the workload of the
-testbench's ``test=workload`` run, from ``nominal_start_ns`` to
-``nominal_end_ns``, with the routed parasitics. The clock network is every
-clock tree cell, with the switching of the clock wires and clock pins that
-it drives, and every dummy load that the tree builder adds. The flops' own
-clock power is sequential.
-
-The stock tree of release 1.0.2 draws 60.15 mW of the block's 151.22 mW
-(run power_01). Nearly every tree cell is an ``sg13g2_buf_16``, and its own
-internal power is most of the network's. The table below gives the parts.
-
-.. list-table:: Clock network of the stock tree (run power_01)
-   :header-rows: 1
-   :widths: 34 10 14 14 14
-
-   * - Part
-     - Cells
-     - Internal (mW)
-     - Switching (mW)
-     - Total (mW)
-   * - Levels above the leaves (all ``buf_16``)
-     - 1,074
-     - 18.46
-     - 12.87
-     - 31.33
-   * - Leaf cluster drivers (``buf_16``, one ``buf_8``)
-     - 1,051
-     - 16.63
-     - 7.28
-     - 23.91
-   * - Dummy loads of the tree builder
-     - 420
-     - 2.82
-     - 0.00
-     - 2.82
-   * - Latency padding (``buf_16``)
-     - 61
-     - 1.24
-     - 0.30
-     - 1.54
-   * - SRAM taps (``buf_8``)
-     - 10
-     - 0.10
-     - 0.10
-     - 0.20
-   * - Port repeaters (``buf_16``)
-     - 4
-     - 0.08
-     - 0.10
-     - 0.18
-   * - Clock gates (``slgcp_1``)
-     - 67
-     - 0.15
-     - 0.01
-     - 0.16
-   * - Clock network
-     - 2,687
-     -
-     -
-     - 60.15
-
-The clock makes two transitions a cycle, 280 million a second at 140 MHz,
-and the gated branches are open for most of the workload. The typical
-Liberty gives each buffer an internal energy of about 0.0105 pJ a transition
-(``buf_2``), 0.019 pJ (``buf_4``), 0.040 pJ (``buf_8``) and 0.078 pJ
-(``buf_16``), and an input capacitance of 2.6, 3.7, 8.6 and 17.0 fF. With
-the input charged by the stage above at 1.2 V, a clock buffer therefore
-draws about 3.5 µW as ``buf_2``, 6.1 µW as ``buf_4``, 12.9 µW as ``buf_8`` and
-25.2 µW as ``buf_16``. The measured leaf drivers draw 22.7 µW each.
-
-The tree of section 7.3 sets the budget of release 1.1. About 9,350
-register clock pins of about 3 fF draw 5.6 mW, and about 200 mm of clock
-wire at 0.145 fF/µm, the flow's estimate for clock nets,
-draws 6.0 mW. About 1,170 cluster drivers of 8 sinks each draw 7.1 mW as
-``buf_4``, against 15.1 mW as ``buf_8`` and 29.5 mW as ``buf_16``. The local
-trees above them need about 150 drivers of fanout 8, and the trunk and
-H-trees about 100 ``buf_16``, which add about 1.9 mW and 2.5 mW as
-``buf_8`` and ``buf_16``. The clock network of release 1.1 is therefore
-budgeted as follows, and a tree with ``buf_8`` cluster drivers cannot meet
-30 mW.
-
-.. list-table:: Clock network budget of release 1.1
-   :header-rows: 1
-   :widths: 50 20
-
-   * - Part
-     - Budget (mW)
-   * - Register and SRAM clock pins
-     - 5.6
-   * - Clock wire, about 200 mm
-     - 6.0
-   * - Cluster drivers, ``buf_2`` or ``buf_4``
-     - 7.1
-   * - Local tree drivers above the clusters
-     - 2.0
-   * - Trunk and H-tree repeaters
-     - 2.5
-   * - Gates, taps, padding and dummy loads
-     - 2.0
-   * - Margin
-     - 4.8
-   * - Clock network
-     - 30.0
-
-The cluster drivers' clock pin slew must stay within section 7.3 with the
-smaller cells, which limits a ``buf_2`` or ``buf_4`` cluster to its 8 sinks
-within about 60 µm.

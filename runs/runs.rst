@@ -870,6 +870,16 @@ own record, named after the run.
      - 0 router markers from the first round on
      - not read
      - not read
+   * - fifo_reset_01
+     - 4ef0212 and the rev A1 patch of 2b5fed3
+     - Rev A1's merge and FIFO under resets (``make fifo-reset-a1``): every run fails on the previous patch (144 to 173 memory input changes between edges, −9 at the port); the mended patch passes units 1 and 2, seeds 1 to 4; units 1 seed 8 and rev A0's seed 23 fail in the clear handshake
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 2 Picture
 =========

@@ -228,8 +228,22 @@ The following weaknesses are known and open:
   which the RTL reaches, where the specification says about 8 cycles; its
   idle rule for the datapath clock reads idleness at the ports, so a gate
   that closes up to about 10 cycles late passes (run bench_03).
+- The LLR FIFO's clear handshake can fail under core reset pulses that come
+  close together (run fifo_reset_01). A short pulse that sets `write_hold`
+  again while the write side still sees the read side's acknowledge of the
+  round before lets that old acknowledge clear the new hold: the write side
+  takes words before the read side has seen the new hold, and the read side
+  later resumes with a stale synchronized write pointer and delivers words
+  that were never taken after the clear. The specification, section 6.1,
+  states that both sides resume with empty pointers, and the Integration
+  Notes, section 3.2, allow a reset at any time and for any length, so this
+  is a fault of the design in both revisions. The FIFO reset checks show it
+  on seed 23 of rev A0's `fifo-reset` and on run 1:8 of `fifo-reset-a1`,
+  which stay in the checks and fail; the RTL is not mended.
 - FB_UNITS = 2 was not run, and the pair bit at the down-converter
-  interface is not yet agreed with that block.
+  interface is not yet agreed with that block. The testbench's disable run
+  waits 200 cycles after a re-enable before it plays samples, which holds
+  for FB_UNITS = 1 only (specification, section 4.5).
 
 ## Layout of the repository
 
