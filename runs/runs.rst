@@ -880,6 +880,36 @@ own record, named after the run.
      - not run
      - not run
      - not run
+   * - release_08
+     - 4ef0212, two clean builds at checkout paths of 29 and 48 characters
+     - Record build (``make signoff SIGNOFF_FLAGS=--record``) and a second build, stopped in the second repair round: every stage digest equal between them and to fence_02's through the first repair round; nothing recorded
+     - −0.165 after the first repair round
+     - −5.133
+     - −0.042 (fast)
+     - not read
+     - 0 router markers after the first round
+     - not read
+     - not read
+   * - eco_16
+     - 4ef0212, rev A1 ECO on a copy of release_08 A finished from the first repair round
+     - The ECO with the reset-free clip level copy: 199 spares, two hold fixes, all margins met in round 1 (own paths setup +0.988 ns, hold +0.114 ns), XOR clean, 201 spares; not signed off
+     - +0.988 on the ECO's paths
+     - not read
+     - +0.114 (fast) on the ECO's paths
+     - not read
+     - not read
+     - not read
+     - not read
+   * - views_01
+     - 4ef0212 and the hand-off script of 2b5fed3, on the database of eco_16's base
+     - Liberty on each corner's SPEF: ``llr_valid`` clock-to-output +0.055 ns at slow and −0.028 ns at fast against the nominal SPEF; sign-off's slacks of the same port paths beside them
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 2 Picture
 =========

@@ -43,7 +43,16 @@ setup +0.111 ns at slow and hold +0.078 ns at fast, and rev A1 gave
 SIGNOFF PASS (30 checks). A second clean build, at a checkout path of 48 characters
 against 29, gave the same digest at every stage through the first repair
 round, the last that it reached. The record build and the release run of
-release 1.0.2 are still to be made. What main changes against release 1.0.1:
+release 1.0.2 are still to be made: a clean record build of commit 4ef0212
+and a second clean build at a checkout path of 48 characters against 29
+gave the same digest at every stage through the first repair round, equal
+to those of run fence_02, and were stopped in the second repair round at
+the end of the working period: on this machine the flow took 4 hours to
+the end of the first repair round (run release_08). Release
+1.0.2 also carries the mend of rev A1's FIFO clip level under a core reset
+and the hand-off views on each corner's parasitics (both below), which the
+release run lays out and signs off with both revisions. What main changes
+against release 1.0.1:
 
 - Placement, and both clock tree scripts, mirror cells in the order of their
   names (`flow/mirror.tcl`) in place of the tool's `optimize_mirroring`,
@@ -72,6 +81,22 @@ release 1.0.2 are still to be made. What main changes against release 1.0.1:
   same placement (run fence_01). Placement and the global-route stage do
   not join, since there the join made legalisation displace the region's
   cells.
+- Rev A1's FIFO takes the clip level of a stored LLR from `limit_held_n`,
+  five spare flops without a reset that copy the merge's `limit` register,
+  in place of `limit` itself, which the core reset clears between clk_core
+  edges (Claystone-DMD Demodulator: Specification, section 10.1). The check
+  `make fifo-reset-a1` fails on the previous patch in every run and passes
+  on the mended one (run fifo_reset_01). The ECO maps the copy onto five
+  spare flops with their reset pins on tie-high nets; on a rev A0 database
+  finished from the first repair round it met its margins with two hold
+  fixes, 201 spares and a clean XOR, without a sign-off (run eco_16).
+- Each corner's hand-off Liberty is written on its own SPEF, extracted with
+  sign-off's parasitics for that corner (capacitance times 1.12 at slow,
+  1.0 at typical and 0.88 at fast), and the three SPEF files are delivered
+  (Claystone-DMD Demodulator: Integration Notes, section 7). Up to commit
+  2b5fed3 all three read one nominal SPEF; on the database of run eco_16
+  the slow view's clock-to-output of `llr_valid` rises by 0.055 ns and the
+  fast view's falls by 0.028 ns (run views_01).
 - Each repair round routes the nets that its detailed route leaves with
   markers again, by a full global route with the memories' Metal4
   obstructions present, and counts its markers by a check of the final
@@ -298,8 +323,9 @@ of rev A0, its hand-off views and the own checks) and `make signoff-a1`
 (the ECO, the sign-off of rev A1, its views and the XOR's negative test)
 side by side, and
 `SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv`; `make views` writes the hand-off views
-(abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF,
-SDC by mode and GDS) to `build/a0/views/`, and `make own-checks` runs the
+(abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast
+corners, each Liberty written on its corner's SPEF with sign-off's
+parasitics for that corner, SDC by mode and GDS) to `build/a0/views/`, and `make own-checks` runs the
 project's own scan-shift, reset, FIFO reset and floorplan checks. `make
 count` synthesises both unit counts. Results go to `build/`.
 
