@@ -83,7 +83,7 @@ rated periods.
 
 The clock insertion delays of rev A0, taken as the mean clock arrival at the
 registers, from which the port budgets count, are given below (run
-release_07, extracted parasitics). The chip's clock tree must balance the
+release_09, extracted parasitics). The chip's clock tree must balance the
 block's registers against its own by these amounts.
 
 .. list-table::
@@ -95,13 +95,13 @@ block's registers against its own by these amounts.
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, −40 °C)
    * - ``clk_core``
-     - 3.220 ns
-     - 2.077 ns
-     - 1.441 ns
+     - 3.182 ns
+     - 2.045 ns
+     - 1.415 ns
    * - ``clk_dec``
-     - 1.068 ns
-     - 0.693 ns
-     - 0.475 ns
+     - 1.063 ns
+     - 0.690 ns
+     - 0.473 ns
 
 3.2 Resets
 ----------
@@ -183,8 +183,8 @@ The same strap fed only at the block's north and south edges would drop
 16 mV, which is why the feed pitch is bounded. Each feed point carries about
 0.9 mA on average and up to 3.5 mA over the hottest area, and its TopVia2
 array belongs to the chip's share. Sign-off measures the drop with the
-workload's activity against the block's 3%. On rev A0 it measured 0.27%
-(3.3 mV) on VSS and 0.20% on VDD at 151 mW (run release_07), so the block uses
+workload's activity against the block's 3%. On rev A0 it measured 0.29%
+(3.4 mV) on VSS and 0.20% on VDD at 151 mW (run release_09), so the block uses
 less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 
 5 Scan

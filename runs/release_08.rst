@@ -35,8 +35,9 @@ the stages through the global route took 49 minutes, the detailed route
 80 and the first repair round 113 (from 19:07 to 21:00, the last 50
 minutes beside a trial of its own, run eco_16), so the final database would
 have come about eight hours after the start, and sign-off two hours later.
-Both builds were stopped in the second repair round at the end of the
-working period, so nothing was recorded: ``runs/signoff.csv`` keeps the
+Both builds finished the second repair round at 22:03 and were stopped in
+the closing round at the end of the working period (run release_09 went on
+from there), so nothing was recorded: ``runs/signoff.csv`` keeps the
 figures that run release_06 recorded, and the record build and the release
 run of release 1.0.2 are still to be made. At this speed a clean build with
 its sign-off takes longer than one working period of eight hours, so the

@@ -882,7 +882,7 @@ own record, named after the run.
      - not run
    * - release_08
      - 4ef0212, two clean builds at checkout paths of 29 and 48 characters
-     - Record build (``make signoff SIGNOFF_FLAGS=--record``) and a second build, stopped in the second repair round: every stage digest equal between them and to fence_02's through the first repair round; nothing recorded
+     - Record build (``make signoff SIGNOFF_FLAGS=--record``) and a second build, stopped in the closing round: every stage digest equal between them and to fence_02's through the first repair round; nothing recorded
      - −0.165 after the first repair round
      - −5.133
      - −0.042 (fast)
@@ -910,12 +910,23 @@ own record, named after the run.
      - not read
      - not read
      - not read
+   * - release_09
+     - 4ef0212, the two builds of release_08 gone on from the closing round
+     - Record build A: rev A0 SIGNOFF PASS (28 checks), rev A1 SIGNOFF PASS (29 checks), figures recorded; build B at 48 characters equal at every stage of both revisions; rev A1 hold fix of ``sample_valid`` to ``spare_526`` from +0.017 to +0.114 ns; no release run
+     - +0.111 at sign-off
+     - 0 at sign-off
+     - +0.078 at sign-off (fast)
+     - 0 at global route
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1.286
+     - 73,427 placed (fill left out)
 
 2 Picture
 =========
 
-The pictures come from build A of run release_07 (commit dad590a).
-``place.png`` shows its placement with the SRAMs in grey, the cells
-coloured by unit (gates take the unit of the nearest named register), the
-spare clusters in black and the pins in red. ``route.png`` is the routed
-layout of rev A0 after the closing round, drawn from its GDS.
+``place.png`` comes from build A of run release_07 (commit dad590a) and
+``route.png`` from build B of run release_09 (commit 4ef0212), whose every
+stage equals build A's. ``place.png`` shows its placement with the SRAMs
+in grey, the cells coloured by unit (gates take the unit of the nearest
+named register), the spare clusters in black and the pins in red. ``route.png`` is the routed
+layout of the final rev A0 database, drawn from its GDS.

@@ -10,10 +10,10 @@ symbol to the LDPC decoder through an asynchronous FIFO. It is built in IHP
 SG13G2 at 140 MHz (`clk_core`) with the decoder side at 125 MHz (`clk_dec`),
 as one flat level with 10 SRAM macros and one forward-backward unit.
 
-![Routed layout of rev A0, run release_07](runs/route.png)
+![Routed layout of rev A0, run release_09](runs/route.png)
 
-The picture is the routed layout of rev A0 from run release_07 (build A),
-drawn from its GDS. The die is 3,845.76 x
+The picture is the routed layout of rev A0 from run release_09 (build B,
+whose every stage equals the record build's), drawn from its GDS. The die is 3,845.76 x
 971.46 um, the outline fixed at RTL freeze.
 
 ## Status
@@ -25,33 +25,29 @@ record check passing against the figures that run release_06 recorded in
 a first clean build of the same stage inputs. A second clean checkout built
 beside it gave the same digest at every stage. The design is **not signed
 off in full**, because the own floorplan-figures check still fails on the
-clock tree targets (below). The table below gives release 1.0.1's figures.
+clock tree targets (below). Release 1.0.1's figures are in run release_07.
 
 Release 1.0.1 signs off only in a checkout at the release run's paths: a
 clean build of dad590a at paths of other lengths placed differently, and
 there rev A1 missed hold by 0.029 ns at the fast corner on a path that its
-ECO made, and rev A0 held hold by 0.0007 ns. Release 1.0.2 is in work on
-main, and **main has not yet signed off**: no release run of it has been
-made. Its builds had ended with router markers on one net at a memory's
-edge (runs route_17 and route_18) and with setup −0.24 ns after the closing
-round on the ACS metric paths (runs paths_01 and fence_01), and both causes
-are fixed. A build of the fixes (run fence_02, not a clean build: it went on
-from the first repair round after the rounds' fix) read setup +0.111 ns and
-hold +0.066 ns at fast on its own extraction after the setup ECO, with no
-router marker, and its sign-off of rev A0 gave SIGNOFF PASS (29 checks) with
-setup +0.111 ns at slow and hold +0.078 ns at fast, and rev A1 gave
-SIGNOFF PASS (30 checks). A second clean build, at a checkout path of 48 characters
-against 29, gave the same digest at every stage through the first repair
-round, the last that it reached. The record build and the release run of
-release 1.0.2 are still to be made: a clean record build of commit 4ef0212
-and a second clean build at a checkout path of 48 characters against 29
-gave the same digest at every stage through the first repair round, equal
-to those of run fence_02, and were stopped in the second repair round at
-the end of the working period: on this machine the flow took 4 hours to
-the end of the first repair round (run release_08). Release
-1.0.2 also carries the mend of rev A1's FIFO clip level under a core reset
-and the hand-off views on each corner's parasitics (both below), which the
-release run lays out and signs off with both revisions. What main changes
+ECO made, and rev A0 held hold by 0.0007 ns.
+
+Release 1.0.2 is in work on main, and **main is not yet released**. Its
+record build is made: a clean build of commit 4ef0212 at a checkout path of
+29 characters, run in two working periods (runs release_08 and release_09),
+gave SIGNOFF PASS for rev A0 (28 checks; setup +0.111 ns at slow, hold
++0.078 ns at fast) and for rev A1 (29 checks; +0.103 ns and +0.078 ns), and
+its figures are recorded in `runs/signoff.csv` by the commit that adds run
+release_09, which changes no stage input. The table below gives its
+figures. A second clean build at a checkout path of 48 characters, beside
+it, gave the same digest at every stage of both revisions. The release run,
+one uninterrupted `make signoff` in a clean checkout of the recording
+commit at other path lengths, has not been made: on this machine a clean
+build takes about 6 hours to the final database and 2 hours more to sign
+off, which does not fit one working period with the flow as it stands.
+Release 1.0.2 carries the mend of rev A1's FIFO clip level under a core
+reset and the hand-off views on each corner's parasitics (both below).
+What main changes
 against release 1.0.1:
 
 - Placement, and both clock tree scripts, mirror cells in the order of their
@@ -108,49 +104,55 @@ From commit e7b1907 sign-off times the standard cells on the kit's
 Liberty, which the flow reads too, and a setup ECO stage after the closing
 round repairs setup on the closing round's own extraction (run
 setup_eco_01); on the kit's views the release_04 database had missed setup
-by 0.065 ns. The count of endpoints under timing exceptions is 2,796 in
-every build since run release_03 (run except_01).
+by 0.065 ns. The count of endpoints under timing exceptions is 2,796 for
+rev A0 in every build since run release_03 (run except_01), and 2,786 for
+rev A1 from commit 4ef0212 (run release_09).
 
-The release run's own checks passed on the final rev A0 netlist and
-database: the scan shift through all 8 chains (1,583 shifts), the
-four-state reset check, the FIFO reset check on four seeds, and the spare
-coverage (4,662 spares, 6.36% of 73,273 instances). The floorplan-figures
-check fails 5 of its items (specification, section 7.3).
+The record build's own checks on the final rev A0 netlist and database
+(run release_09): the scan shift through all 8 chains (1,583 shifts), the
+four-state reset check and the spare coverage (4,662 spares, 6.36% of
+73,282 instances) pass; the FIFO reset check passes seeds 1 to 4 and fails
+seed 23, and rev A1's FIFO reset check passes seeds 1 to 4 with one and two
+units and fails one unit's seed 8, both on the clear handshake fault listed
+below; the floorplan-figures check fails 5 of its items (specification,
+section 7.3). So `make signoff` ends with an error although both sign-off
+runs pass.
 
-Rev A1 maps both changes onto 194 spare cells of rev A0, keeps every
-instance of rev A0 in place, and its GDS XORs clean against rev A0 on every
-layer below Metal1 (Claystone-DMD Demodulator: Specification, section 10.1;
-runs eco_04 and eco_10 to eco_13).
+Rev A1 maps both changes onto 201 spare cells of rev A0, two of them hold
+fixes of its own paths, keeps every instance of rev A0 in place, and its
+GDS XORs clean against rev A0 on every layer below Metal1 (Claystone-DMD
+Demodulator: Specification, section 10.1; runs eco_04, eco_10 to eco_13
+and release_09).
 
 The following table gives each target of the hand-off sheet against the
-figure measured in run release_07 on the final databases of release 1.0.1
-(commit dad590a).
+figure measured in the record build of release 1.0.2 (run release_09,
+build A, commit 4ef0212) on its final databases.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.076 ns, extracted parasitics, kit's Liberty | release_07 |
-| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.011 ns (fast) | release_07 |
-| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_07 |
-| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 92.6 ps worst; port registers within 0.342 ns (clk_core) and 0.007 ns (clk_dec) | release_07 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.539 ns against the SRAM pin's 0.595 ns at slow | release_07 |
-| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s with FB_UNITS = 1 over windows decoded back to back, while both buffers held ready windows; sustained rate with a sample every cycle on both channels somewhat lower, about 49.5 Msym/s, which no run has measured | bench run `test=workload`, release_07 |
-| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_07 |
-| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,433 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_07 |
-| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 60 um of each type on the final database | own check, release_07 |
-| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_07 |
-| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_07 |
-| Antennas | clean | clean | release_07 |
-| Static IR drop | 3% per rail | 0.28% (3.3 mV) on VSS, 0.20% on VDD, ideal supplies on the TopMetal1 pins | release_07 |
-| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_07 |
-| Power | none given | 151.3 mW at the workload's activity, kit's Liberty | release_07 |
-| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | release_07 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the gated-clock bench, 27 and 17 by the testbench alone; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_07, bench_02, bench_03 |
-| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 31 checks; XOR clean below Metal1, 194 spares; setup +0.063 ns, hold +0.011 ns (fast) | release_07 |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.111 ns, extracted parasitics, kit's Liberty | release_09 |
+| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.078 ns (fast) | release_09 |
+| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_09 |
+| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 87.2 ps worst; port registers within 0.337 ns (clk_core) and 0.007 ns (clk_dec) | release_09 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.581 ns against the SRAM pin's 0.595 ns at slow | release_09 |
+| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s with FB_UNITS = 1 over windows decoded back to back, while both buffers held ready windows; sustained rate with a sample every cycle on both channels somewhat lower, about 49.5 Msym/s, which no run has measured | bench run `test=workload`, release_09 |
+| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_09 |
+| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,427 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_09 |
+| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 53.0 um of each type on the final database | own check, release_09 |
+| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_09 |
+| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_09 |
+| Antennas | clean | clean | release_09 |
+| Static IR drop | 3% per rail | 0.29% (3.4 mV) on VSS, 0.20% on VDD, ideal supplies on the TopMetal1 pins | release_09 |
+| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_09 |
+| Power | none given | 151.2 mW at the workload's activity, kit's Liberty | release_09 |
+| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | release_09 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the gated-clock bench, 27 and 17 by the testbench alone; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_09, bench_02, bench_03 |
+| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 29 checks; XOR clean below Metal1, 201 spares; setup +0.103 ns, hold +0.078 ns (fast) | release_09 |
 
 The floorplan-figures check holds both clock trees to the specification's
-targets (section 7.3). On the final database of run release_07 the stock
-tree gives clk_core 3.790 ns of insertion and 0.643 ns of spread, and
-clk_dec 1.694 ns of insertion with 0.013 ns of spread, estimated from
+targets (section 7.3). On the final database of run release_09 the stock
+tree gives clk_core 3.791 ns of insertion and 0.643 ns of spread, and
+clk_dec 1.694 ns of insertion with 0.011 ns of spread, estimated from
 placement, so 5 of its items fail. This check is the project's own, and
 sign-off's clock checks pass.
 
@@ -201,9 +203,20 @@ The following weaknesses are known and open:
 - Up to release 1.0.1 placement and the clock tree stage did not repeat at
   other checkout paths: the tool's `optimize_mirroring` takes nets of equal
   length in the order of their addresses (runs release_06 and place_08).
-  Main mirrors by name instead. Run paths_01 compared builds at paths of
-  different lengths through the stages that they reached, not yet a whole
-  release run with its sign-off; that is the release run of 1.0.2.
+  Main mirrors by name instead. Two clean builds of commit 4ef0212 at
+  checkout paths of 29 and 48 characters gave the same digest at every stage
+  of both revisions (runs release_08 and release_09), so no stage is known
+  to repeat only at equal paths; the second build was not signed off, and
+  no release run of 1.0.2 has been made.
+- A clean build with its sign-off takes about 8 hours on this machine (run
+  release_09): 6 hours 7 minutes to the final rev A0 database and about 2
+  hours of sign-off, whose DRC decks take 91 to 99 minutes. The router
+  runs its pin access over the whole design at each of the flow's 9
+  detailed routes (101 minutes in all), and the first repair round routes
+  four times, three of them retries for 4 markers at a memory's pin edge.
+  So the release run, one uninterrupted `make signoff` of a clean
+  checkout, does not fit one working period, and the record build was made
+  in two.
 - The global router's region adjustments leave the first and last rows
   and columns of global-route cells of each region open, so the Metal4
   closure over a memory and the Metal5 closure in its edge rows both leak
