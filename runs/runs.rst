@@ -920,6 +920,16 @@ own record, named after the run.
      - 0 router markers; DRC and LVS clean; 0 antenna nets
      - 1.286
      - 73,427 placed (fill left out)
+   * - views_02
+     - 4ef0212 and the hand-off script of 2b5fed3, on the final rev A0 database of release_09 A
+     - Liberty on each corner's SPEF against the nominal SPEF on the record build: ``llr_valid`` clock-to-output +0.054 ns at slow and −0.028 ns at fast; sign-off's port slacks beside them
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 2 Picture
 =========

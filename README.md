@@ -83,16 +83,18 @@ against release 1.0.1:
   edges (Claystone-DMD Demodulator: Specification, section 10.1). The check
   `make fifo-reset-a1` fails on the previous patch in every run and passes
   on the mended one (run fifo_reset_01). The ECO maps the copy onto five
-  spare flops with their reset pins on tie-high nets; on a rev A0 database
-  finished from the first repair round it met its margins with two hold
-  fixes, 201 spares and a clean XOR, without a sign-off (run eco_16).
+  spare flops with their reset pins on tie-high nets; in the record build
+  it met its margins with two hold fixes, 201 spares and a clean XOR, and
+  rev A1 gave SIGNOFF PASS with its equivalence to the mended patch
+  (run release_09).
 - Each corner's hand-off Liberty is written on its own SPEF, extracted with
   sign-off's parasitics for that corner (capacitance times 1.12 at slow,
   1.0 at typical and 0.88 at fast), and the three SPEF files are delivered
   (Claystone-DMD Demodulator: Integration Notes, section 7). Up to commit
-  2b5fed3 all three read one nominal SPEF; on the database of run eco_16
-  the slow view's clock-to-output of `llr_valid` rises by 0.055 ns and the
-  fast view's falls by 0.028 ns (run views_01).
+  2b5fed3 all three read one nominal SPEF; on the record build's final
+  database the slow view's clock-to-output of `llr_valid` rises by
+  0.054 ns and the fast view's falls by 0.028 ns (run views_02, read by
+  `scripts/port_arcs.py`).
 - Each repair round routes the nets that its detailed route leaves with
   markers again, by a full global route with the memories' Metal4
   obstructions present, and counts its markers by a check of the final
