@@ -930,6 +930,16 @@ own record, named after the run.
      - not read
      - not read
      - not read
+   * - eco_17
+     - 4ef0212, rev A1 ECO with a hold margin of 1 ns on eco_16's base
+     - Hold fixes in three rounds (51, 69 and 89 spare delays); the delays in front of the FIFO memory took the clip level copy's setup to −0.290 ns and the ECO stopped on its own setup miss; the stop after four rounds not reached
+     - −0.290 on the ECO's paths
+     - not read
+     - +0.379 (fast) on spare_526/D
+     - not read
+     - not read
+     - not read
+     - not read
 
 2 Picture
 =========

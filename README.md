@@ -232,8 +232,12 @@ The following weaknesses are known and open:
   +0.025 to +0.125 ns (run eco_14), and its fix for a tapped net's setup
   took a net from +0.313 to +0.346 ns under a raised margin; its stops on
   an incomplete timing result and on its own setup miss were each seen
-  once with a bad input (run eco_15). Its stop when no spare closes a
-  hold miss has not been seen.
+  once with a bad input (run eco_15). Under a hold margin of 1 ns its hold
+  delays in front of the FIFO memory took its own setup to −0.290 ns and it
+  stopped on that miss (run eco_17). Its stop after four rounds of hold
+  fixes that leave a miss, and its stop when no free spare `mux2` or `xor2`
+  is left, have not been seen; `tests/cases/eco_stuck_hold.sh` is written
+  for the first and was not run to its end.
 - Two sign-offs with their own checks take most of the machine's 48 GB,
   and a third run beside them was stopped by the kernel.
 - The second repair round lost setup on both flows (−0.260 to −0.423 ns,
