@@ -13,8 +13,8 @@ as one flat level with 10 SRAM macros and one forward-backward unit.
 ![Routed layout of rev A0, run release_09](runs/route.png)
 
 The picture is the routed layout of rev A0 from run release_09 (build B,
-whose every stage equals the record build's), drawn from its GDS. The die is 3,845.76 x
-971.46 um, the outline fixed at RTL freeze.
+whose every stage equals the record build's), drawn from its GDS. The die
+is 3,845.76 x 971.46 um, the outline fixed at RTL freeze.
 
 ## Status
 
@@ -36,19 +36,20 @@ Release 1.0.2 is in work on main, and **main is not yet released**. Its
 record build is made: a clean build of commit 4ef0212 at a checkout path of
 29 characters, run in two working periods (runs release_08 and release_09),
 gave SIGNOFF PASS for rev A0 (28 checks; setup +0.111 ns at slow, hold
-+0.078 ns at fast) and for rev A1 (29 checks; +0.103 ns and +0.078 ns), and
++0.078 ns at fast) and for rev A1 (29 checks; +0.103 ns and +0.078 ns),
+with its lock compared apart (`signoff lock`, LOCK PASS), and
 its figures are recorded in `runs/signoff.csv` by the commit that adds run
 release_09, which changes no stage input. The table below gives its
-figures. A second clean build at a checkout path of 48 characters, beside
-it, gave the same digest at every stage of both revisions. The release run,
-one uninterrupted `make signoff` in a clean checkout of the recording
-commit at other path lengths, has not been made: on this machine a clean
-build takes about 6 hours to the final database and 2 hours more to sign
-off, which does not fit one working period with the flow as it stands.
+figures. Its `make signoff` ended with an error from the own checks that
+fail (below). A second clean build at a checkout path of 48 characters,
+beside it, gave the same digest at every stage of both revisions. The
+release run, one uninterrupted `make signoff` in a clean checkout of the
+recording commit at other path lengths, has not been made: on this machine
+a clean build takes about 6 hours to the final database and 2 hours more to
+sign off, which does not fit one working period with the flow as it stands.
 Release 1.0.2 carries the mend of rev A1's FIFO clip level under a core
 reset and the hand-off views on each corner's parasitics (both below).
-What main changes
-against release 1.0.1:
+What main changes against release 1.0.1:
 
 - Placement, and both clock tree scripts, mirror cells in the order of their
   names (`flow/mirror.tcl`) in place of the tool's `optimize_mirroring`,
