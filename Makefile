@@ -401,7 +401,7 @@ SRAM_MODELS   := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks scan-shift reset-x fifo-reset fifo-reset-a1 floorplan-figures correlate
+.PHONY: own-checks scan-shift reset-x fifo-reset fifo-reset-a1 fifo-dead-times floorplan-figures correlate
 
 own-checks:
 	$(MAKE) --no-print-directory -k scan-shift reset-x fifo-reset floorplan-figures
@@ -453,8 +453,13 @@ reset-x:
 # The synchronizers are replaced by a model that resolves late at random, so
 # that each seed passes the handshake and the pointers through other orders.
 # Seed 23 meets a core reset pulse that sets write_hold again while the read
-# side's acknowledge of the round before is still seen, and fails: a listed
-# miss of the clear handshake (README, weaknesses).
+# side's acknowledge of the round before is still seen. The directed run
+# plays that case with the synchronizers on time and then sweeps the second
+# of two close core reset pulses, and every word written after the second
+# release must reach the port exactly once. It then sweeps the second of two
+# close decoder reset pulses under a continuous stream of words, and every
+# word taken after the write side resumes must reach the port once and in
+# order. With FIFO_RESET_SEEDS empty, only the directed run is made.
 FIFO_RESET_SEEDS ?= 1 2 3 4 23
 
 fifo-reset:
@@ -467,13 +472,20 @@ fifo-reset:
 	    echo "seed $$seed: $$(grep -E 'words,' $(OWNCHECK)/fifo_reset/seed_$$seed.log)"; \
 	    grep -q "^FIFO RESET PASS" $(OWNCHECK)/fifo_reset/seed_$$seed.log || { grep -m 10 " ns\| word" $(OWNCHECK)/fifo_reset/seed_$$seed.log; status=1; }; \
 	done; \
+	log=$(OWNCHECK)/fifo_reset/directed.log; \
+	timeout 120 vvp -n $(OWNCHECK)/fifo_reset/fifo_reset.vvp +directed +sync_on_time > $$log 2>&1 || status=1; \
+	grep "^directed: \|^sweep: [0-9]\|^dec sweep: [0-9]\|^FIFO RESET" $$log || true; \
+	for result in DIRECTED SWEEP "DEC SWEEP"; do \
+	    grep -qx "FIFO RESET $$result PASS" $$log || { echo "directed: no FIFO RESET $$result PASS"; grep -m 10 "^ *[0-9][0-9]* \|sweep: first" $$log; status=1; }; \
+	done; \
 	exit $$status
 
 # Rev A1's merge and FIFO together, with one or two units: every input of
 # the FIFO's memory and write pointers must change only on clk_core edges,
 # and every LLR at the port must lie within -L..L of its window
 # (Specification, sections 6.1 and 10.1). Each run is UNITS:SEED. Run 1:8
-# meets the clear handshake's miss of seed 23 above.
+# meets a core reset pulse during the end of a clear handshake, as seed 23
+# above does.
 FIFO_RESET_A1_RUNS ?= 1:1 1:2 1:3 1:4 2:1 2:2 2:3 2:4 1:8
 
 fifo-reset-a1: a1-sources
@@ -491,6 +503,26 @@ fifo-reset-a1: a1-sources
 	    timeout 120 vvp -n $(OWNCHECK)/fifo_reset_a1/units_$$units.vvp +seed=$$seed > $$log 2>&1 || true; \
 	    echo "units $$units seed $$seed: $$(tail -1 $$log)"; \
 	    tail -1 $$log | grep -q "^FIFO RESET A1 PASS" || { grep -m 12 " ns: " $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# Dead times of the FIFO after one or two close pulses of either reset pin,
+# with the synchronizers resolving late at random and each crossing path at
+# FIFO_DEAD_DELAY ns (Specification, sections 6.1 and 6.4). It measures and
+# prints, and fails only when a round never resumes.
+FIFO_DEAD_SEEDS ?= 1 2 3 4
+FIFO_DEAD_DELAY ?= 6.0
+
+fifo-dead-times:
+	@mkdir -p $(OWNCHECK)/fifo_dead_times
+	iverilog -g2012 -s fifo_dead_time_tb -o $(OWNCHECK)/fifo_dead_times/fifo_dead_times.vvp tests/fifo_dead_time_tb.sv \
+	    tests/sync_2ff_random.sv rtl/rst_sync.sv rtl/llr_fifo.sv
+	status=0; \
+	for seed in $(FIFO_DEAD_SEEDS); do \
+	    log=$(OWNCHECK)/fifo_dead_times/seed_$$seed.log; \
+	    timeout 600 vvp -n $(OWNCHECK)/fifo_dead_times/fifo_dead_times.vvp +seed=$$seed +sync_delay_ns=$(FIFO_DEAD_DELAY) > $$log 2>&1 || status=1; \
+	    echo "seed $$seed:"; grep "^core reset\|^decoder reset\|^FIFO DEAD" $$log | sed 's/^/  /'; \
+	    grep -q "^FIFO DEAD TIMES DONE" $$log || status=1; \
 	done; \
 	exit $$status
 

@@ -492,9 +492,11 @@ below.
    * - ``write_hold``
      - clk_core
      - At the 3rd rising clk_core edge after ``rst_core_n`` falls, or at the
-       4th when ``u_core_reset_sync`` resolves late
-     - At the edge after ``read_ack`` is seen, which also clears the write
-       pointer
+       4th when ``u_core_reset_sync`` resolves late, provided that
+       ``read_ack`` is seen low. Otherwise at the edge after ``read_ack`` is
+       seen low.
+     - At the edge after ``read_ack`` is seen while the core reset is no
+       longer seen. That edge also clears the write pointer.
    * - ``write_ack``
      - clk_core
      - At the edge after ``read_hold`` is seen
@@ -503,16 +505,23 @@ below.
      - clk_dec
      - At once by ``rst_dec_n`` low
      - At the edge after ``write_ack`` is seen, which also clears the read
-       pointer
+       pointer. After a reset that came while ``write_ack`` of the previous
+       round was still seen, not before samples taken 48 ns after the reset
+       fell.
    * - ``read_ack``
      - clk_dec
-     - At the edge after ``write_hold`` is seen
-     - At the edge after ``write_hold`` is seen low
+     - At the edge after ``write_hold`` is seen. After a reset that came
+       while ``write_hold`` of an answered round was still seen, not before
+       samples taken 48 ns after the reset fell.
+     - At the edge after ``write_hold`` is seen low, and at once by
+       ``rst_dec_n`` low
 
 A side is stopped while its own hold or acknowledge is set and while it sees
 either flag of the other side. The write side is also stopped while
 ``u_core_reset_sync`` shows the core reset, from the 2nd or 3rd rising edge
-after ``rst_core_n`` falls until 2 or 3 edges after it is released. A stopped
+after ``rst_core_n`` falls until 2 or 3 edges after it is released, and while
+a core reset has been seen but ``write_hold`` waits for ``read_ack`` to be
+seen low (``write_owed``). A stopped
 write side takes, stores and publishes nothing. A stopped
 read side reads nothing, and at its next clk_dec edge it clears ``llr_valid``,
 the skid and every ``llr_*`` output. A stopped side clears its own pointer at
@@ -535,10 +544,35 @@ cleared that pointer, and the write side discards every word once it sees
 A side that sees the other side's hold fall resumes only at the next edge,
 when its acknowledge falls. That edge comes more than one period of its clock
 after the hold fell, which is longer than the 6.0 ns that bounds each pointer
-into the synchronizer (section 7.1), so the cleared pointer has arrived. Every
-flag stays set for more than two edges of the other clock, so it is never
-missed. A side that sees a flag after it has resumed stops and clears again,
-and both sides resume with empty pointers once more.
+into the synchronizer (section 7.1), so the cleared pointer has arrived.
+
+Each hold and its acknowledge form a four-phase handshake, and an
+acknowledge must never be taken for a later round than the one it answers.
+``write_hold`` is therefore set only while ``read_ack`` is seen low, so that
+the read side has seen the previous hold fall before a new one rises. A core
+reset that comes while ``read_ack`` of the previous round is still seen
+keeps the write side stopped in ``write_owed`` until the acknowledge falls,
+and the new round then runs in full. Every flag thus stays set, and every
+hold stays clear between rounds, until the other side has seen it.
+
+``read_hold`` must rise at once with ``rst_dec_n``, even while ``write_ack``
+of the previous round is still set, and ``rst_dec_n`` also clears the read
+side's synchronizer of the write side's flags. Two flags without a reset
+keep the round that a decoder reset interrupts. ``ack_pending`` is set at the edge at
+which ``read_hold`` falls and cleared when ``write_ack`` is seen low, and
+``hold_answered`` is set at every edge at which ``read_ack`` is set and
+cleared when ``write_hold`` is seen low. The synchronizer's first two samples after the
+release carry its reset value and clear neither. While ``ack_pending`` is
+set, ``read_hold`` falls only on samples taken at least 48 ns after
+``rst_dec_n`` fell, and while ``hold_answered`` is set, ``read_ack`` rises
+only on such samples. The age of the reset is counted from its assertion,
+through ``u_dec_reset_sync`` and six history flops, so a reset longer than
+about 48 ns adds no delay. By then the write side has seen the new
+``read_hold`` and answered it, within 4 clk_core edges and the 6.0 ns bound
+on each flag path (41 ns in all), and a ``write_hold`` that it ended on an
+acknowledge seen before the reset has fallen. A side that has resumed
+therefore never sees a flag of the round that it has left, and its pointer
+is cleared again only by a new reset.
 
 6.2 Core reset alone
 --------------------
@@ -596,14 +630,19 @@ assume the rated clock periods.
        the 4th edge on are accepted. Pairing starts at the first ``sym`` beat
        without a framing error. The merge writes no word into the FIFO before
        the handshake ends, and it can write from the 19th rising clk_core
-       edge at the latest.
+       edge at the latest. When ``rst_core_n`` falls again before the read
+       side has seen the previous ``write_hold`` fall, the handshake runs once
+       more in full, and the merge can write from the 31st edge after the
+       second release at the latest.
    * - ``rst_dec_n`` low
      - Every ``llr_*`` output is 0.
    * - ``rst_dec_n`` rises
      - ``llr_valid`` rises no earlier than the 9th rising clk_dec edge. A read
        whose packet beat comes at or before the 10th rising clk_core edge may
        be dropped and counted (section 6.3). Reads from the 11th edge on are
-       answered.
+       answered. When ``rst_dec_n`` fell while a flag of the previous round
+       was still seen (section 6.1) and was low for less than 48 ns, reads
+       are answered from the 15th edge on.
    * - ``ENABLE`` written from 0 to 1
      - Sample beats are ignored for up to 200 cycles with FB_UNITS = 1 and
        360 cycles with FB_UNITS = 2 after the write, or after ``rst_dec_n``

@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 source flow/corners.tcl
 
-# The respin routes with four threads, which also pins the router's result.
-set eco_threads 4
+# The respin routes with eight threads, which also pins the router's result.
+set eco_threads 8
 set_thread_count $eco_threads
 
 set ::clock_tree_built 1

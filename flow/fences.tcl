@@ -12,7 +12,11 @@
 # region joins that region's group before legalisation.
 #
 # Clock cells are left out, since they stay outside the regions
-# (clear_fences in clock_tree.tcl, run route_13). Only the clock tree stage
+# (clear_fences in clock_tree.tcl, run route_13). So are hold delay cells:
+# legalisation that moves one out of a region only lengthens its own wire,
+# which adds hold delay, while 47 of them joined after the clock tree
+# stage's hold repair packed the region's corner so that a flop of the
+# region could no longer be placed (DPL-0017, run cts_12). Only the clock tree stage
 # calls this. At placement 1,579 repair buffers would join acs_0, and the
 # legalisation of the overfilled region took setup to -2.5 ns. After the
 # global-route stage's hold repair, 16 delay cells that joined made the
@@ -40,7 +44,7 @@ proc join_fences {} {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
         }
-        if {$clock || [string match *lgcp* [$master getName]]} continue
+        if {$clock || [string match *lgcp* [$master getName]] || [string match *dlygate* [$master getName]]} continue
         lassign [$inst getLocation] x y
         set cx [expr {$x + [$master getWidth] / 2}]
         set cy [expr {$y + [$master getHeight] / 2}]

@@ -8,7 +8,7 @@
 set design_json   [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
 set build_dir     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/a0"}]
 set fb_units      [expr {[info exists ::env(FB_UNITS)] ? $::env(FB_UNITS) : 1}]
-set threads       4
+set threads       8
 
 # =============================================================================
 # Kit

@@ -38,6 +38,7 @@ module llr_fifo (
 
   logic       core_reset_seen;
   logic       write_hold;
+  logic       write_owed;
   logic       write_ack;
   logic       write_stop;
   logic       write_clear;
@@ -53,19 +54,25 @@ module llr_fifo (
     .q     (core_reset_seen)
   );
 
-  assign write_stop  = core_reset_seen | write_hold | write_ack | read_hold_seen | read_ack_seen;
+  assign write_stop  = core_reset_seen | write_owed | write_hold | write_ack | read_hold_seen | read_ack_seen;
   assign down        = write_stop;
   assign flush       = read_hold_seen | write_ack;
   assign write_clear = read_hold_seen | read_ack_seen;
 
   // The hold falls with the first clear. The other side resumes an edge after
   // it sees the hold fall, by which time it holds the cleared pointer.
+  //
+  // A hold rises only while read_ack is seen low, because an acknowledge of
+  // the last round still in the synchronizer would otherwise end the new one
+  // at once. A reset seen before then is kept in write_owed, which stops the
+  // side until the hold rises.
   always_ff @(posedge clk_core) begin
     write_ack <= read_hold_seen;
-    if (core_reset_seen)
-      write_hold <= 1'b1;
-    else if (read_ack_seen)
-      write_hold <= 1'b0;
+    if (write_hold)
+      write_hold <= core_reset_seen | ~read_ack_seen;
+    else
+      write_hold <= (core_reset_seen | write_owed) & ~read_ack_seen;
+    write_owed <= ~write_hold & (core_reset_seen | write_owed) & read_ack_seen;
   end
 
   // ---------------------------------------------------------------------------
@@ -176,17 +183,74 @@ module llr_fifo (
 
   logic       read_stop;
   logic       read_clear;
+  logic       read_hold_drop;
+  logic       read_answer;
+  logic       dec_reset_seen;
+  logic [5:0] dec_reset_history;
+  logic       read_settled;
+  logic [1:0] read_fresh;
+  logic       hold_answered;
+  logic       ack_pending;
 
   assign read_stop  = read_hold | read_ack | write_hold_seen | write_ack_seen;
   assign read_clear = write_hold_seen | write_ack_seen;
+
+  // Decoder reset age
+  // A decoder reset that comes while write_ack of the previous round is still
+  // set, or while write_hold may be falling after read_ack, leaves a flag in
+  // the synchronizer that belongs to the earlier round. read_hold then falls,
+  // and read_ack rises, only on samples taken at least 48 ns after the reset
+  // fell, when the write side has answered the new hold and any old hold has
+  // fallen. The age is counted from the assertion, so a long reset adds no
+  // delay.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_dec_reset_sync (
+    .clk   (clk_dec),
+    .rst_n (1'b1),
+    .d     (~dec_rst_n),
+    .q     (dec_reset_seen)
+  );
+
+  always_ff @(posedge clk_dec)
+    dec_reset_history <= {dec_reset_history[4:0], dec_reset_seen};
+
+  assign read_settled = ~|({dec_reset_history[4:0], dec_reset_seen} & ~dec_reset_history);
+
+  // Flags of the earlier round
+  // Neither flag has a reset, so that a decoder reset does not hide the
+  // round that it interrupts. The synchronizer's first two samples after a
+  // release are its reset value and are not taken as a flag seen low.
+  always_ff @(posedge clk_dec or negedge dec_rst_n) begin
+    if (!dec_rst_n)
+      read_fresh <= 2'b00;
+    else
+      read_fresh <= {read_fresh[0], 1'b1};
+  end
+
+  always_ff @(posedge clk_dec) begin
+    if (read_answer)
+      hold_answered <= 1'b1;
+    else if (read_fresh[1] & ~write_hold_seen)
+      hold_answered <= 1'b0;
+
+    if (read_hold_drop)
+      ack_pending <= 1'b1;
+    else if (read_fresh[1] & ~write_ack_seen)
+      ack_pending <= 1'b0;
+  end
+
+  // Hold and acknowledge
+  assign read_hold_drop = read_hold & write_ack_seen & (read_settled | ~ack_pending);
+  assign read_answer    = write_hold_seen & (read_ack | read_settled | ~hold_answered);
 
   always_ff @(posedge clk_dec or negedge dec_rst_n) begin
     if (!dec_rst_n) begin
       read_hold <= 1'b1;
       read_ack  <= 1'b0;
     end else begin
-      read_ack <= write_hold_seen;
-      if (write_ack_seen)
+      read_ack <= read_answer;
+      if (read_hold_drop)
         read_hold <= 1'b0;
     end
   end

@@ -940,6 +940,26 @@ own record, named after the run.
      - not read
      - not read
      - not read
+   * - fifo_clear_01
+     - working tree of the commit adding this row, RTL and FIFO checks only
+     - Mended clear handshake: the directed case and the core sweep fail on the previous RTL (659 of 2,352 rounds) and pass; ``fifo-reset`` seed 23 and ``fifo-reset-a1`` run 1:8 pass; testbench 16 of 16; dead times of single resets unchanged, two close pulses up to the 30th edge (core) and the 17th (decoder) with crossing paths at 6.0 ns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - cts_12
+     - working tree of the commit adding this row, clean build at 29 characters, eight threads
+     - Clock tree stage stopped at DPL-0017 with 47 hold delay cells joined to ``acs_0``; with delay cells left out of the group it legalises (1 cell joined)
+     - +0.032
+     - 0
+     - −0.102 (fast)
+     - not routed
+     - not routed
+     - not read
+     - not read
 
 2 Picture
 =========

@@ -89,7 +89,7 @@ set_output_delay {*}$dec  -min 0.0 [get_ports {scan_out[7]}]
 # release is resynchronised, so only the wire to them is bounded.
 # The bound ends on register pins, so that antenna diodes that the router
 # adds to a reset net are neither timed nor counted under it.
-set reset_ends [concat [all_registers -async_pins] [get_pins u_fifo.u_core_reset_sync.stage1*/D]]
+set reset_ends [concat [all_registers -async_pins] [get_pins {u_fifo.u_core_reset_sync.stage1*/D u_fifo.u_dec_reset_sync.stage1*/D}]]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_dec_n}] -to $reset_ends
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_dec_n}] -to $reset_ends

@@ -49,7 +49,35 @@ a clean build takes about 6 hours to the final database and 2 hours more to
 sign off, which does not fit one working period with the flow as it stands.
 Release 1.0.2 carries the mend of rev A1's FIFO clip level under a core
 reset and the hand-off views on each corner's parasitics (both below).
+Main also mends the LLR FIFO's clear handshake, a change of rev A0's RTL
+(below), so both revisions are laid out, derived and signed off again. That
+record build is in work and has no result yet, so the figures of this
+README, its table and the Integration Notes are those of run release_09,
+commit 4ef0212, before the mend.
 What main changes against release 1.0.1:
+
+- The LLR FIFO's clear handshake takes no flag of an earlier round as the
+  answer to a new one (Claystone-DMD Demodulator: Specification, section
+  6.1). `write_hold` rises only while `read_ack` is seen low, and a core
+  reset that comes before then waits in `write_owed` with the write side
+  stopped. After a decoder reset that interrupts a round, `read_hold` falls
+  and `read_ack` rises only on samples taken at least 48 ns after the reset
+  fell. Before the mend, a second core reset pulse during the end of a
+  handshake let the read side's old acknowledge end the new hold, so a word
+  taken after the release was lost or a stale word reached the port. `make
+  fifo-reset` now plays that case and a sweep of close pulses of either
+  pin with the synchronizers on time; it fails on the previous RTL and
+  passes on the mended one, and seed 23 of `fifo-reset` and run 1:8 of
+  `fifo-reset-a1` pass (run fifo_clear_01). The dead times of single resets
+  are unchanged. A second pulse during the end of a handshake lengthens
+  them (specification, section 6.4), as `make fifo-dead-times` measures.
+- The flow and the rev A1 ECO run OpenROAD with eight threads in place of
+  four, to shorten the detailed routes. Results repeat at one thread count
+  only, so every routed result changes with it.
+- The clock tree stage no longer joins hold delay cells to the ACS region's
+  group. On the placement of the mended RTL, 47 joined delay cells packed
+  the region's corner so that legalisation could not place one of its
+  registers (run cts_12).
 
 - Placement, and both clock tree scripts, mirror cells in the order of their
   names (`flow/mirror.tcl`) in place of the tool's `optimize_mirroring`,
@@ -116,8 +144,8 @@ The record build's own checks on the final rev A0 netlist and database
 four-state reset check and the spare coverage (4,662 spares, 6.36% of
 73,282 instances) pass; the FIFO reset check passes seeds 1 to 4 and fails
 seed 23, and rev A1's FIFO reset check passes seeds 1 to 4 with one and two
-units and fails one unit's seed 8, both on the clear handshake fault listed
-below; the floorplan-figures check fails 5 of its items (specification,
+units and fails one unit's seed 8, both on the clear handshake fault that
+main mends (above); the floorplan-figures check fails 5 of its items (specification,
 section 7.3). So `make signoff` ends with an error although both sign-off
 runs pass.
 
@@ -273,18 +301,22 @@ The following weaknesses are known and open:
   which the RTL reaches, where the specification says about 8 cycles; its
   idle rule for the datapath clock reads idleness at the ports, so a gate
   that closes up to about 10 cycles late passes (run bench_03).
-- The LLR FIFO's clear handshake can fail under core reset pulses that come
-  close together (run fifo_reset_01). A short pulse that sets `write_hold`
-  again while the write side still sees the read side's acknowledge of the
-  round before lets that old acknowledge clear the new hold: the write side
-  takes words before the read side has seen the new hold, and the read side
-  later resumes with a stale synchronized write pointer and delivers words
-  that were never taken after the clear. The specification, section 6.1,
-  states that both sides resume with empty pointers, and the Integration
-  Notes, section 3.2, allow a reset at any time and for any length, so this
-  is a fault of the design in both revisions. The FIFO reset checks show it
-  on seed 23 of rev A0's `fifo-reset` and on run 1:8 of `fifo-reset-a1`,
-  which stay in the checks and fail; the RTL is not mended.
+- The mended clear handshake is proved by simulation only, with the
+  synchronizers resolving on time in the directed runs and late at random in
+  the seeded ones. With late resolution, a word offered at the 3rd clk_core
+  edge after a core reset pulse that spans no clk_core edge can be taken
+  before the write side sees the reset, and is then lost; the merge writes
+  nothing before the 6th edge after a core reset, so this was seen only in a
+  sweep that offers words earlier than the merge can (run fifo_clear_01).
+  The mended RTL is not yet laid out or signed off.
+- With every crossing path of the FIFO at its 6.0 ns bound and late
+  resolution, single resets exceed the dead times of the specification,
+  section 6.4, by one or two edges, before the mend as after it: the FIFO
+  took words from the 21st clk_core edge after a core reset against the
+  19th, and after a decoder reset the write side answered reads from the
+  12th edge against the 11th. With crossing paths of zero delay the figures
+  hold. The routed delays of those paths were not read (run
+  fifo_clear_01).
 - FB_UNITS = 2 was not run, and the pair bit at the down-converter
   interface is not yet agreed with that block. The testbench's disable run
   waits 200 cycles after a re-enable before it plays samples, which holds
@@ -347,6 +379,8 @@ side by side, and
 corners, each Liberty written on its corner's SPEF with sign-off's
 parasitics for that corner, SDC by mode and GDS) to `build/a0/views/`, and `make own-checks` runs the
 project's own scan-shift, reset, FIFO reset and floorplan checks. `make
+fifo-dead-times` measures the FIFO's dead times after one or two close
+reset pulses with each crossing path at its bound. `make
 count` synthesises both unit counts. Results go to `build/`.
 
 Each stage writes a digest of its outputs to `build/a0/reports/STAGE.digest`:
