@@ -182,7 +182,7 @@ those cases.
   offers words earlier than the merge can.
 * The handshake is checked by simulation, not by proof, and the dead-time
   figures are the latest seen in 16,000 rounds, not bounds.
-* The coverage and mutant checks of the testbench ran on the version of the
-  mend before the ``hold_answered`` change (lines 100%, branches 98.8%,
-  mutants 7, 30 and 96 surviving as before), and rev A1's bench, coverage
-  and mutants on that version too.
+* ``signoff run --only lock,design,bench,coverage,mutants`` passed on the
+  mended RTL for both revisions (rev A0: lines 100%, branches 98.8%, the
+  same three surviving mutants 7, 30 and 96 as before). Gate-level
+  simulation, crossings and the rest of sign-off wait for the layout.
