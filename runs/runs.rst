@@ -960,6 +960,26 @@ own record, named after the run.
      - not routed
      - not read
      - not read
+   * - eco_18
+     - deab0e1, rev A1 ECO with ``tests/cases/eco_stuck_hold.sh`` on eco_17's base
+     - One hold check held at −0.5 ns: a spare ``mux2`` chained in front of ``spare_526_sdfrbpq_1/D`` in each of four rounds, then the ECO stopped with an error (48 checks under their margins); no final database
+     - +0.988 on the ECO's paths
+     - not read
+     - −0.500 (held)
+     - not read
+     - not read
+     - not read
+     - not read
+   * - release_10
+     - 23163c9 stage inputs, clean build at 29 characters, eight threads, in work
+     - Record build of the mended clear handshake, stopped at the end of the working period in the setup ECO's first round; through the closing round in 3 hours 22 minutes from the floorplan (detailed route 43 minutes, first repair round 58); not signed off
+     - −0.001 after the closing round
+     - −0.001
+     - +0.053 (fast)
+     - 0 at global route
+     - 0 router markers from the first round on
+     - not read
+     - not read
 
 2 Picture
 =========

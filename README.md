@@ -51,9 +51,15 @@ Release 1.0.2 carries the mend of rev A1's FIFO clip level under a core
 reset and the hand-off views on each corner's parasitics (both below).
 Main also mends the LLR FIFO's clear handshake, a change of rev A0's RTL
 (below), so both revisions are laid out, derived and signed off again. That
-record build is in work and has no result yet, so the figures of this
-README, its table and the Integration Notes are those of run release_09,
-commit 4ef0212, before the mend.
+record build (run release_10, the stage inputs of commit 23163c9, eight
+threads) reached the closing round, with setup at −0.001 ns and hold at
++0.053 ns (fast) on the flow's own extraction and no router marker, and was
+stopped in the setup ECO; it has no final database and no sign-off. The
+figures of this README, its table and the Integration Notes are therefore
+those of run release_09, commit 4ef0212, before the mend. At eight threads
+the flow took 3 hours 22 minutes from the floorplan through the closing
+round, and its detailed route and first repair round took 43 and 58
+minutes, against 80 and 112 minutes at four threads in run release_09.
 What main changes against release 1.0.1:
 
 - The LLR FIFO's clear handshake takes no flag of an earlier round as the
@@ -247,7 +253,9 @@ The following weaknesses are known and open:
   four times, three of them retries for 4 markers at a memory's pin edge.
   So the release run, one uninterrupted `make signoff` of a clean
   checkout, does not fit one working period, and the record build was made
-  in two.
+  in two. With eight threads (run release_10) the flow reached the end of
+  the closing round 3 hours 22 minutes after the floorplan; whether the
+  whole `make signoff` then fits one period is not yet measured.
 - The global router's region adjustments leave the first and last rows
   and columns of global-route cells of each region open, so the Metal4
   closure over a memory and the Metal5 closure in its edge rows both leak
@@ -263,10 +271,11 @@ The following weaknesses are known and open:
   an incomplete timing result and on its own setup miss were each seen
   once with a bad input (run eco_15). Under a hold margin of 1 ns its hold
   delays in front of the FIFO memory took its own setup to −0.290 ns and it
-  stopped on that miss (run eco_17). Its stop after four rounds of hold
-  fixes that leave a miss, and its stop when no free spare `mux2` or `xor2`
-  is left, have not been seen; `tests/cases/eco_stuck_hold.sh` is written
-  for the first and was not run to its end.
+  stopped on that miss (run eco_17). With `tests/cases/eco_stuck_hold.sh`
+  holding one pin's hold at −0.5 ns, it chained a spare `mux2` in front of
+  that pin in each of four rounds and then stopped with an error, writing
+  no final database (run eco_18). Its stop when no free spare `mux2` or
+  `xor2` is left has not been seen.
 - Two sign-offs with their own checks take most of the machine's 48 GB,
   and a third run beside them was stopped by the kernel.
 - The second repair round lost setup on both flows (−0.260 to −0.423 ns,
