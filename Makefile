@@ -80,7 +80,7 @@ digest = mkdir -p $(LOGS) && { sha256sum $(1); echo "FB_UNITS=$(FB_UNITS)"; } | 
 
 .PHONY: all synth floorplan place picture cts route extract post-route repair-round closing-round setup-eco finish route-picture views signoff signoff-a0 signoff-a1 count compare-digests \
         model-test bench test ci check-targets check-spares check-constraints early clean FORCE \
-        a1-sources a1-bench eco a1-xor a1-xor-negative a1-spares
+        a1-sources a1-synth a1-bench eco a1-xor a1-xor-negative a1-spares
 
 all: place
 
@@ -244,12 +244,14 @@ $(BUILD)/views/demod_fast.lib: $(BUILD)/views/demod_typ.lib
 # =============================================================================
 # Both revisions, each with its sign-off run, views and own checks. The own
 # checks run on the final netlist and database even when a sign-off run
-# fails, and the target fails if any step did. Rev A1 needs only the final
-# rev A0 database, so its ECO and sign-off run beside rev A0's sign-off, each
-# sign-off with six jobs.
+# fails, and the target fails if any step did. Rev A1's synthesis reads no
+# rev A0 result, so it runs beside rev A0's flow (one core beside the flow's
+# 14 threads). Rev A1's ECO needs the final rev A0 database, so the ECO and
+# rev A1's sign-off run beside rev A0's sign-off, each sign-off with six jobs.
 SIGNOFF_JOBS ?= 8
 
-signoff: finish
+signoff:
+	$(MAKE) --no-print-directory -j 2 finish a1-synth
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=target SIGNOFF_JOBS=6 signoff-a0 signoff-a1 || status=1; \
 	exit $$status
@@ -262,12 +264,15 @@ signoff-a0: finish
 	exit $$status
 
 # Rev A1 is built by the ECO on the rev A0 database, so it follows rev A0.
+# Its views and checks read only the final database and netlist, so they run
+# beside its sign-off run, which is waited for at the end.
 signoff-a1: eco
 	status=0; \
-	signoff run signoff/demod_a1.toml --out $(SIGNOFF_OUT)/demod-a1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/demod_a1.toml --out $(SIGNOFF_OUT)/demod-a1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) & run=$$!; \
 	$(MAKE) --no-print-directory views REV=a1 || status=1; \
 	$(MAKE) --no-print-directory a1-xor-negative || status=1; \
-	$(MAKE) --no-print-directory fifo-reset-a1 || status=1; \
+	$(MAKE) --no-print-directory -o a1-sources fifo-reset-a1 || status=1; \
+	wait $$run || status=1; \
 	exit $$status
 
 # Two builds of one commit, stage by stage: OTHER names the other build/REV
@@ -354,6 +359,9 @@ a1-bench: a1-sources
 # The ECO maps the patch onto the spares of the rev A0 database that
 # `make finish` leaves, and the patched RTL is synthesised for equivalence.
 A1_BUILD    := build/a1
+
+a1-synth: a1-sources
+	$(MAKE) --no-print-directory synth REV=a1 DESIGN_JSON=eco/demod_a1.json
 
 eco: a1-sources
 	@test -f build/a0/6_final.odb || { echo "eco: no build/a0/6_final.odb, run make finish first"; exit 1; }
