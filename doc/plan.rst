@@ -632,10 +632,10 @@ synchronizers that resolve late.
        the 4th edge on are accepted. Pairing starts at the first ``sym`` beat
        without a framing error. The merge writes no word into the FIFO before
        the handshake ends, and it can write from the 24th rising clk_core
-       edge at the latest. When ``rst_core_n`` falls again before the read
-       side has seen the previous ``write_hold`` fall, the handshake runs once
-       more in full, and the merge can write from the 32nd edge after the
-       second release at the latest.
+       edge at the latest. When ``rst_core_n`` falls again before the write
+       side has seen the previous round's ``read_ack`` fall (section 6.1),
+       the handshake runs once more in full, and the merge can write from the
+       32nd edge after the second release at the latest.
    * - ``rst_dec_n`` low
      - Every ``llr_*`` output is 0.
    * - ``rst_dec_n`` rises

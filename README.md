@@ -95,7 +95,8 @@ What main changes against release 1.0.1:
 - The specification's dead times (section 6.4) hold with every crossing
   path of the FIFO at its 6.0 ns bound and late resolution: the merge can
   write from the 24th clk_core edge after a core reset and from the 32nd
-  after two close pulses, and reads are answered from the 14th edge after a
+  after a second one that falls before the write side has seen the
+  previous round's `read_ack` fall, and reads are answered from the 14th edge after a
   decoder reset and from the 15th after two close pulses. `make
   fifo-dead-times` now counts from the last edge at which the write side
   was stopped; it used to count a pulse that ends before the write side
