@@ -1,5 +1,5 @@
 ==========================================================================
- Run release_11: Record Build of the Faster Flow, In Work
+ Run release_11: Record Build of the Faster Flow, Stopped in Sign-off
 ==========================================================================
 
 1 Run
@@ -103,7 +103,7 @@ another spare flop, whose clock arrives later. The fix round was needed all
 the same, so commit 49462a1 takes the delay out again before this build's
 rev A1 ECO.
 
-4 Sign-off, In Work
+4 Sign-off, Stopped
 ===================
 
 Rev A0's sign-off and rev A1's synthesis and ECO started at about 01:32. The rev A1 ECO's
@@ -121,8 +121,9 @@ constrained, clocks, exceptions, sdc, bench, power, macros, ir and
 gatesim. Its DRC (one deck still running after 74 minutes), LVS, mutants
 and the rest had not finished, and rev A1's sign-off had run for 42
 minutes. No verdict, no figures for ``runs/signoff.csv``, no views and no
-own checks were made. Make goes on from the two sign-offs, since every
-stage of both revisions is in place.
+own checks were made. The build folder did not outlast the working
+period, so make could not go on from the two sign-offs; run release_12 is
+a new clean record build of the same stage inputs.
 
 5 Run Time
 ==========

@@ -991,7 +991,7 @@ own record, named after the run.
      - not run
      - not run
    * - release_11
-     - 5573ac2 stage inputs to the closing round, 49462a1 from the setup ECO, clean build at 29 characters, 14 threads, in work
+     - 5573ac2 stage inputs to the closing round, 49462a1 from the setup ECO, clean build at 29 characters, 14 threads, stopped in sign-off
      - Record build of the faster flow: digests equal to release_10's through the first detailed route, synthesis to closing round in 2 h 31 min; the setup ECO stopped on a register over the fanout limit (5573ac2) and on a fault in repair_antennas after the mend (2beb169), then met in two rounds (setup +0.104 ns, hold +0.053 ns fast, no fanout miss); a trial of a delay mux2 in the rev A1 ECO still read +0.026 ns hold and was reverted
      - +0.104 after the setup ECO
      - not read

@@ -428,9 +428,10 @@ extraction reads at least +0.05 ns of setup and +0.04 ns of hold, which
 round, `ROUTED = 5_4_repair` from the second round, `ROUTED = 5_route` from
 the first and `ROUTED = 5_2_detail_route` from the detailed route
 instead), `make signoff`
-runs the whole flow to GDS and then `make signoff-a0` (the whole sign-off
-of rev A0, its hand-off views and the own checks) and `make signoff-a1`
-(the ECO, the sign-off of rev A1, its views and the XOR's negative test)
+runs the whole flow to GDS, with rev A1's synthesis beside it, and then
+`make signoff-a0` (the whole sign-off of rev A0, its hand-off views and
+the own checks) and `make signoff-a1` (the ECO, then the sign-off of rev
+A1 beside its views, the XOR's negative test and its FIFO reset check)
 side by side, and
 `SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv`; `make views` writes the hand-off views
 (abstract LEF, netlist, Liberty and SPEF at the slow, typical and fast
