@@ -83,7 +83,7 @@ rated periods.
 
 The clock insertion delays of rev A0, taken as the mean clock arrival at the
 registers, from which the port budgets count, are given below (run
-release_09, extracted parasitics). The chip's clock tree must balance the
+release_12, extracted parasitics). The chip's clock tree must balance the
 block's registers against its own by these amounts.
 
 .. list-table::
@@ -95,13 +95,13 @@ block's registers against its own by these amounts.
      - Typical (1.20 V, 25 °C)
      - Fast (1.32 V, −40 °C)
    * - ``clk_core``
-     - 3.182 ns
-     - 2.045 ns
-     - 1.415 ns
+     - 3.164 ns
+     - 2.043 ns
+     - 1.420 ns
    * - ``clk_dec``
-     - 1.063 ns
-     - 0.690 ns
-     - 0.473 ns
+     - 0.985 ns
+     - 0.649 ns
+     - 0.451 ns
 
 3.2 Resets
 ----------
@@ -184,7 +184,7 @@ The same strap fed only at the block's north and south edges would drop
 0.9 mA on average and up to 3.5 mA over the hottest area, and its TopVia2
 array belongs to the chip's share. Sign-off measures the drop with the
 workload's activity against the block's 3%. On rev A0 it measured 0.29%
-(3.4 mV) on VSS and 0.20% on VDD at 151 mW (run release_09), so the block uses
+(3.4 mV) on VSS and 0.25% (3.0 mV) on VDD at 152 mW (run release_12), so the block uses
 less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 
 5 Scan
@@ -193,7 +193,7 @@ less than a tenth of its share, with ideal sources at the TopMetal1 pins.
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
 on a single clock, so the chip needs no lockup latch between them. Chains 0 to
 6 hold the clk_core flops and the spare flops, 1,326 or 1,327 each on the
-final database of run release_04, and chain 7 holds the 59 clk_dec flops.
+final database of run release_12, and chain 7 holds the 71 clk_dec flops.
 Shift mode sets ``scan_en`` = 1 and ``test_mode`` = 1, with both clocks at
 20 MHz, so the longest chain loads in about 66 µs. In functional mode both pins are held at 0. The SRAMs' BIST
 inputs are tied off inside the block.

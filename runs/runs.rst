@@ -1000,13 +1000,22 @@ own record, named after the run.
      - 0 router markers from the first round on
      - not read
      - not read
+   * - release_12
+     - 47b0b2c (stage inputs of 49462a1), clean build at 29 characters, 14 threads, one uninterrupted make signoff SIGNOFF_FLAGS=--record
+     - Record build of release 1.0.2 with the mended clear handshake: digests equal to release_11's through the first repair round, rev A0's final database in 1 h 38 min, whole make signoff in 2 h 40 min; SIGNOFF PASS for rev A0 (29 checks) and rev A1 (30 checks, 199 spares, XOR clean), FIFO reset checks pass (seed 23 and run 1:8 among them), floorplan-figures fails its 5 clock tree items
+     - +0.083 at sign-off (rev A1 +0.090)
+     - 0 at sign-off
+     - +0.077 at sign-off (fast; rev A1 +0.078)
+     - 0 at global route
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1.288
+     - 73,515 placed (fill left out)
 
 2 Picture
 =========
 
 ``place.png`` comes from build A of run release_07 (commit dad590a) and
-``route.png`` from build B of run release_09 (commit 4ef0212), whose every
-stage equals build A's. ``place.png`` shows its placement with the SRAMs
+``route.png`` from run release_12 (commit 47b0b2c). ``place.png`` shows its placement with the SRAMs
 in grey, the cells coloured by unit (gates take the unit of the nearest
 named register), the spare clusters in black and the pins in red. ``route.png`` is the routed
 layout of the final rev A0 database, drawn from its GDS.

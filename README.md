@@ -10,71 +10,37 @@ symbol to the LDPC decoder through an asynchronous FIFO. It is built in IHP
 SG13G2 at 140 MHz (`clk_core`) with the decoder side at 125 MHz (`clk_dec`),
 as one flat level with 10 SRAM macros and one forward-backward unit.
 
-![Routed layout of rev A0, run release_09](runs/route.png)
+![Routed layout of rev A0, run release_12](runs/route.png)
 
-The picture is the routed layout of rev A0 from run release_09 (build B,
-whose every stage equals the record build's), drawn from its GDS. The die
+The picture is the routed layout of rev A0 from run release_12, the record
+build of release 1.0.2 (commit 47b0b2c), drawn from its GDS. The die
 is 3,845.76 x 971.46 um, the outline fixed at RTL freeze.
 
 ## Status
 
-Release 1.0.1 is commit dad590a (run release_07). A clean checkout of it,
-with an empty build folder and home and one uninterrupted `make signoff`,
-gave SIGNOFF PASS for rev A0 (30 checks) and rev A1 (31 checks), with the
-record check passing against the figures that run release_06 recorded in
-a first clean build of the same stage inputs. A second clean checkout built
-beside it gave the same digest at every stage. The design is **not signed
-off in full**, because the own floorplan-figures check still fails on the
-clock tree targets (below). Release 1.0.1's figures are in run release_07.
-
-Release 1.0.1 signs off only in a checkout at the release run's paths: a
-clean build of dad590a at paths of other lengths placed differently, and
-there rev A1 missed hold by 0.029 ns at the fast corner on a path that its
-ECO made, and rev A0 held hold by 0.0007 ns.
+Release 1.0.1 is commit dad590a (run release_07): one uninterrupted `make
+signoff` of a clean checkout, with an empty build folder and home, gave
+SIGNOFF PASS for rev A0 and rev A1, with the record check passing. It
+signs off only at that run's checkout paths. At paths of other lengths its
+placement differs (run place_08), and there rev A1 misses hold by 0.029 ns
+at the fast corner on a path that its ECO makes (run eco_14). Release 1.0.1
+also has the clear handshake fault of the LLR FIFO that main mends (below).
 
 Release 1.0.2 is in work on main, and **main is not yet released**. Its
-record build is made: a clean build of commit 4ef0212 at a checkout path of
-29 characters, run in two working periods (runs release_08 and release_09),
-gave SIGNOFF PASS for rev A0 (28 checks; setup +0.111 ns at slow, hold
-+0.078 ns at fast) and for rev A1 (29 checks; +0.103 ns and +0.078 ns),
-with its lock compared apart (`signoff lock`, LOCK PASS), and
-its figures are recorded in `runs/signoff.csv` by the commit that adds run
-release_09, which changes no stage input. The table below gives its
-figures. Its `make signoff` ended with an error from the own checks that
-fail (below). A second clean build at a checkout path of 48 characters,
-beside it, gave the same digest at every stage of both revisions. The
-release run, one uninterrupted `make signoff` in a clean checkout of the
-recording commit at other path lengths, has not been made: on this machine
-a clean build takes about 6 hours to the final database and 2 hours more to
-sign off, which does not fit one working period with the flow as it stands.
-Release 1.0.2 carries the mend of rev A1's FIFO clip level under a core
-reset and the hand-off views on each corner's parasitics (both below).
-Main also mends the LLR FIFO's clear handshake, a change of rev A0's RTL
-(below), so both revisions are laid out, derived and signed off again. The
-record build of that mend at eight threads (run release_10) reached rev
-A0's final database and was stopped during sign-off once the flow changed.
-Main's flow runs rev A0's stages with 14 threads and repairs antennas after
-a route only in the setup ECO (below). Its record build (run release_11, a
-clean checkout at 29 characters, stage inputs of commit 49462a1 from the
-setup ECO on and equal to them before it) gave the same digest as run
-release_10 at every stage through the first detailed route, took 2 hours
-31 minutes from synthesis through the closing round against 3 hours 29
-minutes, and reached rev A0's final database after two setup ECO rounds
-with setup +0.104 ns and hold +0.053 ns (fast) on the flow's own
-extraction and no net over the fanout limit. Rev A1's ECO met its
-margins on that database after one round of fixes. Both sign-offs were
-stopped unfinished at the end of the working period; every check that rev
-A0's had finished passed, slack, electrical and equivalence among them,
-and its DRC, LVS and mutants had not finished. The figures of this README,
-its table and the Integration Notes are therefore still those of run
-release_09, commit 4ef0212, before the mend. A whole `make signoff` of
-main's flow is estimated at about 6 hours 15 minutes on this machine: 3
-hours 36 minutes to rev A0's final database in run release_11 (without its
-two stopped setup ECO attempts, section 2 of that record), and after it the
-rev A1 ECO, both sign-offs and the own checks, which took 3 hours 4 minutes
-in run release_09 with the ECO at four threads and are estimated at about 2
-hours 40 minutes with it at eight. So the release run does not yet fit one
-working period either.
+record build is run release_12: a clean checkout of commit 47b0b2c at a
+checkout path of 29 characters, with an empty build folder and home, ran
+`make signoff SIGNOFF_FLAGS=--record` once, without a stop, in 2 hours
+40 minutes. It gave SIGNOFF PASS for rev A0 (29 checks; setup +0.083 ns at
+slow, hold +0.077 ns at fast) and for rev A1 (30 checks; +0.090 ns and
++0.078 ns), with rev A1 equivalent to the patched RTL, its GDS XOR clean against rev A0 below Metal1 and its spares listed in
+`eco/a1_spares.txt`. Its figures are recorded in `runs/signoff.csv` by
+commit fd97364, which changes no stage input, and the table below gives
+them. The release run, one uninterrupted `make signoff` in
+a clean checkout of the recording commit at a checkout path and home of
+other lengths, has not been made. The design is **not signed off in full**:
+the own floorplan-figures check fails on the clock tree targets (below), so
+`make signoff` ends with an error although both sign-off runs pass.
+
 What main changes against release 1.0.1:
 
 - The LLR FIFO's clear handshake takes no flag of an earlier round as the
@@ -83,184 +49,143 @@ What main changes against release 1.0.1:
   reset that comes before then waits in `write_owed` with the write side
   stopped. After a decoder reset that interrupts a round, `read_hold` falls
   and `read_ack` rises only on samples taken at least 48 ns after the reset
-  fell. Before the mend, a second core reset pulse during the end of a
-  handshake let the read side's old acknowledge end the new hold, so a word
-  taken after the release was lost or a stale word reached the port. `make
-  fifo-reset` now plays that case and a sweep of close pulses of either
-  pin with the synchronizers on time; it fails on the previous RTL and
-  passes on the mended one, and seed 23 of `fifo-reset` and run 1:8 of
-  `fifo-reset-a1` pass (run fifo_clear_01). The dead times of single resets
-  are unchanged. A second pulse during the end of a handshake lengthens
-  them (specification, section 6.4), as `make fifo-dead-times` measures.
-- The specification's dead times (section 6.4) hold with every crossing
-  path of the FIFO at its 6.0 ns bound and late resolution: the merge can
-  write from the 24th clk_core edge after a core reset and from the 32nd
-  after a second one that falls before the write side has seen the
-  previous round's `read_ack` fall, and reads are answered from the 14th edge after a
-  decoder reset and from the 15th after two close pulses. `make
-  fifo-dead-times` now counts from the last edge at which the write side
-  was stopped; it used to count a pulse that ends before the write side
-  sees it at its first edge (run dead_times_01).
+  fell. `make fifo-reset` plays a second core reset pulse during the end of
+  a handshake, with a read whose response the FIFO must deliver, and a sweep
+  of close pulses of either pin with the synchronizers on time; it fails on
+  the RTL of release 1.0.1 (run fifo_clear_01).
+- With every crossing path of the FIFO at its 6.0 ns bound and late
+  resolution, the merge can write from the 24th clk_core edge after a core
+  reset, and from the 32nd after a second one that falls before the write
+  side has seen the previous round's `read_ack` fall, and reads are
+  answered from the 14th edge after a decoder reset and from the 15th after
+  two close pulses (specification, section 6.4). `make fifo-dead-times`
+  measures these edges, counting from the last edge at which the write side
+  was stopped (run dead_times_01).
+- Rev A1's FIFO takes the clip level of a stored LLR from `limit_held_n`,
+  five spare flops without a reset that copy the merge's `limit` register,
+  in place of `limit` itself, which the core reset clears between clk_core
+  edges (specification, section 10.1). `make fifo-reset-a1` checks it and
+  fails on the patch of release 1.0.1 in every run (run fifo_reset_01). The
+  ECO maps the copy onto five spare flops with their reset pins on
+  tie-high nets.
+- Each corner's hand-off Liberty is written on its own SPEF, extracted with
+  sign-off's parasitics for that corner (capacitance times 1.12 at slow,
+  1.0 at typical and 0.88 at fast), and the three SPEF files are delivered
+  (Claystone-DMD Demodulator: Integration Notes, section 7). Against one
+  nominal SPEF for all three, the slow view's clock-to-output of
+  `llr_valid` is 0.054 ns later and the fast view's 0.028 ns earlier (run
+  views_02, read by `scripts/port_arcs.py`).
+- Placement and both clock tree scripts mirror cells in the order of their
+  names (`flow/mirror.tcl`) in place of the tool's `optimize_mirroring`,
+  whose order follows the process's address layout (run place_08). Builds
+  at checkout paths of 28 to 59 characters gave the same digest at every
+  stage through the closing round (run paths_01), and two clean builds of
+  commit 4ef0212 at 29 and 48 characters at every stage of both revisions
+  (run release_09).
 - Rev A0's stages run OpenROAD with 14 threads, and the rev A1 ECO and the
-  hand-off views with eight, in place of four, to shorten the detailed
-  routes. Results repeat at one thread count only, so every routed result
-  changes with it.
+  hand-off views with eight. Results repeat at one thread count only.
+- The clock tree stage joins repair's new data cells inside the ACS region
+  to its group before legalisation (`flow/fences.tcl`), so that setup
+  repair buffers of the metric paths stay inside the region (run
+  fence_01), and joins no hold delay cell, which can pack the region's
+  corner so that legalisation cannot place one of its registers (run
+  cts_12). Placement and the global-route stage do not join, since there
+  the join made legalisation displace the region's cells.
+- Each repair round routes the nets that its detailed route leaves with
+  markers again, by a full global route with the memories' Metal4
+  obstructions present, and counts its markers by a check of the final
+  wires, since an incremental global route reroutes only nets whose pins
+  moved (run route_18). `flow/post_route.tcl` and `flow/repair_round.tcl`
+  share the procedures of `flow/round_procs.tcl`.
 - Only the setup ECO repairs antennas after its own detailed route. The
   repair rounds before it write the nets that their route takes over the
   antenna ratio to a report, and the next round places their diodes on the
   routed wires before its reroute. Each antenna round after a route is a
-  full incremental detailed route of 11 to 16 minutes, and the record build
-  of run release_10 spent 36 minutes in three of them before the setup ECO.
+  full incremental detailed route of 11 to 16 minutes (run release_10).
+- The closing round and the setup ECO mend hold to their 0.05 ns margin
+  with the smallest delay cell, since the resizer's one hold cell,
+  `dlygate4sd3_1`, is slower at the slow corner than the setup slack of the
+  chains' first scan inputs (run hold_01). The setup ECO runs in up to
+  three rounds until its own extraction reads at least +0.05 ns of setup
+  and +0.04 ns of hold with no net over the fanout limit.
 - The setup ECO shares out the loads of every net over the kit's fanout
-  limit of 8 input pins, antenna diodes included, and a round meets its
-  targets only with no such net left. A clock net's loads go to twins of
-  its buffer on the same input. A data net keeps its nearest loads, and
-  the others go to buffers that hang on the net: copies of the driver
-  where it is a buffer, and `sg13g2_buf_2` where it is a register. Sign-off
-  of the first final database of run release_10 failed on two such nets:
-  the clk_dec tree's root, which drove its 16 H-tree level buffers, and a
-  net with five loads and five antenna diodes. In run release_11 the
-  antenna repair put three diodes and one diode on two ACS metric
-  registers that drive 8 loads each.
-- The clock tree stage no longer joins hold delay cells to the ACS region's
-  group. On the placement of the mended RTL, 47 joined delay cells packed
-  the region's corner so that legalisation could not place one of its
-  registers (run cts_12).
-
-- Placement, and both clock tree scripts, mirror cells in the order of their
-  names (`flow/mirror.tcl`) in place of the tool's `optimize_mirroring`,
-  whose order followed the process's address layout. Placed step by step in
-  two checkouts, every step was equal up to that pass, and only it differed
-  (run place_08). Builds of the new flow at checkout paths of 28, 30, 31 and
-  59 characters gave the same digest at every stage that they both reached,
-  through the closing round (run paths_01).
+  limit of 8 input pins, antenna diodes included, after its antenna repair.
+  A clock net's loads go to twins of its buffer on the same input. A data
+  net keeps its nearest loads, and the others go to buffers that hang on
+  the net: copies of the driver where it is a buffer, and `sg13g2_buf_2`
+  where it is a register.
 - The rev A1 ECO times the paths that it makes and the rev A0 nets that it
   taps on an extracted copy of its routed candidate, at the slow, typical
   and fast corners in modes func and shift, each in a session of its own,
   and fixes a miss with spare cells before it writes the final database
   (Building and testing, below).
-- The closing round and the setup ECO mend hold to their 0.05 ns margin with
-  the smallest delay cell. The resizer's one hold cell, `dlygate4sd3_1`, is
-  slower at the slow corner than the setup slack of the chains' first scan
-  inputs, so those endpoints had stayed under the margin (run hold_01). The
-  setup ECO runs in up to three rounds until its own extraction reads at
-  least +0.05 ns of setup and +0.04 ns of hold.
-- `flow/post_route.tcl` and `flow/repair_round.tcl` share the procedures of
-  `flow/round_procs.tcl`.
-- The clock tree stage joins repair's new data cells inside the ACS region
-  to its group before legalisation (`flow/fences.tcl`). Legalisation had
-  moved four setup repair buffers of the metric paths up to 142 um out of
-  the region, and the stage ended at −0.233 ns instead of +0.049 ns on the
-  same placement (run fence_01). Placement and the global-route stage do
-  not join, since there the join made legalisation displace the region's
-  cells.
-- Rev A1's FIFO takes the clip level of a stored LLR from `limit_held_n`,
-  five spare flops without a reset that copy the merge's `limit` register,
-  in place of `limit` itself, which the core reset clears between clk_core
-  edges (Claystone-DMD Demodulator: Specification, section 10.1). The check
-  `make fifo-reset-a1` fails on the previous patch in every run and passes
-  on the mended one (run fifo_reset_01). The ECO maps the copy onto five
-  spare flops with their reset pins on tie-high nets; in the record build
-  it met its margins with two hold fixes, 201 spares and a clean XOR, and
-  rev A1 gave SIGNOFF PASS with its equivalence to the mended patch
-  (run release_09).
-- Each corner's hand-off Liberty is written on its own SPEF, extracted with
-  sign-off's parasitics for that corner (capacitance times 1.12 at slow,
-  1.0 at typical and 0.88 at fast), and the three SPEF files are delivered
-  (Claystone-DMD Demodulator: Integration Notes, section 7). Up to commit
-  2b5fed3 all three read one nominal SPEF; on the record build's final
-  database the slow view's clock-to-output of `llr_valid` rises by
-  0.054 ns and the fast view's falls by 0.028 ns (run views_02, read by
-  `scripts/port_arcs.py`).
-- Each repair round routes the nets that its detailed route leaves with
-  markers again, by a full global route with the memories' Metal4
-  obstructions present, and counts its markers by a check of the final
-  wires. An incremental global route reroutes only nets whose pins moved,
-  so a stuck net had kept its first guides, which cross a memory's pin edge
-  on Metal4, in every round (run route_18).
 
-From commit e7b1907 sign-off times the standard cells on the kit's
-Liberty, which the flow reads too, and a setup ECO stage after the closing
-round repairs setup on the closing round's own extraction (run
-setup_eco_01); on the kit's views the release_04 database had missed setup
-by 0.065 ns. The count of endpoints under timing exceptions is 2,796 for
-rev A0 in every build since run release_03 (run except_01), and 2,786 for
-rev A1 from commit 4ef0212 (run release_09).
+Sign-off and the flow time the standard cells on the kit's Liberty. In run
+release_12 sign-off timed 41,696 endpoints of rev A0, 2,802 of them
+under timing exceptions, and 41,686 of rev A1, 2,792 under exceptions.
 
-The record build's own checks on the final rev A0 netlist and database
-(run release_09): the scan shift through all 8 chains (1,583 shifts), the
-four-state reset check and the spare coverage (4,662 spares, 6.36% of
-73,282 instances) pass; the FIFO reset check passes seeds 1 to 4 and fails
-seed 23, and rev A1's FIFO reset check passes seeds 1 to 4 with one and two
-units and fails one unit's seed 8, both on the clear handshake fault that
-main mends (above); the floorplan-figures check fails 5 of its items (specification,
-section 7.3). So `make signoff` ends with an error although both sign-off
-runs pass.
+The own checks on the final rev A0 netlist and database of run release_12:
+the scan shift through all 8 chains (1,583 shifts), the four-state reset
+check, the FIFO reset check (seeds 1 to 4 and 23, the
+directed case of a second core reset pulse during the end of a handshake,
+and both sweeps) and the spare coverage (4,662 spares, 6.36% of 73,351
+instances) pass; the floorplan-figures check fails 5 of its items
+(specification, section 7.3).
 
-Rev A1 maps both changes onto 201 spare cells of rev A0, two of them hold
+Rev A1 maps both changes onto 199 spare cells of rev A0, two of them hold
 fixes of its own paths, keeps every instance of rev A0 in place, and its
 GDS XORs clean against rev A0 on every layer below Metal1 (Claystone-DMD
-Demodulator: Specification, section 10.1; runs eco_04, eco_10 to eco_13
-and release_09).
+Demodulator: Specification, section 10.1; run release_12). The XOR fails
+on a copy of the rev A1 GDS with one cell moved, as it must. `make
+fifo-reset-a1` passes units 1 and 2 with seeds 1 to 4 and one unit with
+seed 8.
 
 The following table gives each target of the hand-off sheet against the
-figure measured in the record build of release 1.0.2 (run release_09,
-build A, commit 4ef0212) on its final databases.
+figure measured in the record build of release 1.0.2 (run release_12,
+commit 47b0b2c) on its final databases.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.111 ns, extracted parasitics, kit's Liberty | release_09 |
-| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.078 ns (fast) | release_09 |
-| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_09 |
-| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 87.2 ps worst; port registers within 0.337 ns (clk_core) and 0.007 ns (clk_dec) | release_09 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.581 ns against the SRAM pin's 0.595 ns at slow | release_09 |
-| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s with FB_UNITS = 1 over windows decoded back to back, while both buffers held ready windows; sustained rate with a sample every cycle on both channels somewhat lower, about 49.5 Msym/s, which no run has measured | bench run `test=workload`, release_09 |
-| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_09 |
-| Placed instances | 33,000 planned | 54,867 logic cells without buffers and ties, 8,679 registers, 73,427 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_09 |
-| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 53.0 um of each type on the final database | own check, release_09 |
-| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 59 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_09 |
-| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_09 |
-| Antennas | clean | clean | release_09 |
-| Static IR drop | 3% per rail | 0.29% (3.4 mV) on VSS, 0.20% on VDD, ideal supplies on the TopMetal1 pins | release_09 |
-| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_09 |
-| Power | none given | 151.2 mW at the workload's activity, kit's Liberty | release_09 |
-| RTL line and branch coverage | 90% | 100% lines, 98.7% branches | release_09 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the gated-clock bench, 27 and 17 by the testbench alone; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_09, bench_02, bench_03 |
-| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 29 checks; XOR clean below Metal1, 201 spares; setup +0.103 ns, hold +0.078 ns (fast) | release_09 |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.215 ns uncertainty, 5% derates | met, WNS +0.083 ns, extracted parasitics, kit's Liberty | release_12 |
+| Hold, recovery, removal | no violation | met at every corner in both modes, worst hold +0.077 ns (fast) | release_12 |
+| Port budgets | ddc* 2.9 ns in, llr_ready 4.0 ns in, llr_* 3.6 ns out; scan 5.0 ns | met in both modes | release_12 |
+| Clock pins | 150 ps slew at typical, port registers within 0.5 ns of the mean | 116.7 ps worst; port registers within 0.343 ns (clk_core) and 0.005 ns (clk_dec) | release_12 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst slew 0.589 ns against the SRAM pin's 0.595 ns at slow, worst fanout 8 of 8 | release_12 |
+| Decoding rate, both channels | at least 40 Msym/s | 50.34 Msym/s with FB_UNITS = 1 over windows decoded back to back, while both buffers held ready windows; sustained rate with a sample every cycle on both channels somewhat lower, about 49.5 Msym/s, which no run has measured | bench run `test=workload`, release_12 |
+| Outline | die at most 3,740,000 um2 | 3,736,000 um2 (3,845.76 x 971.46 um) | release_12 |
+| Placed instances | 33,000 planned | 54,746 logic cells without buffers and ties, 8,692 registers, 73,515 placed instances with tie, tree, repair and spare cells (fill left out); FB_UNITS = 1 | release_12 |
+| Spare cells | at least 2% of instances, every point within 60 um of each type | 666 clusters, 4,662 cells, 6.36%; every row point within 57.0 um of each type on the final database | own check, release_12 |
+| Scan | full scan, 8 chains | 7 chains on clk_core and 1 of 71 flops on clk_dec; shift simulation passes on the final netlist (1,583 shifts) | own check `scan-shift`, release_12 |
+| Routing | no overflow, no DRC | global route 0 overflow, 0 router markers, 0 opens or shorts | release_12 |
+| Antennas | clean | clean | release_12 |
+| Static IR drop | 3% per rail | 0.29% (3.44 mV) on VSS, 0.25% (3.03 mV) on VDD, ideal supplies on the TopMetal1 pins | release_12 |
+| DRC, LVS | clean | DRC clean (862 rules); LVS clean | release_12 |
+| Power | none given | 152.4 mW at the workload's activity, kit's Liberty | release_12 |
+| RTL line and branch coverage | 90% | 100% lines, 98.8% branches | release_12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the gated-clock bench, 27 and 17 by the testbench alone; mutants 7, 30 and 96 shown unreachable or unseen at the ports | release_12, bench_02, bench_03 |
+| Rev A1 | signed off, XOR clean below Metal1 | SIGNOFF PASS, 30 checks; XOR clean below Metal1, 199 spares; setup +0.090 ns, hold +0.078 ns (fast) | release_12 |
 
 The floorplan-figures check holds both clock trees to the specification's
-targets (section 7.3). On the final database of run release_09 the stock
-tree gives clk_core 3.791 ns of insertion and 0.643 ns of spread, and
-clk_dec 1.694 ns of insertion with 0.011 ns of spread, estimated from
-placement, so 5 of its items fail. This check is the project's own, and
-sign-off's clock checks pass.
+targets (section 7.3), with parasitics estimated from placement. On the
+final database of run release_12 the stock tree gives clk_core 3.797 ns of
+insertion, 0.719 ns of skew, 0.421 ns of slew at an SRAM clock pin and an
+SRAM lead of 0.685 to 0.865 ns, and clk_dec 1.672 ns of insertion with
+0.018 ns of skew, so 5 of its items fail. This check is the project's own,
+and sign-off's clock checks pass.
 
 The clock tree is the stock one. The own clk_core tree (`make cts
 CTS_TCL=flow/cts_own.tcl`: a trunk from the west pin, an H-tree and gated
-H-trees) takes the insertion delay from 3.88 to 2.54 ns and the register
-spread from 0.62 to 0.30 ns on the same placement. Three routed attempts
-with it have not reached a final database. The first lost setup to tree
-cells that joined the ACS fence (runs cts_05 and route_12). Kept out of the
-fence, it read −0.514 ns and hold −0.087 ns after the first repair round
-(runs route_13 and post_05). With repair buffers joined to the fence before
-each legalisation of the global-route stage, it met setup at global route
-with +0.028 ns (run route_14), routed to no marker and read −0.064 ns and
-hold −0.069 ns after the first round, and the second round stopped in the
-router's connectivity check on 24 of the tree's trunk and H-tree nets
-(DRT-0206, run route_15, and again in run route_16). Those nets, the only
-ones with the double-width rule, were already broken after the first round,
-and the second round's connectivity check, which reads only the nets that
-it reroutes, found them; the command that broke them is not yet known (run
-ndr_01). With `sg13g2_buf_4` local trees the own tree reads 2.42 ns of
-insertion, 0.226 ns of skew (0.168 ns at fast) and a clock power estimate
-of 37.9 mW against the stock tree's 70.6 mW on the same placement (run
-cts_10), but its worst memory tap misses the slew target, it loses setup
-on the ACS metric paths at the stage (−0.231 ns) and at global route
-(−0.276 ns, run route_21), and it is not routed. Its targets are in the
-specification, section 7.3, and the own floorplan-figures check holds the
-tree to them, so it fails on the stock tree. The clock network's power and
-the budget of the next release are in the specification, section 8.8 (run
-power_01).
+H-trees) is not in the flow. With `sg13g2_buf_4` local trees it reads
+2.42 ns of insertion, 0.226 ns of skew (0.168 ns at fast) and a clock power
+estimate of 37.9 mW against the stock tree's 70.6 mW on the same placement
+(run cts_10), but its worst memory tap misses the slew target and it loses
+setup on the ACS metric paths at the stage (−0.231 ns) and at global route
+(−0.276 ns, run route_21). Its routed builds stop in the second repair
+round, in the router's connectivity check on the tree's trunk and H-tree
+nets (DRT-0206, runs route_15 and route_16): those nets, the only ones with
+the double-width rule, are broken after the first round by a command that
+is not yet known (run ndr_01). The clock network's power and the budget of
+the next release are in the specification, section 8.8 (run power_01).
 
 Two of the locked limits misstate the hand-off sheet: `cells` = 66,000 is
 twice the planned 33,000 instances, and the port budgets are locked for mode
@@ -272,41 +197,16 @@ Specification, section 8.6).
 
 The following weaknesses are known and open:
 
-- Up to commit 0fbb007 sign-off read the standard cells' Liberty of the
-  flow platform (revision 0.1.3), while the flow read the kit's (revision
-  0.1.4), whose larger pin capacitances make setup about 0.16 ns worse
-  (run corr_02). On the kit's views the release_04 database missed setup by
-  0.065 ns (run setup_eco_01). From commit e7b1907 sign-off names the kit's
-  files for its three corners, and the setup ECO stage repairs on the
-  closing round's extraction.
-- Up to release 1.0.1 placement and the clock tree stage did not repeat at
-  other checkout paths: the tool's `optimize_mirroring` takes nets of equal
-  length in the order of their addresses (runs release_06 and place_08).
-  Main mirrors by name instead. Two clean builds of commit 4ef0212 at
-  checkout paths of 29 and 48 characters gave the same digest at every stage
-  of both revisions (runs release_08 and release_09), so no stage is known
-  to repeat only at equal paths; the second build was not signed off, and
-  no release run of 1.0.2 has been made.
-- A clean build with its sign-off takes about 8 hours on this machine (run
-  release_09): 6 hours 7 minutes to the final rev A0 database and about 2
-  hours of sign-off, whose DRC decks take 91 to 99 minutes. The router
-  runs its pin access over the whole design at each of the flow's 9
-  detailed routes (101 minutes in all), and the first repair round routes
-  four times, three of them retries for 4 markers at a memory's pin edge.
-  So the release run, one uninterrupted `make signoff` of a clean
-  checkout, does not fit one working period, and the record build was made
-  in two. With eight threads (run release_10) the flow reached the end of
-  the closing round 3 hours 22 minutes after the floorplan and the final
-  database about 70 minutes later, with two setup ECO rounds. With about
-  2 hours of sign-off after that, the whole `make signoff` still does not
-  fit one period. Main's flow therefore runs rev A0's stages with 14
-  threads and drops the antenna rounds after the repair rounds' routes
-  (above). In run release_11 that took rev A0 to its final database in 3
-  hours 36 minutes, 63 of them in two setup ECO rounds, the second only
-  because the first round's antenna repair put five diodes on a net with
-  five loads. With the rev A1 ECO and sign-off after it, a whole `make
-  signoff` is still estimated at about 6 hours 15 minutes; it has not been
-  measured in one run.
+- No release run of 1.0.2 has been made. A whole `make signoff` of a
+  clean checkout took 2 hours 40 minutes in run release_12: 1 hour 38
+  minutes to rev A0's final database, and 62 minutes after it for the rev
+  A1 ECO, both sign-offs, whose DRC decks take 38 and 39 minutes, and the
+  own checks.
+- Release 1.0.1's placement follows the checkout path (runs release_06 and
+  place_08). Main's builds at other checkout paths repeat every stage digest
+  (runs paths_01 and release_09), but no build of main's current stage
+  inputs at a second path has been made, and no second build was signed
+  off.
 - The global router's region adjustments leave the first and last rows
   and columns of global-route cells of each region open, so the Metal4
   closure over a memory and the Metal5 closure in its edge rows both leak
@@ -316,7 +216,7 @@ The following weaknesses are known and open:
   routes them again. The gap itself is not closed.
 - The rev A1 ECO has no spare fix for a setup miss on a path that it makes
   itself, and stops with an error there. Its hold fix (a spare mux2 as a
-  buffer) took the path that failed release 1.0.1 at other paths from
+  buffer) took the path that fails release 1.0.1 at other paths from
   +0.025 to +0.125 ns (run eco_14), and its fix for a tapped net's setup
   took a net from +0.313 to +0.346 ns under a raised margin; its stops on
   an incomplete timing result and on its own setup miss were each seen
@@ -329,28 +229,27 @@ The following weaknesses are known and open:
   `xor2` is left has not been seen.
 - Only the setup ECO checks the fanout limit after routing. The earlier
   routed stages report slew and capacitance only, the tree builder can
-  still leave a root over the limit, and each antenna repair can put more
-  diodes on a net, so the setup ECO needs a second round when its own
-  antenna repair takes a net over the limit (run release_10).
+  leave a root over the limit, and each antenna repair can put more diodes
+  on a net, so the setup ECO needs a second round when its own antenna
+  repair takes a net over the limit (runs release_10 and release_12).
 - Two sign-offs with their own checks take most of the machine's 48 GB,
   and a third run beside them was stopped by the kernel.
-- The second repair round lost setup on both flows (−0.260 to −0.423 ns,
-  and −0.009 to −0.417 ns), through repeaters that `repair_design` puts on
-  unrouted nets, and in run fence_02 it went from −0.165 to −0.661 ns: its
-  legalisation put a new `sg13g2_buf_1` on an ACS metric net just outside
-  the region, where it drove 0.177 pF. The repair rounds do not join their
-  new cells to the region, since a join can make legalisation place the
-  whole region again (runs fence_01 and cts_10). The closing round recovers
-  the loss, and repeats the earlier rounds' reroute, antenna and fill steps
-  instead of sharing them.
+- The second repair round loses setup (−0.165 to −0.661 ns in run fence_02)
+  through repeaters that `repair_design` puts on unrouted nets and through
+  its legalisation, which put a new `sg13g2_buf_1` on an ACS metric net
+  just outside the region, where it drove 0.177 pF. The repair rounds do
+  not join their new cells to the region, since a join can make
+  legalisation place the whole region again (runs fence_01 and cts_10).
+  The closing round recovers the loss, and repeats the earlier rounds'
+  reroute, antenna and fill steps instead of sharing them.
 - Only the closing round and the setup ECO close Metal5 in the memories'
   edge rows (run release_03). The earlier rounds keep the rows open, and
   their markers are left to the retry above.
-- The fence-joining route script gains 0.25 to 0.38 ns of setup, and left a
-  clock net shorted to VSS at a memory's pin edge (run route_16), so it is
-  not in the flow. The clock tree stage's join of run fence_01 worked on
-  the placement of release 1.0.2, but on another placement the same join
-  can make legalisation place the whole region again, as it did in the own
+- The fence-joining route script gains 0.25 to 0.38 ns of setup, but left
+  a clock net shorted to VSS at a memory's pin edge (run route_16), so it is
+  not in the flow. The clock tree stage's join works on the placement of
+  release 1.0.2 (run fence_01), but on another placement the same join can
+  make legalisation place the whole region again, as it did in the own
   tree's stage (run cts_10), and the stock tree's stage has no guard
   against it.
 - Of 30 mutants 27 are caught by the testbench, one proved equivalent and
@@ -358,23 +257,21 @@ The following weaknesses are known and open:
   gated-clock bench catches three more (run bench_03), but an extra bench
   does not count at a release. No legal input tells the mutants of
   `leading_run[22]` and `above_count[31]` apart, and the one of
-  `request2_valid` changes only an SRAM's pins during a core reset. After a core
-  reset the clip level of 5 hides some LLR errors (−14 read as −13 passed),
-  and a half-symbol inversion under INVERT is not caught by the bit-error
-  assertion (run a1_bench_03). The gated-clock bench lets a disabled
-  channel's sample clock run to the 9th edge after the disabling packet,
-  which the RTL reaches, where the specification says about 8 cycles; its
-  idle rule for the datapath clock reads idleness at the ports, so a gate
-  that closes up to about 10 cycles late passes (run bench_03).
-- The mended clear handshake is proved by simulation only, with the
-  synchronizers resolving on time in the directed runs and late at random in
-  the seeded ones. With late resolution, a word offered at the 3rd clk_core
-  edge after a core reset pulse that spans no clk_core edge can be taken
-  before the write side sees the reset, and is then lost; the merge writes
-  nothing before the 6th edge after a core reset, so this was seen only in a
-  sweep that offers words earlier than the merge can (run fifo_clear_01).
-  The mended RTL is laid out to its final database (run release_10) but
-  not yet signed off.
+  `request2_valid` changes only an SRAM's pins during a core reset. After a
+  core reset the clip level of 5 hides some LLR errors (−14 read as −13
+  passed), and a half-symbol inversion under INVERT is not caught by the
+  bit-error assertion (run a1_bench_03). The gated-clock bench lets a
+  disabled channel's sample clock run to the 9th edge after the disabling
+  packet, which the RTL reaches, where the specification says about 8
+  cycles; its idle rule for the datapath clock reads idleness at the ports,
+  so a gate that closes up to about 10 cycles late passes (run bench_03).
+- The clear handshake is proved by simulation only, with the synchronizers
+  resolving on time in the directed runs and late at random in the seeded
+  ones. With late resolution, a word offered at the 3rd clk_core edge after
+  a core reset pulse that spans no clk_core edge can be taken before the
+  write side sees the reset, and is then lost; the merge writes nothing
+  before the 6th edge after a core reset, so this was seen only in a sweep
+  that offers words earlier than the merge can (run fifo_clear_01).
 - FB_UNITS = 2 was not run, and the pair bit at the down-converter
   interface is not yet agreed with that block. The testbench's disable run
   waits 200 cycles after a re-enable before it plays samples, which holds
