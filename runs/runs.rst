@@ -1010,6 +1010,16 @@ own record, named after the run.
      - 0 router markers; DRC and LVS clean; 0 antenna nets
      - 1.288
      - 73,515 placed (fill left out)
+   * - release_13
+     - fd97364 (stage inputs of 47b0b2c), clean checkout at 39 characters and home of 24, 14 threads, one uninterrupted make signoff (release 1.0.2)
+     - Release run of release 1.0.2: every stage digest of both revisions equal to release_12's; SIGNOFF PASS for rev A0 (30 checks) and rev A1 (31 checks) with both record checks passing; own checks as in release_12
+     - +0.083 at sign-off (rev A1 +0.090)
+     - 0 at sign-off
+     - +0.077 at sign-off (fast; rev A1 +0.078)
+     - 0 at global route
+     - 0 router markers; DRC and LVS clean; 0 antenna nets
+     - 1.288
+     - 73,515 placed (fill left out)
 
 2 Picture
 =========

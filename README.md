@@ -24,24 +24,29 @@ SIGNOFF PASS for rev A0 and rev A1, with the record check passing. It
 signs off only at that run's checkout paths. At paths of other lengths its
 placement differs (run place_08), and there rev A1 misses hold by 0.029 ns
 at the fast corner on a path that its ECO makes (run eco_14). Release 1.0.1
-also has the clear handshake fault of the LLR FIFO that main mends (below).
+also has the clear handshake fault of the LLR FIFO that release 1.0.2
+mends (below).
 
-Release 1.0.2 is in work on main, and **main is not yet released**. Its
-record build is run release_12: a clean checkout of commit 47b0b2c at a
-checkout path of 29 characters, with an empty build folder and home, ran
-`make signoff SIGNOFF_FLAGS=--record` once, without a stop, in 2 hours
-40 minutes. It gave SIGNOFF PASS for rev A0 (29 checks; setup +0.083 ns at
-slow, hold +0.077 ns at fast) and for rev A1 (30 checks; +0.090 ns and
-+0.078 ns), with rev A1 equivalent to the patched RTL, its GDS XOR clean against rev A0 below Metal1 and its spares listed in
-`eco/a1_spares.txt`. Its figures are recorded in `runs/signoff.csv` by
-commit fd97364, which changes no stage input, and the table below gives
-them. The release run, one uninterrupted `make signoff` in
-a clean checkout of the recording commit at a checkout path and home of
-other lengths, has not been made. The design is **not signed off in full**:
-the own floorplan-figures check fails on the clock tree targets (below), so
-`make signoff` ends with an error although both sign-off runs pass.
+Release 1.0.2 is commit fd97364 (runs release_12 and release_13). Its
+record build, run release_12, was a clean checkout of commit 47b0b2c,
+whose stage inputs fd97364 keeps, at a checkout path of 29 characters,
+with an empty build folder and home; it ran `make signoff
+SIGNOFF_FLAGS=--record` once, without a stop, in 2 hours 40 minutes, and
+gave SIGNOFF PASS for rev A0 (29 checks; setup +0.083 ns at slow, hold
++0.077 ns at fast) and for rev A1 (30 checks; +0.090 ns and +0.078 ns),
+with rev A1 equivalent to the patched RTL, its GDS XOR clean against rev
+A0 below Metal1 and its spares listed in `eco/a1_spares.txt`. Commit
+fd97364 records those figures in `runs/signoff.csv`, and the table below
+gives them. The release run, run release_13, was one uninterrupted `make
+signoff` in a clean checkout of fd97364 at a checkout path of 39
+characters and a home of 24: it gave SIGNOFF PASS for rev A0 (30 checks)
+and rev A1 (31 checks) with both record checks passing, and the same
+digest as the record build at every stage of both revisions. Main after
+fd97364 changes no stage input. The design is **not signed off in full**:
+the own floorplan-figures check fails on the clock tree targets (below),
+so `make signoff` ends with an error although both sign-off runs pass.
 
-What main changes against release 1.0.1:
+What release 1.0.2 changes against release 1.0.1:
 
 - The LLR FIFO's clear handshake takes no flag of an earlier round as the
   answer to a new one (Claystone-DMD Demodulator: Specification, section
@@ -197,16 +202,10 @@ Specification, section 8.6).
 
 The following weaknesses are known and open:
 
-- No release run of 1.0.2 has been made. A whole `make signoff` of a
-  clean checkout took 2 hours 40 minutes in run release_12: 1 hour 38
-  minutes to rev A0's final database, and 62 minutes after it for the rev
-  A1 ECO, both sign-offs, whose DRC decks take 38 and 39 minutes, and the
-  own checks.
 - Release 1.0.1's placement follows the checkout path (runs release_06 and
-  place_08). Main's builds at other checkout paths repeat every stage digest
-  (runs paths_01 and release_09), but no build of main's current stage
-  inputs at a second path has been made, and no second build was signed
-  off.
+  place_08). Release 1.0.2 repeats every stage digest at checkout paths of
+  29 and 39 characters (runs release_12 and release_13); other thread
+  counts give other routed results.
 - The global router's region adjustments leave the first and last rows
   and columns of global-route cells of each region open, so the Metal4
   closure over a memory and the Metal5 closure in its edge rows both leak
